@@ -1,0 +1,503 @@
+Savaiite-FRT specification
+==========================
+
+Savaiite-FRT is the flit adapter between one UCIe die-to-die link and the chiplet fabric. The link is two x16
+modules at 16 GT/s. Each module delivers 256 bits per nanosecond on its own forwarded clock, and the two together
+fill a 512-bit datapath on ``core_clk`` at 1.0 GHz. A flit is 256 bytes, which is four beats of 512 bits, so the
+block moves one flit every four core cycles in each direction.
+
+On the receive side the block captures both modules, deskews them in two-clock elastic buffers, corrects one
+symbol in each of three Reed-Solomon interleaves, checks a CRC-64, checks the sequence number, and queues good
+flits for the host clock domain. The host side repacks the payload into 512-bit words with SEC-DED check bytes.
+On the transmit side protocol words are cut into flit payloads, framed, protected and sent, and every new flit is
+kept in a replay buffer until the far side acknowledges it. Configuration and error counters sit behind APB3.
+
+The block is built flat as the level ``frt``. Ports and registers are defined in the Savaiite-FRT interface
+document. This document is the specification for the RTL, the reference model and the testbench.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``rx_capture`` (x2)
+     - ``rx_clk0``, ``rx_clk1``
+     - samples 16 lanes and the module's valid on the falling edge, retimes them to the rising edge, counts beats
+   * - ``elastic_buffer`` (x2)
+     - ``rx_clkN`` to ``core_clk``
+     - four 64x64 two-clock macros, 64 beats, Gray pointers in both directions
+   * - ``rx_align``
+     - ``core_clk``
+     - reads both buffers together at a slot start when both hold a whole flit, forms the 512-bit beat
+   * - ``fec_decoder``
+     - ``core_clk``
+     - syndromes, error position and value for each interleave, ``FEC_DEPTH`` beats of staging, correction
+   * - ``crc_check``
+     - ``core_clk``
+     - CRC-64 over the corrected flit
+   * - ``replay_ctrl``
+     - ``core_clk``
+     - link state, sequence check, ACK/NAK decision, go-back-N, replay timer, empty-slot rule
+   * - ``delivery_queue``
+     - ``core_clk`` to ``host_clk``
+     - eight 128x64 two-clock macros, 32 flits, commit or discard per flit
+   * - ``host_packer``
+     - ``host_clk``
+     - joins payloads into 512-bit words and adds eight SEC-DED (72,64) check bytes
+   * - ``tx_packer``
+     - ``core_clk``
+     - cuts protocol words into flit payloads
+   * - ``flit_builder``
+     - ``core_clk``
+     - header with an empty ACK/NAK field, CRC-64 and FEC check bytes
+   * - ``replay_buffer``
+     - ``core_clk``
+     - four 256x128 single-port macros, 64 flits
+   * - ``tx_merge``
+     - ``core_clk``
+     - writes the current ACK/NAK into every outgoing flit and corrects its CRC and FEC bytes
+   * - ``apb_regs``
+     - ``apb_clk``
+     - configuration, status and error counters, handshakes to the core domain
+
+Flit format
+-----------
+
+A flit is 256 bytes, numbered 0 to 255. Beat k (0 to 3) holds bytes 64k to 64k+63, and byte j of a beat is bits
+8j+7 to 8j of the 512-bit beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bytes
+     - content
+   * - 0 to 5
+     - header
+   * - 6 to 241
+     - payload (236 bytes)
+   * - 242 to 249
+     - CRC-64 over bytes 0 to 241, most significant byte in byte 242
+   * - 250 to 255
+     - FEC check bytes, two for each interleave
+
+The header is a 48-bit field H with H[8b+7:8b] in byte b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - values
+   * - H[1:0]
+     - flit type
+     - 0 NOP, 1 payload; 2 and 3 are reserved and received as NOP
+   * - H[7:2]
+     - payload length in dwords
+     - 1 to 59 in a payload flit, 0 in a NOP flit
+   * - H[11:8]
+     - first-word offset in dwords
+     - offset within the payload of the first protocol word that starts in this flit
+   * - H[12]
+     - first-word present
+     - 1 when a protocol word starts within the payload length
+   * - H[13]
+     - reserved
+     - sent as 0, ignored on receive
+   * - H[23:14]
+     - sequence number
+     - payload flits only, 0 in NOP flits
+   * - H[25:24]
+     - ACK/NAK type
+     - 0 none, 1 ACK, 2 NAK, 3 reserved and ignored
+   * - H[35:26]
+     - ACK/NAK sequence number
+     -
+   * - H[36]
+     - NAK generation
+     - the sender's current generation, in ACK and NAK alike
+   * - H[47:37]
+     - reserved
+     - sent as 0, ignored on receive
+
+The ACK/NAK field is H[36:24], in bytes 3 and 4. Bytes of the payload beyond the length and reserved bits are sent
+as 0.
+
+Lanes
+~~~~~
+
+Byte j of a beat travels on lane j mod 32, in the lane's low byte for j below 32 and in its high byte otherwise.
+Lanes 0 to 15 form module 0 and lanes 16 to 31 module 1. Lane l of module m is ``rx_dataM[16l+15:16l]`` and
+``tx_dataM[16l+15:16l]``, so ``tx_data0[16l+7:16l]`` carries byte l and ``tx_data0[16l+15:16l+8]`` byte l+32, while
+``tx_data1`` carries bytes 16+l and 48+l.
+
+CRC
+~~~
+
+The CRC is CRC-64/WE: polynomial 0x42F0E1EBA9EA3693, initial value all ones, no reflection, final XOR with all ones.
+Bytes 0 to 241 are taken in order, each most significant bit first. The check value of the ASCII string
+"123456789" is 0x62EC59E3F1A4F00A. Byte 242 holds CRC bits 63 to 56 and byte 249 bits 7 to 0.
+
+FEC
+~~~
+
+Byte b belongs to interleave i = b mod 3. Interleave 0 holds 86 bytes and interleaves 1 and 2 hold 85 each. Each
+interleave is a shortened Reed-Solomon code over GF(2^8) with the primitive polynomial x^8+x^4+x^3+x^2+1 (0x11D)
+and alpha = 0x02. The symbol position of byte b is p(b) = (last - b) / 3, where last is 255, 253 and 254 for
+interleaves 0, 1 and 2, so the highest byte of each interleave is position 0. The generator polynomial has the roots
+alpha^0 and alpha^1. The check bytes stand at positions 1 and 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interleave
+     - bytes
+     - position 1
+     - position 0
+   * - 0
+     - 0, 3, ... 255
+     - 252
+     - 255
+   * - 1
+     - 1, 4, ... 253
+     - 250
+     - 253
+   * - 2
+     - 2, 5, ... 254
+     - 251
+     - 254
+
+The encoder chooses the two check bytes so that both syndromes S0 = sum of c(b) and S1 = sum of c(b) alpha^p(b)
+are zero over the interleave. The check bytes cover the header, payload and CRC bytes.
+
+The decoder computes S0 and S1 of each interleave.
+
+- Both zero: no error.
+- Both non-zero: the error position is p = (log S1 - log S0) mod 255. If p is below the interleave's length, the
+  byte at p is corrected by XOR with S0. Otherwise the interleave is uncorrectable.
+- Exactly one zero: uncorrectable.
+
+A flit is uncorrectable when any interleave is. With correction disabled (``CTRL.correct_enable`` = 0) any non-zero
+syndrome makes the flit uncorrectable. Two errors in one interleave can be miscorrected; the CRC then fails.
+
+SEC-DED
+~~~~~~~
+
+Each 64-bit group g of a host word gets check byte ``host_ecc[8g+7:8g]``. Data bit d of the group has the column
+col(d): the 56 eight-bit values of weight 3 in ascending order for d = 0 to 55, then the eight smallest values of
+weight 5 in ascending order for d = 56 to 63. Check bit r is the XOR of the data bits d whose column has bit r set.
+This is a Hsiao code: every column has odd weight, so a single error is corrected and a double error detected by
+the receiver.
+
+Payload stream
+~~~~~~~~~~~~~~
+
+Protocol words are 64 bytes, with byte b in ``pl_data[8b+7:8b]``. The words of the protocol port form one byte
+stream, word w holding stream bytes 64w to 64w+63. Payload flits carry the stream in order. A payload flit with
+length L carries 4L stream bytes in bytes 6 to 6+4L-1. Its first-word offset is the smallest k, in dwords, for which
+the stream byte in payload dword k is the first byte of a word. The host port delivers the same stream, word for
+word, with ``host_data[8b+7:8b]`` holding byte b.
+
+A payload flit is full (59 dwords) when enough words are waiting. A shorter flit is sent only when the protocol port
+has accepted no word for four cycles, so a short transfer does not wait for more words. How the stream is cut into
+flits is otherwise free; verification checks the stream and not the cut.
+
+Link rules
+----------
+
+Slots
+~~~~~
+
+The core domain has one free-running slot counter of four cycles. Each TX slot carries a whole flit with
+``tx_valid0`` and ``tx_valid1`` high for its four beats, or is empty with both valids low for four cycles. The first
+valid beat after an empty slot is beat 0. A receive slot holds a flit when ``rx_align`` reads a whole flit from both
+elastic buffers at its start.
+
+The transmitter sends a flit in every slot while the link is up, a NOP flit when it has nothing else, with one
+exception for clock compensation: a slot is sent empty when its paired receive slot held no flit and no empty slot
+was sent in the 4,095 slots before it. The paired receive slot is the one whose ACK/NAK falls into this TX slot
+(see Pipeline). Both ends follow the same rule. The end with the faster clock sees its elastic buffer run short, so it
+gets receive slots without a flit at about the rate at which the far end's buffer needs an empty slot. One empty
+slot in 4,096 covers 244 ppm each way. Because the empty slot only replaces a slot that had nothing to answer, the
+latency limit holds for every flit.
+
+Sequence numbers and acknowledgement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Payload flits carry a 10-bit sequence number that starts at 0 after a link reset and counts modulo 1,024. NOP flits
+carry none and are never stored for replay. Every flit carries the ACK/NAK field of the receiver.
+
+The receiver keeps the expected sequence number E, a NAK-pending flag and a generation bit G. For each receive
+slot that holds a flit while the link is up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - received flit
+     - action
+   * - FEC uncorrectable or CRC bad
+     - discard; if no NAK is pending, set it and invert G
+   * - good NOP
+     - use its ACK/NAK field
+   * - good payload, sequence E, queue has room
+     - queue it, E = E + 1, clear NAK pending, use its ACK/NAK field
+   * - good payload, sequence E, queue full
+     - discard as for an error, use its ACK/NAK field
+   * - good payload, sequence ahead of E (1 to 511 ahead)
+     - discard as for an error, use its ACK/NAK field
+   * - good payload, sequence behind E (1 to 512 behind)
+     - discard as a duplicate, no new NAK, use its ACK/NAK field
+
+The outgoing field is NAK with E and G while a NAK is pending, ACK with E-1 and G otherwise, and type none until the
+first payload flit is queued or the first NAK is set after a link reset. A duplicate is therefore answered by the
+current ACK, or by the unchanged NAK, and never by a new NAK. A flit carries one ACK/NAK field, so it cannot carry an
+ACK and a NAK together. A NAK with sequence n also acknowledges every flit up to n-1.
+
+The transmitter keeps the oldest unacknowledged sequence A, the next new sequence N and the generation of the last
+NAK acted on. The replay buffer holds flits A to N-1, at most 64.
+
+- ACK n, with n from A to N-1: A = n+1.
+- NAK n, with n from A to N: A = n. If its generation differs from the last one acted on, the generation is recorded
+  and go-back-N starts at n, unless n = N.
+- A field outside these ranges is stale and ignored.
+- A new payload flit is sent only when fewer than 64 flits are unacknowledged and no replay is running.
+- A replay sends flits n to N-1 in consecutive slots from the replay buffer, ahead of any new flit. A NAK of a new
+  generation during a replay restarts it at its own n. A NAK of the same generation changes only A.
+- The replay timer counts slots while A differs from N. It restarts when A advances or a replay starts, and when it
+  reaches ``REPLAY_TIMEOUT`` it starts a replay at A. A timeout of 0 turns the timer off.
+
+A lost NAK is covered by the NAK in every later flit, whose generation is still new to the far end. A lost ACK is
+covered by the next one, since ACKs are cumulative. A replayed flit that is lost again leaves the receiver's NAK
+pending with an old generation, and the replay timer then recovers.
+
+Link reset
+~~~~~~~~~~
+
+A core reset starts a link reset, and either end takes part in one when it sees a run of at least 8 consecutive
+receive slots without a flit. Clock compensation never leaves more than one slot empty in a row, so 8 empty slots
+only come from a reset.
+
+Each end is in one of three link states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - TX slots
+     - received flits
+     - leaves when
+   * - reset
+     - valids low
+     - ignored
+     - the synchronised core reset ends, to quiet as initiator
+   * - quiet, initiator
+     - empty
+     - discarded
+     - 16 empty slots sent and 8 consecutive empty receive slots seen in this state, to up
+   * - quiet, responder
+     - empty
+     - discarded
+     - 16 empty slots sent and a flit received in this state, to up
+   * - up
+     - flits
+     - handled as above
+     - a new run of 8 empty receive slots, to quiet as responder
+
+A run of empty receive slots that started before the first flit received in the up state belongs to the link reset
+just finished and is not a new one. Entering the quiet state clears both sequence numbers, the NAK-pending flag, both
+generations, the replay buffer's contents and the replay timer, and discards a flit being queued. Flits that were
+not acknowledged before a link reset are lost. Protocol words already accepted but not yet sent stay in the TX
+packer and are sent after the link is up.
+
+The responder keeps sending empty slots until the initiator's first flit, so a core reset of any length is answered:
+the initiator sees the empty slots whenever its reset ends. When both ends reset together both are initiators, and
+each leaves quiet once it has sent 16 and seen 8 empty slots.
+
+An elastic buffer makes a flit visible to the read side only when all four of its beats are written. A beat 0 that
+arrives before beat 3 of the flit under way drops that partial flit. When one buffer has held a whole flit for two
+slots while the other held none, ``rx_align`` discards that flit. A flit whose two halves were cut by a reset on
+different beats is therefore drained during the empty slots of the link reset, and the modules are paired again from
+the first flit after it. The skew between the modules is well under one slot, so a flit of normal traffic never waits
+alone that long.
+
+The first flit queued after a core reset, a link reset or a host reset is marked for the host packer (see Host side).
+
+Pipeline and latency
+--------------------
+
+All core-domain units step on the one slot counter, so the phase between a receive slot and a TX slot is fixed.
+Cycle 0 is the cycle in which beat 3 of a received flit stands in the elastic buffer read register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - receive and replay path
+   * - -3
+     - beat 0, which holds the header, in the EB read register
+   * - 0
+     - beat 3 in the EB read register, last syndrome term
+   * - 1
+     - syndromes complete, log lookup
+   * - 2
+     - error positions and values
+   * - 3
+     - correction pattern registered, beat 0 corrected at staging stage 6
+   * - 4
+     - corrected header registered, sequence check prepared
+   * - 4 to 6
+     - beats 1 to 3 corrected
+   * - 7
+     - CRC complete and compared
+   * - 8
+     - ACK/NAK decision, NAK sequence compare drives the replay address
+   * - 9
+     - ACK/NAK register loaded, replay macro read
+   * - 10
+     - ACK/NAK in beat 0 in the TX output register, or the first replayed beat there
+
+Beat 0 of every TX slot enters the TX output register at cycle 10 modulo 4. From a flit's last beat in the EB read
+register to its ACK/NAK, or to the first replayed beat, at the TX output register is 10 cycles, within the limit of
+10. The sequence compare that selects the replay address takes the one cycle 8.
+
+- ``FEC_DEPTH`` is 6. At 4 or 5 the correction is not ready when beat 0 leaves staging, so a flit that needs
+  correction is held one slot and misses the limit. At 7 or 8 the CRC completes too late. The parameter stays for
+  derivatives, which must move the TX slot phase.
+- Each beat of a new flit is written to the replay macros one cycle before it enters the TX output register, and a
+  replayed beat is read one cycle before. A slot is either new or replayed, so the single port never sees a read and
+  a write in one cycle.
+- ``tx_merge`` writes the ACK/NAK field into beat 0 as the last logic ahead of the TX output register, and corrects
+  CRC and FEC bytes of beat 3 three cycles later by the linear contribution of the field. The replay buffer keeps
+  flits with an empty field, so a replayed flit carries the current ACK/NAK.
+- The corrected beats pass one more register ahead of the delivery queue's write port, so a flit is committed or
+  discarded before the next flit's first beat is written.
+
+Host side
+---------
+
+The delivery queue holds 32 flits of four beats. The core side writes each payload flit that is in sequence, commits
+it when it is good, and otherwise writes the next flit over it. NOP flits, duplicates and flits that arrive out of
+sequence are never written. When the queue has no free flit, a flit in sequence is discarded and NAKed, so nothing is
+lost; the protocol layer's credits are expected to keep the queue from filling.
+
+The host side reads one beat per ``host_clk`` cycle. ``host_packer`` takes the payload bytes of each flit in order,
+joins them into 64-byte words, adds the check bytes and offers each word on ``host_data`` with ``host_valid`` until
+``host_ready`` is seen. A word offered is never withdrawn or changed before it is taken, except by a host reset.
+
+The host side drains one beat per host cycle, the rate at which full-rate traffic fills the queue, so a backlog
+left by host back-pressure drains only in NOP and empty slots.
+
+At a marked flit, ``host_packer`` drops the bytes of the partial word it holds (a word already offered is kept),
+and drops the flit's bytes ahead of its first-word offset. A marked flit with no first word present is dropped
+whole, and the mark passes to the next flit. No word is ever joined from bytes on both sides of a reset.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - ``core_clk``
+     - PHY PLL, south edge
+     - 1.0 ns
+     - EB read, FEC, CRC, replay, TX, delivery queue write
+   * - ``rx_clk0``, ``rx_clk1``
+     - forwarded, south edge
+     - 1.0 ns
+     - capture and EB write of each module
+   * - ``host_clk``
+     - fabric PLL, north edge
+     - 1.0 ns
+     - delivery queue read, host packer
+   * - ``apb_clk``
+     - west edge
+     - 10 ns
+     - APB registers
+
+All five clocks are asynchronous to each other. The crossings are the Gray pointers of the three two-clock buffers,
+the reset synchronisers, the configuration handshake from ``apb_clk`` to ``core_clk`` and the counter snapshot
+handshake back.
+
+Resets
+~~~~~~
+
+``core_rst_n``, ``host_rst_n`` and ``apb_rst_n`` are active low and asynchronous at the pins. Each domain has a reset
+synchroniser of two flops with an asynchronous clear, which asserts at once, even with its clock stopped, and releases
+after two edges of its clock. The logic behind it uses the synchronised reset synchronously. Datapath registers have no
+reset. The port handshakes (``pl_ready``, ``host_valid``, ``tx_valid0``, ``tx_valid1``, ``apb_pready``) are gated by
+the synchronised reset, so no port accepts a transfer from the first edge after its reset pin falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - what it does
+     - minimum length
+   * - ``core_rst_n``
+     - resets the core domain, both receive domains and the host-side pointers of the delivery queue; starts a link
+       reset; the APB domain sets its core-in-reset flag at once
+     - 8 ns
+   * - ``host_rst_n``
+     - resets the host domain and its queue pointers; while it lasts the core side treats the queue as flushed, and
+       good flits in sequence are acknowledged and discarded, so the link stays up
+     - 8 ns
+   * - ``apb_rst_n``
+     - returns the configuration to its defaults, which are the operating values, and sends it to the core domain
+       again when it ends
+     - 40 ns
+
+The minimum lengths cover four cycles of every clock that the reset reaches and the two-edge release. A core reset
+with a receive clock stopped still resets that receive domain: its synchroniser asserts at once, the core side ignores
+that buffer's write pointer until the receive domain reports that it has left reset, and the receive logic clears at
+the first two edges after its clock restarts.
+
+``apb_regs`` keeps a core-in-reset flag. While it is set, an access to a core-domain register completes at once with
+``apb_pslverr`` and read data 0, and a pending handshake is cancelled. When either the core reset or the APB reset
+ends, the whole configuration is sent to the core again, so both domains hold the same values. Until the copy arrives
+the core domain uses the default configuration.
+
+Modes
+~~~~~
+
+The modes are ``func`` and ``shift``. In ``shift`` the tester drives one 100 MHz test clock ``test_clk`` on all five
+clock pins, with ``test_mode`` and ``scan_en`` high. Clock gates are enabled through their test pins, and the reset
+synchronisers are bypassed so the reset pins act directly. Each scan chain stays in one clock domain and one edge, so
+no lockup latch is needed, and the falling-edge capture flops stand at the head of each receive chain.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - macro
+     - count
+     - wrapper
+     - organisation
+   * - replay buffer
+     - fakeram_256x128, 16.72 x 84.0 um
+     - 4
+     - ``ram_sp_256x128``
+     - macro k holds lanes 8k to 8k+7 of each beat, address = sequence mod 64 and beat
+   * - elastic buffers
+     - fakeregfile_64x64, 8.36 x 28.0 um
+     - 8
+     - ``ram_2c_64x64``
+     - macro k of module m holds lanes 4k to 4k+3 of the module, 64 beats
+   * - delivery queue
+     - fakeregfile_128x64, 8.36 x 33.6 um
+     - 8
+     - ``ram_2c_128x64``
+     - macro k holds lanes 4k to 4k+3, 32 flits of four beats
+
+The platform's models for these macros are not usable, so the project has its own behavioural models. Read data
+appear one clock edge after the read address. The macros have a typical view only, so figures that depend on them
+are estimates.
