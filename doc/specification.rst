@@ -103,7 +103,7 @@ The header is a 48-bit field H with H[8b+7:8b] in byte b.
      - offset within the payload of the first protocol word that starts in this flit
    * - H[12]
      - first-word present
-     - 1 when a protocol word starts within the payload length
+     - 1 when a protocol word starts within the payload length; the offset is 0 when it is 0
    * - H[13]
      - reserved
      - sent as 0, ignored on receive
@@ -180,8 +180,11 @@ The decoder computes S0 and S1 of each interleave.
   byte at p is corrected by XOR with S0. Otherwise the interleave is uncorrectable.
 - Exactly one zero: uncorrectable.
 
-A flit is uncorrectable when any interleave is. With correction disabled (``CTRL.correct_enable`` = 0) any non-zero
-syndrome makes the flit uncorrectable. Two errors in one interleave can be miscorrected; the CRC then fails.
+A flit is uncorrectable when any interleave is, and corrected when it is not uncorrectable and at least one interleave
+was corrected. The interleaves are decoded on their own, so an uncorrectable flit may still have some bytes changed;
+it is discarded either way. With correction disabled (``CTRL.correct_enable`` = 0) any non-zero
+syndrome makes the flit uncorrectable and no byte is changed. Two errors in one interleave can be miscorrected, and
+the CRC then fails unless the damage lies only in that interleave's check bytes, where it is harmless.
 
 SEC-DED
 ~~~~~~~
@@ -501,3 +504,103 @@ Memories
 The platform's models for these macros are not usable, so the project has its own behavioural models. Read data
 appear one clock edge after the read address. The macros have a typical view only, so figures that depend on them
 are estimates.
+
+Floorplan
+---------
+
+The block is a 5:1 strip along the die edge, with the PHY to the south and the chiplet fabric to the north. Receive
+capture, TX data and ``core_clk`` enter on the south edge in the PHY's lane order. The protocol and host ports are on
+the north edge, and APB and test on the west edge. Routing uses M1 to M7.
+
+The replay macros are 84.0 um tall and stand as full-height columns, so they set the core height. With a halo of
+four rows (1.08 um) above and below, the core is 86.16 um, rounded up to 320 rows of 0.27 um, which is 86.4 um. A
+5:1 die with a margin of about 1.1 um on each side is then about 443 x 88.6 um, and the core about 440.8 x 86.4 um,
+or about 38,100 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - 4 x fakeram_256x128 (16.72 x 84.0)
+     - 5,618
+   * - 8 x fakeregfile_64x64 (8.36 x 28.0)
+     - 1,873
+   * - 8 x fakeregfile_128x64 (8.36 x 33.6)
+     - 2,247
+   * - macros
+     - 9,738
+   * - standard cells and taps at 53% of the core
+     - about 10,450
+
+Utilisation counts standard cells without fill and decap, taps and macros over the core, on the final layout. The
+cell area at synthesis grows by scan, the clock trees and repair, so the final figure should lie close to 53%. A
+shortfall is recorded, and no cell is added to close it.
+
+West to east the strip holds:
+
+- a strip of about 15 um for APB, test and reset logic, with the west pins
+- replay macros 0 and 1, facing a shared pin channel
+- the module 0 band, 16 lanes with ``rx_clk0``, ``rx_valid0`` and ``tx_valid0`` at its centre
+- a centre channel where ``core_clk`` and ``core_rst_n`` enter
+- the module 1 band, laid out like module 0
+- replay macros 2 and 3, facing a shared pin channel
+
+The macros block M1 to M4, so only M5 and M6 cross them. The replay macros stand at the ends of the strip, so the
+centre stays open for the packers and the CRC and syndrome trees, whose 512-bit buses cross the strip.
+
+Inside each module band the south rows hold the capture, retime and TX output registers under their own lanes. The
+four elastic buffer macros stand above them, each over its four lanes, with pins facing the logic. The four delivery
+queue macros of the band stand along the north edge over the same lanes. FEC staging and correction are sliced by
+lane in the middle rows. On the south edge each lane's 16 receive pins are followed by its 16 transmit pins, in lane
+order. On the north edge the pins run in byte order, each 64-bit group of ``pl_data`` next to the same group of
+``host_data`` and its ``host_ecc`` byte.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - tree
+     - insertion
+     - skew
+   * - ``rx_clk0``, ``rx_clk1``
+     - balanced trunk along the band's south rows, from the band's centre pin
+     - at most 350 ps, about 250 ps planned
+     - at most 30 ps within each lane's 16 capture flops, 80 ps across a module
+   * - ``core_clk``
+     - from the centre channel over the whole strip; the macros' clock pins join the register tree after CTS
+     - at most 350 ps
+     - at most 80 ps
+   * - ``host_clk``
+     - from the centre of the north edge over the north rows
+     - at most 350 ps
+     - at most 80 ps
+   * - ``apb_clk``
+     - west strip
+     - not limited
+     - not limited
+
+The receive data are captured on the falling edge of the forwarded clock. The data at the pins are stable from
+0.4 ns after a rising edge to 0.1 ns after the next, so the centre of the eye lies 0.75 ns after the edge. A falling
+edge capture (0.5 ns) with about 0.25 ns of insertion samples near that centre, with about 0.25 ns of setup and hold
+margin each before uncertainty and variation. A rising-edge capture would need about 0.2 ns of delay on each of the
+514 inputs to meet hold.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails, M5 and M6 straps, and M7 straps as the block's supply pins. M5 straps cross each macro
+to reach its M4 supply pins. Static drop is at most 3% of the supply on each rail. For the drop analysis each
+fakeram_256x128 counts 3 mW and each fakeregfile 1.5 mW.
+
+Budgets
+-------
+
+- SLVT cells are at most 25% of all cells, so the CRC and syndrome trees start in RVT and LVT.
+- The plan counted about 50,000 cells, about 12,700 of them registers (3,072 of these the FEC staging), and about
+  9,200 um2 of standard cells at synthesis. The measured figures are in the run records.
+- Clock uncertainty is 30 ps for setup and 10 ps for hold, with 5% OCV on cells and nets and 10% on the macros,
+  which have a typical view only.
