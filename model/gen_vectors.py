@@ -18,6 +18,8 @@ STATUS_UNCORRECTABLE_NO_CORRECTION = 8
 
 
 def hex_line(value, bits):
+    if value >> bits:
+        raise ValueError(f"value wider than {bits} bits")
     return format(value, f"0{bits // 4}x")
 
 
@@ -161,7 +163,7 @@ def fec_status(received):
 
 def secded_words(rng):
     ones = (1 << 512) - 1
-    words = [0, ones, int("01" * 256, 16), int("10" * 256, 16)]
+    words = [0, ones, int("01" * 64, 16), int("10" * 64, 16)]
     words += [1 << (64 * g + 8 * g) for g in range(8)]
     while len(words) < 64:
         words.append(rng.getrandbits(512))

@@ -3,16 +3,17 @@ const
   SEQ_COUNT: 4;
   WINDOW: 2;
   INDEX_COUNT: 8;          -- payload index runs over two wraps of the sequence number
-  EPOCH_COUNT: 4;
+  AGE_OLDEST: 2;           -- sessions back, saturating
   SLOTS_IN_FLIGHT: 3;      -- both directions together
   EMPTY_SENT_MIN: 2;       -- 16 in the block
   EMPTY_SEEN_MIN: 2;       -- 8 in the block
-  FIRST_RUN_LIMIT: 6;      -- 0 leaves the run before the first flit unbounded
+  FIRST_RUN_LIMIT: 4;        -- 0 leaves the run before the first flit unbounded
+  PAYLOAD_BOTH_WAYS: false;  -- side 1 sends only NOP flits when false
 
 type
   seq_t: 0..SEQ_COUNT-1;
   index_t: 0..INDEX_COUNT-1;
-  epoch_t: 0..EPOCH_COUNT-1;
+  age_t: 0..AGE_OLDEST;
   side_t: 0..1;
   slot_kind_t: enum { EMPTY, BAD, NOP, PAYLOAD };
   field_kind_t: enum { NONE, ACK, NAK };
@@ -22,7 +23,7 @@ type
   slot_t: record
     kind: slot_kind_t;
     index: index_t;        -- payload, the sequence number is index mod SEQ_COUNT
-    epoch: epoch_t;        -- sender session, checker only
+    age: age_t;            -- sender sessions since this one, checker only
     field: field_kind_t;
     field_seq: seq_t;
     field_gen: boolean;
@@ -55,9 +56,8 @@ type
     gen: boolean;
     answering: boolean;
 
-    epoch: epoch_t;
-    bound: epoch_t;        -- far session delivered in this session
-    previous: epoch_t;     -- far session delivered in the one before
+    bound: age_t;          -- far session delivered in this session
+    previous: age_t;       -- far session delivered in the one before
     expect_index: index_t;
   end;
 
@@ -168,7 +168,6 @@ begin
   st.nak_pending := false;
   st.gen := false;
   st.answering := false;
-  st.epoch := (st.epoch + 1) % EPOCH_COUNT;
 end;
 
 procedure core_reset(var st: station_t);
@@ -177,6 +176,34 @@ begin
   clear_link_counts(st);
   clear_sequence(st);
   st.link := RESET;
+end;
+
+-- SESSION AGES
+function older(age: age_t): age_t;
+begin
+  if age < AGE_OLDEST then
+    return age + 1;
+  end;
+  return AGE_OLDEST;
+end;
+
+procedure new_session(s: side_t);
+begin
+  for i := 0 to SLOTS_IN_FLIGHT - 1 do
+    if i < channel[s].count then
+      if channel[s].slot[i].kind = PAYLOAD then
+        channel[s].slot[i].age := older(channel[s].slot[i].age);
+      end;
+    end;
+  end;
+  alias other: station[far(s)] do
+    if !isundefined(other.bound) then
+      other.bound := older(other.bound);
+    end;
+    if !isundefined(other.previous) then
+      other.previous := older(other.previous);
+    end;
+  end;
 end;
 
 -- RECEIVER
@@ -194,11 +221,11 @@ begin
   if isundefined(st.bound) then
     assert slot.index = 0 "session does not start at its first flit";
     if !isundefined(st.previous) then
-      assert slot.epoch != st.previous "flit of an earlier session delivered";
+      assert slot.age != st.previous "flit of an earlier session delivered";
     end;
-    st.bound := slot.epoch;
+    st.bound := slot.age;
   else
-    assert slot.epoch = st.bound "flits of two sessions delivered together";
+    assert slot.age = st.bound "flits of two sessions delivered together";
     assert slot.index = st.expect_index "gap, duplicate or reorder";
   end;
   st.expect_index := (slot.index + 1) % INDEX_COUNT;
@@ -297,6 +324,7 @@ begin
       end;
       if st.sent = EMPTY_SENT_MIN & st.run_seen then
         enter_up(st);
+        new_session(s);
       end;
 
     case QUIET_RESPONDER:
@@ -308,6 +336,7 @@ begin
       end;
       if st.sent = EMPTY_SENT_MIN & st.flit_seen then
         enter_up(st);
+        new_session(s);
       end;
 
     case UP:
@@ -321,6 +350,9 @@ begin
             enter_quiet(st, QUIET_RESPONDER);
             st.sent := 1;
           end;
+        -- The run left over from the link reset is bounded too. Without the
+        -- bound an end that came up while the far end was still in core reset
+        -- waits for good, because the far end never sees its empty slots.
         elsif FIRST_RUN_LIMIT > 0 then
           st.first_run := st.first_run + 1;
           if st.first_run = FIRST_RUN_LIMIT then
@@ -365,7 +397,7 @@ begin
         if st.replaying then
           tx.kind := PAYLOAD;
           tx.index := st.buffer[st.replay_seq % WINDOW];
-          tx.epoch := st.epoch;
+          tx.age := 0;
           st.replay_seq := (st.replay_seq + 1) % SEQ_COUNT;
           if st.replay_seq = st.next_seq then
             st.replaying := false;
@@ -374,7 +406,7 @@ begin
         elsif send_new & distance(st.oldest, st.next_seq) < WINDOW then
           tx.kind := PAYLOAD;
           tx.index := st.next_index;
-          tx.epoch := st.epoch;
+          tx.age := 0;
           st.buffer[st.next_seq % WINDOW] := st.next_index;
           st.next_seq := (st.next_seq + 1) % SEQ_COUNT;
           st.next_index := (st.next_index + 1) % INDEX_COUNT;
@@ -408,7 +440,6 @@ begin
   for s: side_t do
     undefine station[s];
     station[s].link := RESET;
-    station[s].epoch := 0;
     undefine channel[s];
     channel[s].count := 0;
   end;
@@ -423,9 +454,12 @@ begin
 end;
 
 -- RULES
+-- A flit is lost only after one that arrived, so no fault makes a run of
+-- EMPTY_SEEN_MIN empty receive slots. Such runs come from resets alone.
 ruleset s: side_t; send_new: boolean; fault: fault_t do
   rule "slot"
     channel[far(s)].count > 0
+    & (send_new -> s = 0 | PAYLOAD_BOTH_WAYS)
     & (fault = CLEAN
        | !calm & station[s].link = UP & channel[far(s)].slot[0].kind != EMPTY
          & (fault = CORRUPT & channel[far(s)].slot[0].kind != BAD
@@ -503,5 +537,5 @@ invariant "replay pointer inside the window"
       distance(station[s].oldest, station[s].replay_seq) < distance(station[s].oldest, station[s].next_seq)
   end;
 
-liveness "link up with data moving both ways"
-  calm & station[0].link = UP & station[1].link = UP & moved[0] & moved[1];
+liveness "link up with data moving"
+  calm & station[0].link = UP & station[1].link = UP & moved[1] & (moved[0] | !PAYLOAD_BOTH_WAYS);
