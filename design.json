@@ -1,6 +1,34 @@
 {
   "top": "frt",
-  "files": [],
+  "files": [
+    "rtl/frt_codec_pkg.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/clock_gate.sv",
+    "rtl/ram_sp_256x128.sv",
+    "rtl/ram_2c_64x64.sv",
+    "rtl/ram_2c_128x64.sv",
+    "rtl/crc64_step.sv",
+    "rtl/fec_syndrome_step.sv",
+    "rtl/secded_encoder.sv",
+    "rtl/flit_encoder.sv",
+    "rtl/slot_counter.sv",
+    "rtl/rx_capture.sv",
+    "rtl/elastic_buffer.sv",
+    "rtl/rx_align.sv",
+    "rtl/fec_decoder.sv",
+    "rtl/crc_check.sv",
+    "rtl/replay_buffer.sv",
+    "rtl/flit_builder.sv",
+    "rtl/replay_ctrl.sv",
+    "rtl/tx_merge.sv",
+    "rtl/tx_packer.sv",
+    "rtl/delivery_queue.sv",
+    "rtl/host_packer.sv",
+    "rtl/apb_regs.sv",
+    "rtl/core_regs.sv",
+    "rtl/frt.sv"
+  ],
   "inc": [],
   "clocks": [
     {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},

@@ -4,7 +4,6 @@
 const
   SLOT: 4;
   AGE_HEADER: 4;           -- corrected header registered, sequence check prepared
-  AGE_CRC: 7;
   AGE_DECISION: 8;         -- ACK/NAK decision, NAK compare drives the replay address
   AGE_ACKNAK: 9;           -- ACK/NAK register loaded, replay macro read
   AGE_TX: 10;              -- TX output register
@@ -14,7 +13,7 @@ const
   TX_PHASE: AGE_TX % SLOT; -- beat 0 of every TX slot enters the TX output register
   REPLAY_MAX: 3;
   EMPTY_GAP: 2;            -- TX slots between two empty slots, 4,095 in the block
-  EMPTY_WAITS_FOR_REPLAY: true;
+  EMPTY_PAUSES_REPLAY: true;
 
 type
   phase_t: 0..SLOT-1;
@@ -27,7 +26,6 @@ type
     held: boolean;
     tag: tag_t;
     written: boolean;                    -- in sequence, written into the delivery queue
-    good: boolean;
     nak_new: boolean;                    -- carries a NAK of a new generation
   end;
 
@@ -93,11 +91,11 @@ end;
 -- ONE CORE CYCLE
 -- A receive slot is drawn only at phase 0 and the TX inputs only at the
 -- decision cycle, so the other cycles take the all-false parameters.
-ruleset held: boolean; written: boolean; good: boolean; nak_new: boolean;
+ruleset held: boolean; written: boolean; nak_new: boolean;
         head_ready: boolean; timer: boolean; length: 1..REPLAY_MAX do
   rule "cycle"
     ((phase + 1) % SLOT != 0 -> !held & !head_ready & !timer & length = 1)
-    & (!held -> !written & !good & !nak_new)
+    & (!held -> !written & !nak_new)
     & (!nak_new & !timer -> length = 1)
   ==>
   var
@@ -125,7 +123,6 @@ ruleset held: boolean; written: boolean; good: boolean; nak_new: boolean;
         stage[0].held := true;
         stage[0].tag := next_tag;
         stage[0].written := written;
-        stage[0].good := good;
         stage[0].nak_new := nak_new;
       end;
       next_tag := (next_tag + 1) % 4;
@@ -173,9 +170,12 @@ ruleset held: boolean; written: boolean; good: boolean; nak_new: boolean;
       end;
       owed := replay_left > 0;
 
+      -- An empty slot can fall inside a replay that is already running or was
+      -- started by the timer. The replay holds its pointer for that slot and
+      -- goes on in the next one, so the far buffer still gets its empty slot.
       undefine chosen;
-      if !paired.held & empty_gap = EMPTY_GAP & (!EMPTY_WAITS_FOR_REPLAY | !owed) then
-        assert !owed "empty slot takes a replay slot";
+      if !paired.held & empty_gap = EMPTY_GAP then
+        assert EMPTY_PAUSES_REPLAY | !owed "empty slot inside a replay";
         chosen.kind := EMPTY;
         empty_gap := 0;
       else

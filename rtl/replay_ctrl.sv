@@ -1,0 +1,602 @@
+// Link state, sequence check, ACK/NAK and go-back-N replay for one UCIe link.
+module replay_ctrl (
+  input  logic          clk,
+  input  logic          rst,
+  input  logic [1:0]    slot_phase,
+
+  // receive path
+  input  logic          rx_flit,
+  input  logic [511:0]  fec_beat,
+  input  logic          fec_flit,
+  input  logic          fec_corrected,
+  input  logic          fec_uncorrectable,
+  input  logic          crc_ok,
+
+  // delivery queue
+  input  logic          dq_full,
+  input  logic          dq_host_in_reset,
+  output logic          dq_write,
+  output logic          dq_mark,
+  output logic          dq_commit,
+
+  // TX packer head
+  input  logic          tx_head_valid,
+  input  logic [5:0]    tx_head_len,
+  input  logic [3:0]    tx_head_offset,
+  input  logic          tx_head_present,
+  input  logic [1887:0] tx_head_payload,
+  output logic          tx_take,
+  output logic          link_up,
+
+  // to tx_merge
+  output logic [511:0]  tx_beat,
+  output logic          tx_flit,
+  output logic [12:0]   tx_acknak,
+
+  input  logic [11:0]   cfg_replay_timeout,
+  output logic [7:0]    events,
+  output logic [1:0]    status_link_state,
+  output logic          status_nak_pending,
+  output logic [9:0]    status_expected,
+  output logic [9:0]    status_next,
+  output logic [6:0]    status_unacked
+);
+
+  localparam logic [1:0] LINK_RESET = 2'd0;
+  localparam logic [1:0] LINK_QUIET = 2'd1;
+  localparam logic [1:0] LINK_UP = 2'd2;
+
+  localparam logic [1:0] FIELD_ACK = 2'd1;
+  localparam logic [1:0] FIELD_NAK = 2'd2;
+
+  localparam int EMPTY_SENT_MIN = 16;
+  localparam int EMPTY_SEEN_MIN = 8;
+  localparam int FIRST_RUN_LIMIT = 32;    // empty receive slots in up before any flit
+  localparam int RESPONDER_WAIT = 64;     // empty slots a responder sends before it takes the lead
+  localparam int UP_SETTLE = 24;          // slots in up before a flit arms the link reset run
+
+  logic decide;                           // phase 0, cycle 8 of the paired receive slot
+
+  assign decide = (slot_phase == 2'd0);
+
+  // STATE
+  logic [1:0]  link_state;
+  logic        responder;
+  logic [6:0]  state_slots;               // slots in this link state, all empty in quiet
+  logic [6:0]  run_count;                 // consecutive empty receive slots
+  logic        run_seen;
+  logic        flit_seen;
+
+  logic [9:0]  expected;
+  logic [9:0]  expected_plus;
+  logic [9:0]  expected_minus;
+  logic        nak_pending;
+  logic        generation;
+  logic        answering;                 // field type is no longer none
+  logic        mark_pending;
+
+  logic [9:0]  oldest;
+  logic [9:0]  next;
+  logic        last_generation;
+  logic        replay_active;
+  logic [9:0]  replay_pointer;
+  logic [11:0] replay_timer;
+  logic [11:0] compensation_count;        // slots since the last empty slot sent
+
+  logic        slot_flit;
+  logic        slot_replay;
+  logic        slot_new;
+  logic [5:0]  slot_index;
+
+  // RECEIVE SLOT PRESENCE
+  logic rx_slot_early;                    // cycles 1 to 4
+  logic rx_slot;                          // cycles 5 to 8
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rx_slot_early <= 1'b0;
+      rx_slot <= 1'b0;
+    end else if (decide) begin
+      rx_slot_early <= rx_flit;
+      rx_slot <= rx_slot_early;
+    end
+  end
+
+  // LINK STATE NEXT
+  logic [6:0] run_after;
+  logic       run_seen_after;
+  logic       flit_seen_after;
+  logic [6:0] slots_after;
+  logic       go_up;
+  logic       go_quiet;
+  logic       enter_quiet;
+  logic       up_after;
+
+  always_comb begin
+    run_after = run_count;
+    if (rx_slot) begin
+      run_after = 7'd0;
+    end else if (run_count != 7'(FIRST_RUN_LIMIT)) begin
+      run_after = run_count + 7'd1;
+    end
+  end
+
+  assign run_seen_after = run_seen | (run_after >= 7'(EMPTY_SEEN_MIN));
+  assign slots_after = (state_slots == 7'(RESPONDER_WAIT)) ? state_slots : state_slots + 7'd1;
+
+  // In quiet a flit counts only after a run of empty slots, which shows that
+  // the far end has left its old session. Flits of that session can still be
+  // in flight when this end enters quiet, and taking one as the far end's
+  // first flit can make both ends alternate between up and quiet.
+  // In up the same holds for the first UP_SETTLE slots, whose flits may have
+  // been sent before the far end left the session this end just joined.
+  assign flit_seen_after = flit_seen
+                         | (rx_slot & ((link_state == LINK_UP) ? (state_slots >= 7'(UP_SETTLE)) : run_seen));
+
+  // Two responders would wait for each other after a one-way loss of 8 slots,
+  // so a responder that saw the run and waited RESPONDER_WAIT slots goes up.
+  assign go_up = (link_state == LINK_QUIET) & (slots_after >= 7'(EMPTY_SENT_MIN))
+               & (flit_seen_after | (run_seen_after & (~responder | (slots_after == 7'(RESPONDER_WAIT)))));
+
+  // A run that began before the first flit in up belongs to the link reset
+  // just finished. It is still cut off at FIRST_RUN_LIMIT, because a far end
+  // that reset again meanwhile waits as initiator for empty slots.
+  assign go_quiet = (link_state == LINK_UP)
+                  & (run_after == (flit_seen ? 7'(EMPTY_SEEN_MIN) : 7'(FIRST_RUN_LIMIT)));
+  assign enter_quiet = (link_state == LINK_RESET) | go_quiet;
+  assign up_after = ((link_state == LINK_UP) & ~go_quiet) | go_up;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_state <= LINK_RESET;
+      responder <= 1'b0;
+      state_slots <= 7'd0;
+      run_count <= 7'd0;
+      run_seen <= 1'b0;
+      flit_seen <= 1'b0;
+    end else if (decide) begin
+      if (enter_quiet) begin
+        link_state <= LINK_QUIET;
+        responder <= go_quiet;
+        state_slots <= {6'd0, go_quiet};
+        run_count <= 7'd0;
+        run_seen <= 1'b0;
+        flit_seen <= 1'b0;
+      end else if (go_up) begin
+        link_state <= LINK_UP;
+        state_slots <= 7'd0;
+        run_count <= 7'd0;
+        flit_seen <= 1'b0;
+      end else if (link_state == LINK_QUIET) begin
+        state_slots <= slots_after;
+        run_count <= run_after;
+        run_seen <= run_seen_after;
+        flit_seen <= flit_seen_after;
+      end else begin
+        state_slots <= slots_after;
+        run_count <= run_after;
+        flit_seen <= flit_seen_after;
+      end
+    end
+  end
+
+  // HEADER CAPTURE
+  logic [1:0]  header_type;
+  logic [9:0]  header_sequence;
+  logic        payload_now;
+  logic        in_sequence_now;
+  logic        room_now;
+  logic        accept;
+  logic        commit;
+
+  assign header_type = fec_beat[1:0];
+  assign header_sequence = fec_beat[23:14];
+  assign payload_now = (header_type == 2'd1);
+  assign room_now = ~dq_full | dq_host_in_reset;
+
+  // E moves in this same cycle when the previous flit is accepted.
+  assign in_sequence_now = accept ? (header_sequence == expected_plus) : (header_sequence == expected);
+
+  // The link state after this decision is prepared a cycle ahead, which keeps
+  // the counter compares off the path to the queue.
+  logic up_after_ready;
+
+  always_ff @(posedge clk) begin
+    up_after_ready <= up_after;
+  end
+
+  assign dq_write = decide & fec_flit & ~fec_uncorrectable & up_after_ready & payload_now & in_sequence_now
+                  & ~dq_full & ~dq_host_in_reset;
+  assign dq_mark = mark_pending & ~commit;
+
+  logic        flit_held;
+  logic        payload_held;
+  logic        uncorrectable_held;
+  logic        corrected_held;
+  logic [9:0]  sequence_held;
+  logic        in_sequence_held;
+  logic        room_held;
+  logic        written_held;
+  logic [1:0]  field_type;
+  logic [9:0]  field_sequence;
+  logic        field_generation;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flit_held <= 1'b0;
+      written_held <= 1'b0;
+    end else if (decide) begin
+      flit_held <= fec_flit;
+      written_held <= dq_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      payload_held <= payload_now;
+      uncorrectable_held <= fec_uncorrectable;
+      corrected_held <= fec_corrected;
+      sequence_held <= header_sequence;
+      in_sequence_held <= in_sequence_now;
+      room_held <= room_now;
+      field_type <= fec_beat[25:24];
+      field_sequence <= fec_beat[35:26];
+      field_generation <= fec_beat[36];
+    end
+  end
+
+  // PREPARED COMPARES
+  // Everything but crc_ok is known from cycle 5, so the cycle 8 decision only
+  // chooses between a good-flit and a bad-flit outcome prepared here.
+  logic [9:0]  sequence_offset;
+  logic [9:0]  field_offset;
+  logic [9:0]  pointer_offset;
+  logic [9:0]  unacked;
+  logic        ack_valid;
+  logic        nak_valid;
+  logic        nak_restart;
+  logic        nak_replay;
+  logic        field_moves;
+  logic [9:0]  field_oldest;
+  logic        pointer_bumped;
+  logic        timer_due;
+  logic        compensation_now;
+  logic        flit_out_now;
+  logic        timer_fire_good;
+  logic        active_good;
+  logic [9:0]  pointer_good;
+
+  assign sequence_offset = sequence_held - expected;
+  assign field_offset = field_sequence - oldest;
+  assign pointer_offset = replay_pointer - oldest;
+  assign unacked = next - oldest;
+
+  assign ack_valid = (field_type == FIELD_ACK) & (field_offset < unacked);
+  assign nak_valid = (field_type == FIELD_NAK) & (field_offset <= unacked);
+  assign nak_restart = nak_valid & (field_generation != last_generation);
+  assign nak_replay = nak_restart & (field_sequence != next);
+  assign field_moves = ack_valid | (nak_valid & (field_offset != 10'd0));
+  assign field_oldest = ack_valid ? field_sequence + 10'd1 : field_sequence;
+
+  // Acknowledged flits are skipped, so the replay pointer moves up with A.
+  assign pointer_bumped = replay_active & (ack_valid ? (pointer_offset <= field_offset)
+                                                     : nak_valid & (pointer_offset < field_offset));
+
+  assign timer_due = (cfg_replay_timeout != 12'd0) & (oldest != next)
+                   & ({1'b0, replay_timer} + 13'd1 >= {1'b0, cfg_replay_timeout});
+
+  assign compensation_now = (link_state == LINK_UP) & ~rx_slot & (compensation_count == 12'hFFF);
+  assign flit_out_now = (link_state == LINK_UP) & ~go_quiet & ~compensation_now;
+
+  assign timer_fire_good = timer_due & ~field_moves & ~nak_restart;
+  assign active_good = replay_active & ~(pointer_bumped & (field_oldest == next));
+  assign pointer_good = pointer_bumped ? field_oldest : replay_pointer;
+
+  logic        handle_ready;              // flit to handle in up, not uncorrectable
+  logic        flit_up_ready;
+  logic        ahead_ready;
+  logic        behind_ready;
+  logic        ack_ready;
+  logic        nak_ready;
+  logic        nak_restart_ready;
+  logic        field_moves_ready;
+  logic [9:0]  field_oldest_ready;
+  logic        timer_due_ready;
+  logic        flit_out_ready;
+  logic        replay_good_ready;
+  logic        start_good_ready;
+  logic [9:0]  replay_good_sequence;
+  logic        replay_bad_ready;
+  logic        start_bad_ready;
+  logic [9:0]  replay_bad_sequence;
+
+  always_ff @(posedge clk) begin
+    flit_up_ready <= flit_held & (link_state == LINK_UP);
+    handle_ready <= flit_held & ~uncorrectable_held & (link_state == LINK_UP);
+    ahead_ready <= ~sequence_offset[9] & (sequence_offset != 10'd0);
+    behind_ready <= sequence_offset[9];
+    ack_ready <= ack_valid;
+    nak_ready <= nak_valid;
+    nak_restart_ready <= nak_restart;
+    field_moves_ready <= field_moves;
+    field_oldest_ready <= field_oldest;
+    timer_due_ready <= timer_due;
+    flit_out_ready <= flit_out_now;
+
+    replay_good_ready <= nak_replay | timer_fire_good | (~nak_restart & active_good);
+    start_good_ready <= nak_replay | timer_fire_good;
+    if (nak_replay) begin
+      replay_good_sequence <= field_sequence;
+    end else if (timer_fire_good) begin
+      replay_good_sequence <= oldest;
+    end else begin
+      replay_good_sequence <= pointer_good;
+    end
+
+    replay_bad_ready <= flit_out_now & (timer_due | replay_active);
+    start_bad_ready <= flit_out_now & timer_due;
+    replay_bad_sequence <= timer_due ? oldest : replay_pointer;
+  end
+
+  // DECISION
+  logic        good;
+  logic        bad_flit;
+  logic        sequence_error;
+  logic        nak_set;
+  logic        duplicate;
+  logic        queue_drop;
+  logic        field_used;
+  logic        replay_now;
+  logic        replay_start;
+  logic [9:0]  replay_sequence;
+  logic [9:0]  replay_following;
+  logic        new_now;
+  logic        build_payload;
+
+  assign good = crc_ok & handle_ready;
+  assign bad_flit = flit_up_ready & ~good;
+  assign sequence_error = good & payload_held & ((in_sequence_held & ~room_held) | ahead_ready);
+  assign nak_set = (bad_flit | sequence_error) & ~nak_pending;
+  assign accept = decide & good & payload_held & in_sequence_held & room_held;
+  assign duplicate = good & payload_held & behind_ready;
+  assign queue_drop = good & payload_held & in_sequence_held & ~room_held;
+  assign commit = decide & written_held & crc_ok;
+  assign field_used = good;
+
+  assign replay_now = field_used ? replay_good_ready : replay_bad_ready;
+  assign replay_start = field_used ? start_good_ready : start_bad_ready;
+  assign replay_sequence = field_used ? replay_good_sequence : replay_bad_sequence;
+  assign replay_following = replay_sequence + 10'd1;
+  assign new_now = flit_out_ready & ~replay_now & build_payload;
+
+  // RECEIVER
+  logic       nak_after;
+  logic       generation_after;
+  logic       answering_after;
+  logic [9:0] acknak_sequence;
+
+  assign nak_after = ~accept & (nak_pending | nak_set);
+  assign generation_after = generation ^ nak_set;
+  assign answering_after = answering | accept | nak_set;
+  assign acknak_sequence = (nak_after | accept) ? expected : expected_minus;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      expected <= 10'd0;
+      expected_plus <= 10'd1;
+      expected_minus <= 10'h3FF;
+      nak_pending <= 1'b0;
+      generation <= 1'b0;
+      answering <= 1'b0;
+      tx_acknak <= 13'd0;
+    end else if (decide) begin
+      if (enter_quiet) begin
+        expected <= 10'd0;
+        expected_plus <= 10'd1;
+        expected_minus <= 10'h3FF;
+        nak_pending <= 1'b0;
+        generation <= 1'b0;
+        answering <= 1'b0;
+        tx_acknak <= 13'd0;
+      end else begin
+        if (accept) begin
+          expected <= expected_plus;
+          expected_plus <= expected_plus + 10'd1;
+          expected_minus <= expected;
+        end
+        nak_pending <= nak_after;
+        generation <= generation_after;
+        answering <= answering_after;
+        tx_acknak[12] <= generation_after;
+        tx_acknak[11:2] <= answering_after ? acknak_sequence : 10'd0;
+        tx_acknak[1:0] <= answering_after ? (nak_after ? FIELD_NAK : FIELD_ACK) : 2'd0;
+      end
+    end
+  end
+
+  // COMMIT AND MARK
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mark_pending <= 1'b1;
+      dq_commit <= 1'b0;
+    end else begin
+      dq_commit <= commit;
+      if (enter_quiet & decide | dq_host_in_reset) begin
+        mark_pending <= 1'b1;
+      end else if (commit) begin
+        mark_pending <= 1'b0;
+      end
+    end
+  end
+
+  // TRANSMITTER
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      oldest <= 10'd0;
+      next <= 10'd0;
+      last_generation <= 1'b0;
+      replay_active <= 1'b0;
+      replay_pointer <= 10'd0;
+      replay_timer <= 12'd0;
+    end else begin
+      if (decide) begin
+        if (enter_quiet) begin
+          oldest <= 10'd0;
+          next <= 10'd0;
+          last_generation <= 1'b0;
+          replay_active <= 1'b0;
+          replay_pointer <= 10'd0;
+          replay_timer <= 12'd0;
+        end else begin
+          if (field_used & (ack_ready | nak_ready)) begin
+            oldest <= field_oldest_ready;
+          end
+          if (field_used & nak_restart_ready) begin
+            last_generation <= field_generation;
+          end
+          if (new_now) begin
+            next <= next + 10'd1;
+          end
+
+          if (replay_now) begin
+            replay_active <= (replay_following != next);
+            replay_pointer <= replay_following;
+          end else if (field_used) begin
+            replay_active <= 1'b0;
+          end
+
+          if (replay_start | (field_used & field_moves_ready) | (oldest == next)
+              | (cfg_replay_timeout == 12'd0)) begin
+            replay_timer <= 12'd0;
+          end else if (~timer_due_ready) begin
+            replay_timer <= replay_timer + 12'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // TX SLOT
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_flit <= 1'b0;
+      slot_replay <= 1'b0;
+      slot_new <= 1'b0;
+      compensation_count <= 12'd0;
+    end else if (decide) begin
+      slot_flit <= flit_out_ready;
+      slot_replay <= replay_now;
+      slot_new <= new_now;
+      if (!flit_out_ready) begin
+        compensation_count <= 12'd0;
+      end else if (compensation_count != 12'hFFF) begin
+        compensation_count <= compensation_count + 12'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      slot_index <= replay_now ? replay_sequence[5:0] : next[5:0];
+    end
+  end
+
+  // REPLAY BUFFER ACCESS
+  // Reads and writes both address beat k at phase k, so a slot that is
+  // either new or replayed never needs the port twice in one cycle.
+  logic         read_enable;
+  logic         write_enable;
+  logic [7:0]   ram_address;
+  logic [511:0] read_data;
+  logic [511:0] store_beat;
+  logic [511:0] build_beat;
+
+  always_comb begin
+    if (decide) begin
+      read_enable = replay_now;
+      write_enable = new_now;
+      ram_address = {replay_now ? replay_sequence[5:0] : next[5:0], 2'd0};
+    end else begin
+      read_enable = slot_replay;
+      write_enable = slot_new;
+      ram_address = {slot_index, slot_phase};
+    end
+  end
+
+  replay_buffer buffer (
+    .clk           (clk),
+    .read_enable   (read_enable),
+    .write_enable  (write_enable),
+    .address       (ram_address),
+    .write_data    (store_beat),
+    .read_data     (read_data)
+  );
+
+  // FLIT BUILDER
+  flit_builder builder (
+    .clk             (clk),
+    .rst             (rst),
+    .slot_phase      (slot_phase),
+    .tx_head_valid   (tx_head_valid),
+    .tx_head_len     (tx_head_len),
+    .tx_head_offset  (tx_head_offset),
+    .tx_head_present (tx_head_present),
+    .tx_head_payload (tx_head_payload),
+    .tx_take         (tx_take),
+    .next_sequence   (next),
+    .window_open     (unacked[9:6] == 4'd0),
+    .sent_new        (decide & new_now),
+    .store_beat      (store_beat),
+    .build_beat      (build_beat),
+    .build_payload   (build_payload)
+  );
+
+  // TX MUX
+  assign tx_beat = slot_replay ? read_data : build_beat;
+
+  assign tx_flit = slot_flit;
+
+  // EVENTS AND STATUS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      events <= 8'd0;
+    end else begin
+      events <= 8'd0;
+      if (decide) begin
+        events[0] <= flit_held & (link_state != LINK_RESET) & corrected_held & ~uncorrectable_held;
+        events[1] <= flit_held & (link_state != LINK_RESET) & uncorrectable_held;
+        events[2] <= flit_held & (link_state != LINK_RESET) & ~uncorrectable_held & ~crc_ok;
+        events[3] <= nak_set;
+        events[4] <= replay_start;
+        events[5] <= duplicate;
+        events[6] <= queue_drop;
+        events[7] <= enter_quiet;
+      end
+    end
+  end
+
+  assign link_up = (link_state == LINK_UP);
+  assign status_link_state = link_state;
+  assign status_nak_pending = nak_pending;
+  assign status_expected = expected;
+  assign status_next = next;
+  assign status_unacked = unacked[6:0];
+
+  // LATENCY CHECKS
+  // The decision at cycle 8 must take the flit whose beat 3 was in the EB read
+  // register at cycle 0, and its field and first replayed beat leave at cycle 9.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (decide && link_state == LINK_UP) begin
+        assert (flit_held == rx_slot);
+      end
+      if (slot_phase == 2'd1 && link_state == LINK_UP) begin
+        assert (tx_acknak[12] == generation);
+        assert (tx_acknak[11:2] == (!answering ? 10'd0 : nak_pending ? expected : expected_minus));
+        assert (tx_acknak[1:0] == (answering ? (nak_pending ? FIELD_NAK : FIELD_ACK) : 2'd0));
+        assert (!events[4] || (tx_flit && slot_replay));
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,70 @@
+// Pairs the two elastic buffers into 512-bit receive beats on the slot grid.
+module rx_align (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic [1:0]   slot_phase,
+  input  logic         flit_ready0,
+  input  logic         flit_ready1,
+  input  logic [255:0] read_data0,
+  input  logic [255:0] read_data1,
+  output logic         flit_read,
+  output logic         flit_drop0,
+  output logic         flit_drop1,
+  output logic [511:0] rx_beat,
+  output logic         rx_flit
+);
+
+  // A flit seen alone at this many slot starts in a row is discarded at the last.
+  localparam logic [1:0] LONE_LIMIT = 2'd3;
+
+  // SLOT START
+  logic       slot_start;
+  logic       alone0;
+  logic       alone1;
+  logic [1:0] lone_count0;
+  logic [1:0] lone_count1;
+  logic       read_in_slot;
+
+  assign slot_start = slot_phase == 2'd2;
+  assign alone0 = flit_ready0 && !flit_ready1;
+  assign alone1 = flit_ready1 && !flit_ready0;
+  assign flit_read = slot_start && flit_ready0 && flit_ready1;
+  assign flit_drop0 = slot_start && alone0 && lone_count0 == LONE_LIMIT - 2'd1;
+  assign flit_drop1 = slot_start && alone1 && lone_count1 == LONE_LIMIT - 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lone_count0 <= 2'd0;
+      lone_count1 <= 2'd0;
+      read_in_slot <= 1'b0;
+      rx_flit <= 1'b0;
+    end else begin
+      if (slot_start) begin
+        lone_count0 <= (alone0 && !flit_drop0) ? lone_count0 + 2'd1 : 2'd0;
+        lone_count1 <= (alone1 && !flit_drop1) ? lone_count1 + 2'd1 : 2'd0;
+        read_in_slot <= flit_read;
+      end
+      if (slot_phase == 2'd0) begin
+        rx_flit <= read_in_slot;
+      end
+    end
+  end
+
+  // LANE MAPPING
+  logic [511:0] beat;
+
+  always_comb begin
+    for (int l = 0; l < 16; l++) begin
+      beat[8 * l +: 8] = read_data0[16 * l +: 8];
+      beat[8 * (l + 32) +: 8] = read_data0[16 * l + 8 +: 8];
+      beat[8 * (l + 16) +: 8] = read_data1[16 * l +: 8];
+      beat[8 * (l + 48) +: 8] = read_data1[16 * l + 8 +: 8];
+    end
+  end
+
+  // EB READ REGISTER
+  always_ff @(posedge clk) begin
+    rx_beat <= beat;
+  end
+
+endmodule
