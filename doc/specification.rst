@@ -265,12 +265,20 @@ NAK acted on. The replay buffer holds flits A to N-1, at most 64.
 - ACK n, with n from A to N-1: A = n+1.
 - NAK n, with n from A to N: A = n. If its generation differs from the last one acted on, the generation is recorded
   and go-back-N starts at n, unless n = N.
-- A field outside these ranges is stale and ignored.
+- A field outside these ranges is stale and ignored. Such fields do arrive after a link reset, from a far end that
+  has not yet seen it, so they are not errors.
 - A new payload flit is sent only when fewer than 64 flits are unacknowledged and no replay is running.
-- A replay sends flits n to N-1 in consecutive slots from the replay buffer, ahead of any new flit. A NAK of a new
+- A replay sends flits n to N-1 in consecutive slots from the replay buffer, ahead of any new flit, except that an
+  empty slot for clock compensation can fall between two of them. The replay then holds its place for that slot.
+  Deferring the empty slot instead would leave one extra flit in the far end's elastic buffer for every replay, so
+  the buffer would overflow in time. The first replayed flit of a NAK is paired with the NAK flit's own receive
+  slot, which held a flit, so it is never delayed. A NAK of a new
   generation during a replay restarts it at its own n. A NAK of the same generation changes only A.
 - The replay timer counts slots while A differs from N. It restarts when A advances or a replay starts, and when it
-  reaches ``REPLAY_TIMEOUT`` it starts a replay at A. A timeout of 0 turns the timer off.
+  reaches ``REPLAY_TIMEOUT`` it starts a replay at A, also during a replay. A timeout of 0 turns the timer off, which
+  is for test only: the one-bit generation can repeat when every flit carrying a NAK is lost, and only the timer
+  then recovers.
+- An ACK that passes the replay pointer moves it up to A, so acknowledged flits are not replayed.
 
 A lost NAK is covered by the NAK in every later flit, whose generation is still new to the far end. A lost ACK is
 covered by the next one, since ACKs are cumulative. A replayed flit that is lost again leaves the receiver's NAK
@@ -281,9 +289,10 @@ Link reset
 
 A core reset starts a link reset, and either end takes part in one when it sees a run of at least 8 consecutive
 receive slots without a flit. Clock compensation never leaves more than one slot empty in a row, so 8 empty slots
-only come from a reset.
+only come from a reset or from a loss of 8 slots or more.
 
-Each end is in one of three link states.
+Each end is in one of three link states. A run counts consecutive receive slots without a flit, and "seen a run"
+means a run of 8 within the current state.
 
 .. list-table::
    :header-rows: 1
@@ -299,25 +308,37 @@ Each end is in one of three link states.
    * - quiet, initiator
      - empty
      - discarded
-     - 16 empty slots sent and 8 consecutive empty receive slots seen in this state, to up
+     - 16 empty slots sent, and a run seen or a flit received after a run, to up
    * - quiet, responder
      - empty
      - discarded
-     - 16 empty slots sent and a flit received in this state, to up
+     - 16 empty slots sent, and a flit received after a run, or 64 slots in quiet after a run, to up
    * - up
      - flits
      - handled as above
-     - a new run of 8 empty receive slots, to quiet as responder
+     - a run of 8 after the first flit counted in up, or a run of 32 before it, to quiet as responder
 
-A run of empty receive slots that started before the first flit received in the up state belongs to the link reset
-just finished and is not a new one. Entering the quiet state clears both sequence numbers, the NAK-pending flag, both
-generations, the replay buffer's contents and the replay timer, and discards a flit being queued. Flits that were
-not acknowledged before a link reset are lost. Protocol words already accepted but not yet sent stay in the TX
-packer and are sent after the link is up.
+In the quiet state a flit counts only after a run, because flits of the far end's old session can still be in
+flight when this end enters quiet. In the up state a flit counts as the first one only from the 24th slot in up,
+for the same reason. Entering the quiet state clears both sequence numbers, the NAK-pending flag, both generations,
+the replay buffer's contents and the replay timer, and discards a flit being queued. Flits that were not
+acknowledged before a link reset are lost. Protocol words already accepted but not yet sent stay in the TX packer
+and are sent after the link is up.
 
 The responder keeps sending empty slots until the initiator's first flit, so a core reset of any length is answered:
 the initiator sees the empty slots whenever its reset ends. When both ends reset together both are initiators, and
 each leaves quiet once it has sent 16 and seen 8 empty slots.
+
+Three limits keep the link from locking up in cases that the rules above leave open.
+
+- An initiator can take the far end's own reset slots as its run, go up while the far end is still in reset, and
+  then send flits to an initiator that waits for empty slots. The run of 32 before the first flit in up takes it
+  back to quiet as a responder. The limit must exceed the responder's tail of empty slots after the initiator goes
+  up, which is 8 slots plus the round trip, so 32 holds for a round trip of up to 23 slots.
+- A loss of 8 slots or more in one direction makes both ends responders, each waiting for the other's flit. After
+  64 slots in quiet with a run seen, a responder goes up, and the other end follows on its first flit.
+- While the far end stays in reset for long, this end therefore moves between quiet and up about every 96 slots,
+  and ``LINK_RESET`` counts each entry. The link comes up within a few of these rounds after the reset ends.
 
 An elastic buffer makes a flit visible to the read side only when all four of its beats are written. A beat 0 that
 arrives before beat 3 of the flit under way drops that partial flit. When one buffer has held a whole flit for two
@@ -604,3 +625,35 @@ Budgets
   9,200 um2 of standard cells at synthesis. The measured figures are in the run records.
 - Clock uncertainty is 30 ps for setup and 10 ps for hold, with 5% OCV on cells and nets and 10% on the macros,
   which have a typical view only.
+
+Model checking
+--------------
+
+The link rules were checked in two Murphi models before the replay controller was finished (``make model``, which
+runs outside CI). The message model has two link ends over a channel that loses and corrupts flits, with ACK, NAK
+and generation, go-back-N, the replay timer, the link reset and core resets of either end at any time and for any
+length. The pipeline model steps the replay controller cycle by cycle from cycle 0 to cycle 10 with its stage
+registers, the TX slot phase, the replay-over-new priority, a NAK restarting a replay, the delivery queue commit and
+the empty-slot rule.
+
+The models check that delivered data stay in order with no gap or duplicate, that the replay buffer holds exactly
+flits A to N-1, the window bound, that the link always returns to up with data moving, that every ACK/NAK and first
+replayed beat is at the TX output register at cycle 10, that the replay macro never sees a read and a write in one
+cycle, and that a queued flit is resolved before the next flit's first write.
+
+They found three faults in the first version of these rules, each now fixed above:
+
+- An initiator could take the far end's reset slots as its run and go up early, and then neither end left its
+  state. The run of 32 before the first flit in up fixes it.
+- The empty-slot rule and a replay in consecutive slots could claim the same slot. The empty slot keeps its place
+  and the replay holds.
+- Without the extra register ahead of the delivery queue, the next flit's beat 0 was written in the commit cycle.
+
+Their writer had to settle these points, which the rules above now state: the 16 sent empty slots count in the quiet
+state only, a run once seen stays seen within the state, any flit counts as received (an uncorrectable one too),
+stale ACK/NAK fields after a link reset are ignored silently, and an ACK that passes the replay pointer moves it up.
+
+The models scale the thresholds down (for example 2 sent and 2 seen for 16 and 8) and keep the relations between
+them. They carry payload in one direction only, since both directions did not finish within the time limit, so two
+replays at once are not checked. The message model has no clock-compensation empty slots, which are in the pipeline
+model, and only ``FEC_DEPTH`` = 6 is modelled.
