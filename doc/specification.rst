@@ -319,8 +319,7 @@ means a run of 8 within the current state.
      - a run of 8 after the first flit counted in up, or a run of 32 before it, to quiet as responder
 
 In the quiet state a flit counts only after a run, because flits of the far end's old session can still be in
-flight when this end enters quiet. In the up state a flit counts as the first one only from the 24th slot in up,
-for the same reason. Entering the quiet state clears both sequence numbers, the NAK-pending flag, both generations,
+flight when this end enters quiet. Entering the quiet state clears both sequence numbers, the NAK-pending flag, both generations,
 the replay buffer's contents and the replay timer, and discards a flit being queued. Flits that were not
 acknowledged before a link reset are lost. Protocol words already accepted but not yet sent stay in the TX packer
 and are sent after the link is up.
@@ -337,6 +336,10 @@ Three limits keep the link from locking up in cases that the rules above leave o
   up, which is 8 slots plus the round trip, so 32 holds for a round trip of up to 23 slots.
 - A loss of 8 slots or more in one direction makes both ends responders, each waiting for the other's flit. After
   64 slots in quiet with a run seen, a responder goes up, and the other end follows on its first flit.
+- These rules hold for a round trip below 8 slots (32 ns), counted from this end's TX output register through the
+  far end's pipeline back to this end's EB read register, so empty slots still in flight never make a run of 8 by
+  themselves. A longer round trip with a loss of about 30 slots can leave the two ends alternating between quiet and
+  up without end; this is a known limit of the rules.
 - While the far end stays in reset for long, this end therefore moves between quiet and up about every 96 slots,
   and ``LINK_RESET`` counts each entry. The link comes up within a few of these rounds after the reset ends.
 

@@ -4,11 +4,29 @@ const
   WINDOW: 2;
   INDEX_COUNT: 8;          -- payload index runs over two wraps of the sequence number
   AGE_OLDEST: 2;           -- sessions back, saturating
-  SLOTS_IN_FLIGHT: 3;      -- both directions together
-  EMPTY_SENT_MIN: 2;       -- 16 in the block
-  EMPTY_SEEN_MIN: 2;       -- 8 in the block
-  FIRST_RUN_LIMIT: 4;        -- 0 leaves the run before the first flit unbounded
+  SLOTS_IN_FLIGHT: 2;      -- both directions together, also the round trip in slots
   PAYLOAD_BOTH_WAYS: false;  -- side 1 sends only NOP flits when false
+  LOSS_BURSTS: true;
+  DROP_LIMIT: 3;           -- link resets allowed once calm, both ends out of reset
+
+-- LINK RESET LIMITS
+-- The round trip stays below the seen threshold, as in the block, so empty
+-- slots still in flight never make a run by themselves. The other limits keep
+-- the block's relations to the thresholds and the round trip.
+  EMPTY_SENT_MIN: 6;       -- 16 in the block
+  EMPTY_SEEN_MIN: 3;       -- 8
+  FIRST_RUN_LIMIT: 7;      -- 32, above sent - seen + round trip
+  UP_SETTLE: 0;            -- no settle: with it a short far reset joined two sessions
+  RESPONDER_WAIT: 8;       -- 64, above the first run limit
+  SLOT_COUNT_MAX: EMPTY_SENT_MIN + UP_SETTLE + RESPONDER_WAIT;
+  RUN_MAX: EMPTY_SEEN_MIN + FIRST_RUN_LIMIT;
+
+-- RULE SWITCHES
+-- A zero limit or a false flag removes that rule, to show what it prevents.
+  FLIT_AFTER_RUN: true;
+  SETTLE_ON: UP_SETTLE > 0;
+  FIRST_RUN_ON: FIRST_RUN_LIMIT > 0;
+  WAIT_ON: RESPONDER_WAIT > 0;
 
 type
   seq_t: 0..SEQ_COUNT-1;
@@ -36,11 +54,10 @@ type
 
   station_t: record
     link: link_t;
-    sent: 0..EMPTY_SENT_MIN;
-    run: 0..EMPTY_SEEN_MIN;
+    slots: 0..SLOT_COUNT_MAX;  -- slots in this link state, saturating
+    run: 0..RUN_MAX;
     run_seen: boolean;
     flit_seen: boolean;
-    first_run: 0..FIRST_RUN_LIMIT;
     last_lost: boolean;
 
     oldest: seq_t;
@@ -64,8 +81,11 @@ type
 var
   station: array [side_t] of station_t;
   channel: array [side_t] of channel_t;     -- channel[s] runs from s to 1-s
+  burst: array [side_t] of boolean;         -- every slot on channel[s] is lost
   calm: boolean;                            -- no more faults or core resets
-  moved: array [side_t] of boolean;         -- payload delivered since calm
+  turn: side_t;                             -- next side to step once calm
+  moved: array [side_t] of boolean;         -- current far session delivered since calm
+  drops: 0..DROP_LIMIT;
 
 -- HELPERS
 function distance(origin: seq_t; target: seq_t): seq_t;
@@ -103,11 +123,10 @@ end;
 -- LINK STATE
 procedure clear_link_counts(var st: station_t);
 begin
-  undefine st.sent;
+  undefine st.slots;
   undefine st.run;
   undefine st.run_seen;
   undefine st.flit_seen;
-  undefine st.first_run;
   undefine st.last_lost;
 end;
 
@@ -135,28 +154,31 @@ begin
   end;
 end;
 
+-- The TX slot paired with the decision is already empty when an up end
+-- leaves, so a responder starts with one slot sent.
 procedure enter_quiet(var st: station_t; role: link_t);
 begin
   end_session(st);
   clear_link_counts(st);
   clear_sequence(st);
   st.link := role;
-  st.sent := 0;
-  if role = QUIET_INITIATOR then
-    st.run := 0;
-    st.run_seen := false;
-  else
-    st.flit_seen := false;
-  end;
+  st.slots := (role = QUIET_RESPONDER ? 1 : 0);
+  st.run := 0;
+  st.run_seen := false;
+  st.flit_seen := false;
 end;
 
 procedure enter_up(var st: station_t);
 begin
   clear_link_counts(st);
   st.link := UP;
-  st.run := 0;
+  if SETTLE_ON then
+    st.slots := 0;
+  end;
+  if FIRST_RUN_ON then
+    st.run := 0;
+  end;
   st.flit_seen := false;
-  st.first_run := 0;
   st.last_lost := false;
 
   st.oldest := 0;
@@ -176,6 +198,81 @@ begin
   clear_link_counts(st);
   clear_sequence(st);
   st.link := RESET;
+end;
+
+function quiet_slot_limit(role: link_t): 0..SLOT_COUNT_MAX;
+begin
+  if role = QUIET_RESPONDER & RESPONDER_WAIT > EMPTY_SENT_MIN then
+    return RESPONDER_WAIT;
+  end;
+  return EMPTY_SENT_MIN;
+end;
+
+-- Counts that no longer decide anything are dropped, so that states which
+-- differ only in them are merged.
+procedure quiet_slot(var st: station_t; held: boolean);
+begin
+  if held & (st.run_seen | !FLIT_AFTER_RUN) then
+    st.flit_seen := true;
+  end;
+
+  if !st.run_seen then
+    if held then
+      st.run := 0;
+    else
+      st.run := st.run + 1;
+      if st.run = EMPTY_SEEN_MIN then
+        st.run_seen := true;
+        undefine st.run;
+      end;
+    end;
+  end;
+
+  if st.slots < quiet_slot_limit(st.link) then
+    st.slots := st.slots + 1;
+  end;
+end;
+
+function quiet_done(st: station_t): boolean;
+begin
+  if st.slots < EMPTY_SENT_MIN then
+    return false;
+  end;
+  if st.link = QUIET_INITIATOR then
+    return st.flit_seen | st.run_seen;
+  end;
+  return st.flit_seen | WAIT_ON & st.run_seen & st.slots >= RESPONDER_WAIT;
+end;
+
+procedure up_slot(var st: station_t; held: boolean);
+begin
+  -- first flit and run
+  if held then
+    if !st.flit_seen & (!SETTLE_ON | st.slots = UP_SETTLE) then
+      st.flit_seen := true;
+      undefine st.slots;
+    end;
+    if st.flit_seen | FIRST_RUN_ON then
+      st.run := 0;
+    end;
+  elsif st.flit_seen then
+    st.run := st.run + 1;
+    if st.run = EMPTY_SEEN_MIN then
+      enter_quiet(st, QUIET_RESPONDER);
+    end;
+  elsif FIRST_RUN_ON then
+    st.run := st.run + 1;
+    if st.run = FIRST_RUN_LIMIT then
+      enter_quiet(st, QUIET_RESPONDER);
+    end;
+  end;
+
+  -- settle count
+  if st.link = UP & !st.flit_seen & SETTLE_ON then
+    if st.slots < UP_SETTLE then
+      st.slots := st.slots + 1;
+    end;
+  end;
 end;
 
 -- SESSION AGES
@@ -296,7 +393,7 @@ begin
   rx := channel[far(s)].slot[0];
   pop(channel[far(s)]);
 
-  if fault = LOST then
+  if fault = LOST | burst[far(s)] then
     empty_slot(rx);
   elsif fault = CORRUPT then
     undefine rx;
@@ -310,63 +407,26 @@ begin
     switch st.link
     case RESET:
 
-    case QUIET_INITIATOR:
-      if held then
-        st.run := 0;
-      elsif st.run < EMPTY_SEEN_MIN then
-        st.run := st.run + 1;
-      end;
-      if st.run = EMPTY_SEEN_MIN then
-        st.run_seen := true;
-      end;
-      if st.sent < EMPTY_SENT_MIN then
-        st.sent := st.sent + 1;
-      end;
-      if st.sent = EMPTY_SENT_MIN & st.run_seen then
-        enter_up(st);
-        new_session(s);
-      end;
-
-    case QUIET_RESPONDER:
-      if held then
-        st.flit_seen := true;
-      end;
-      if st.sent < EMPTY_SENT_MIN then
-        st.sent := st.sent + 1;
-      end;
-      if st.sent = EMPTY_SENT_MIN & st.flit_seen then
+    case QUIET_INITIATOR, QUIET_RESPONDER:
+      quiet_slot(st, held);
+      if quiet_done(st) then
         enter_up(st);
         new_session(s);
       end;
 
     case UP:
       st.last_lost := fault = LOST;
+      up_slot(st, held);
 
-      -- empty receive slot
-      if !held then
-        if st.flit_seen then
-          st.run := st.run + 1;
-          if st.run = EMPTY_SEEN_MIN then
-            enter_quiet(st, QUIET_RESPONDER);
-            st.sent := 1;
-          end;
-        -- The run left over from the link reset is bounded too. Without the
-        -- bound an end that came up while the far end was still in core reset
-        -- waits for good, because the far end never sees its empty slots.
-        elsif FIRST_RUN_LIMIT > 0 then
-          st.first_run := st.first_run + 1;
-          if st.first_run = FIRST_RUN_LIMIT then
-            enter_quiet(st, QUIET_RESPONDER);
-            st.sent := 1;
-          end;
-        end;
+      -- The liveness property is met by a livelock that passes through up,
+      -- so link resets without a fault are counted as well.
+      if st.link != UP & calm & station[far(s)].link != RESET then
+        assert drops < DROP_LIMIT "link keeps dropping after faults stop";
+        drops := drops + 1;
       end;
 
       -- flit received
-      if held then
-        st.flit_seen := true;
-        st.run := 0;
-        undefine st.first_run;
+      if held & st.link = UP then
         if rx.kind = BAD then
           set_nak(st);
         else
@@ -377,7 +437,7 @@ begin
                 set_nak(st);
               else
                 deliver(st, rx);
-                if calm then
+                if calm & rx.age = 0 & station[far(s)].link = UP then
                   moved[s] := true;
                 end;
                 st.expected := (st.expected + 1) % SEQ_COUNT;
@@ -449,25 +509,35 @@ begin
     push(channel[i % 2], blank);
   end;
 
+  burst[0] := false;
+  burst[1] := false;
   calm := false;
+  undefine turn;
   undefine moved;
+  undefine drops;
 end;
 
 -- RULES
--- A flit is lost only after one that arrived, so no fault makes a run of
--- EMPTY_SEEN_MIN empty receive slots. Such runs come from resets alone.
+-- A single lost flit follows one that arrived, so it never makes a run of
+-- EMPTY_SEEN_MIN empty receive slots. Longer losses are bursts.
+-- Once calm the two ends step in turn, so the clocks are equal and the phase
+-- between the ends stays as the faults left it.
 ruleset s: side_t; send_new: boolean; fault: fault_t do
   rule "slot"
     channel[far(s)].count > 0
+    & (!calm | s = turn)
     & (send_new -> s = 0 | PAYLOAD_BOTH_WAYS)
     & (fault = CLEAN
-       | !calm & station[s].link = UP & channel[far(s)].slot[0].kind != EMPTY
+       | !calm & !burst[far(s)] & station[s].link = UP & channel[far(s)].slot[0].kind != EMPTY
          & (fault = CORRUPT & channel[far(s)].slot[0].kind != BAD
             | fault = QUEUE_FULL & channel[far(s)].slot[0].kind = PAYLOAD
             | fault = LOST & !station[s].last_lost))
   ==>
   begin
     step(s, send_new, fault);
+    if calm then
+      turn := far(s);
+    end;
   end;
 end;
 
@@ -492,16 +562,38 @@ ruleset s: side_t do
   ==>
   begin
     enter_quiet(station[s], QUIET_INITIATOR);
+    if calm then
+      drops := 0;
+    end;
   end;
-end;
 
-rule "faults stop"
-  !calm
-==>
-begin
-  calm := true;
-  moved[0] := false;
-  moved[1] := false;
+  -- A burst lasts any number of slots, in one direction at a time.
+  rule "loss burst starts"
+    LOSS_BURSTS & !calm & !burst[0] & !burst[1]
+  ==>
+  begin
+    burst[s] := true;
+  end;
+
+  rule "loss burst ends"
+    burst[s]
+  ==>
+  begin
+    burst[s] := false;
+  end;
+
+  rule "faults stop"
+    !calm & channel[far(s)].count > 0
+  ==>
+  begin
+    calm := true;
+    turn := s;
+    burst[0] := false;
+    burst[1] := false;
+    moved[0] := false;
+    moved[1] := false;
+    drops := 0;
+  end;
 end;
 
 -- PROPERTIES

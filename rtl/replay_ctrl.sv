@@ -53,7 +53,6 @@ module replay_ctrl (
   localparam int EMPTY_SEEN_MIN = 8;
   localparam int FIRST_RUN_LIMIT = 32;    // empty receive slots in up before any flit
   localparam int RESPONDER_WAIT = 64;     // empty slots a responder sends before it takes the lead
-  localparam int UP_SETTLE = 24;          // slots in up before a flit arms the link reset run
 
   logic decide;                           // phase 0, cycle 8 of the paired receive slot
 
@@ -128,10 +127,7 @@ module replay_ctrl (
   // the far end has left its old session. Flits of that session can still be
   // in flight when this end enters quiet, and taking one as the far end's
   // first flit can make both ends alternate between up and quiet.
-  // In up the same holds for the first UP_SETTLE slots, whose flits may have
-  // been sent before the far end left the session this end just joined.
-  assign flit_seen_after = flit_seen
-                         | (rx_slot & ((link_state == LINK_UP) ? (state_slots >= 7'(UP_SETTLE)) : run_seen));
+  assign flit_seen_after = flit_seen | (rx_slot & ((link_state == LINK_UP) | run_seen));
 
   // Two responders would wait for each other after a one-way loss of 8 slots,
   // so a responder that saw the run and waited RESPONDER_WAIT slots goes up.
