@@ -529,6 +529,19 @@ module replay_ctrl (
   );
 
   // FLIT BUILDER
+  // WINDOW
+  // Registered to keep the window compare off the encoder's input path. Both
+  // ends of the window move only at the decision, two cycles before it is used.
+  logic window_open;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_open <= 1'b1;
+    end else begin
+      window_open <= (unacked[9:6] == 4'd0);
+    end
+  end
+
   flit_builder builder (
     .clk             (clk),
     .rst             (rst),
@@ -540,7 +553,7 @@ module replay_ctrl (
     .tx_head_payload (tx_head_payload),
     .tx_take         (tx_take),
     .next_sequence   (next),
-    .window_open     (unacked[9:6] == 4'd0),
+    .window_open     (window_open),
     .sent_new        (decide & new_now),
     .store_beat      (store_beat),
     .build_beat      (build_beat),
