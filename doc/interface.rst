@@ -187,7 +187,8 @@ Handshakes
   ``host_valid`` is high, it and the word stay unchanged until the word is taken. Only a host reset drops an offered
   word. ``host_valid`` is low during a host reset.
 - APB3: ``apb_pready`` is high in the access phase of a transfer to a configuration register or to an unmapped
-  address, so those complete without wait states. A read of a status or counter register waits until the core
+  address, so those complete without wait states. The APB domain leaves reset on the second ``apb_clk`` edge after
+  ``apb_rst_n`` rises, so a transfer whose setup phase falls on one of those edges takes up to two wait states. A read of a status or counter register waits until the core
   domain answers, normally within 8 ``apb_clk`` cycles. ``apb_pready`` is low while the APB reset is asserted.
 - PHY transmit: ``tx_valid0`` and ``tx_valid1`` are equal. They are high for the four beats of a flit and low for
   the four cycles of an empty slot, and low during a core reset.

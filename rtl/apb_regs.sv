@@ -85,7 +85,8 @@ module apb_regs (
   end
 
   // TRANSFER CONTROL
-  logic        setup;
+  logic        start;
+  logic        active;                    // transfer taken, not yet finished
   logic        finish;
   logic        waiting;                   // a core read waits for its snapshot
   logic        issued;
@@ -93,8 +94,21 @@ module apb_regs (
   logic        error;
   logic [31:0] read_data;
 
-  assign setup = apb_psel & ~apb_penable;
+  // A transfer starts at the first selected cycle not yet taken. That is the
+  // setup phase, except right after reset, when the setup phase may have passed
+  // while the logic was still held and the master already waits in its access phase.
+  assign start = apb_psel & ~active;
   assign finish = apb_psel & apb_penable & ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+    end else if (start) begin
+      active <= 1'b1;
+    end else if (finish | ~apb_psel) begin
+      active <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -108,7 +122,7 @@ module apb_regs (
     end else begin
       ready <= 1'b0;
 
-      if (setup) begin
+      if (start) begin
         if (is_core & core_in_reset) begin
           ready <= 1'b1;
           error <= 1'b1;

@@ -1,0 +1,1084 @@
+module frt_tb;
+
+  import frt_codec::*;
+  import frt_report::*;
+
+  // REGISTER MAP
+  localparam bit [11:0] A_ID = 12'h000;
+  localparam bit [11:0] A_CTRL = 12'h004;
+  localparam bit [11:0] A_TIMEOUT = 12'h008;
+  localparam bit [11:0] A_STATUS = 12'h00C;
+  localparam bit [11:0] A_CORRECTED = 12'h020;
+  localparam bit [11:0] A_UNCORRECTABLE = 12'h024;
+  localparam bit [11:0] A_CRC_ERROR = 12'h028;
+  localparam bit [11:0] A_NAK_SENT = 12'h02C;
+  localparam bit [11:0] A_REPLAY = 12'h030;
+  localparam bit [11:0] A_DUPLICATE = 12'h034;
+  localparam bit [11:0] A_QUEUE_DROP = 12'h038;
+  localparam bit [11:0] A_LINK_RESET = 12'h03C;
+  localparam bit [31:0] ID_VALUE = 32'h46525401;
+
+  localparam int PL_TAG = 1;
+  localparam int FAR_TAG = 2;
+
+  // CLOCKS AND RESETS
+  bit core_clk = 0;
+  bit rx_clk0 = 0;
+  bit rx_clk1 = 0;
+  bit host_clk = 0;
+  bit apb_clk = 0;
+  bit core_rst_n = 0;
+  bit host_rst_n = 0;
+  bit apb_rst_n = 0;
+  bit clocks_on = 0;
+  realtime core_period = 1.0;
+  realtime rx_period = 1.0;
+  realtime host_period = 1.0;
+  realtime apb_period = 10.0;
+  realtime rx_phase = 0.0;
+  realtime rx_skew = 0.0;
+  realtime host_phase = 0.0;
+  realtime apb_phase = 0.0;
+  bit rx_stopped = 0;
+
+  // DUT PORTS
+  bit [255:0] rx_data0 = 0;
+  bit [255:0] rx_data1 = 0;
+  bit rx_valid0 = 0;
+  bit rx_valid1 = 0;
+  logic [255:0] tx_data0;
+  logic [255:0] tx_data1;
+  logic tx_valid0;
+  logic tx_valid1;
+  bit [511:0] pl_data = 0;
+  bit pl_valid = 0;
+  logic pl_ready;
+  logic [511:0] host_data;
+  logic [63:0] host_ecc;
+  logic host_valid;
+  bit host_ready = 0;
+  bit [11:0] apb_paddr = 0;
+  bit apb_psel = 0;
+  bit apb_penable = 0;
+  bit apb_pwrite = 0;
+  bit [31:0] apb_pwdata = 0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic [15:0] scan_out;
+
+  frt dut (
+    .rx_clk0     (rx_clk0),
+    .rx_clk1     (rx_clk1),
+    .rx_data0    (rx_data0),
+    .rx_data1    (rx_data1),
+    .rx_valid0   (rx_valid0),
+    .rx_valid1   (rx_valid1),
+    .tx_data0    (tx_data0),
+    .tx_data1    (tx_data1),
+    .tx_valid0   (tx_valid0),
+    .tx_valid1   (tx_valid1),
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .pl_data     (pl_data),
+    .pl_valid    (pl_valid),
+    .pl_ready    (pl_ready),
+    .host_clk    (host_clk),
+    .host_rst_n  (host_rst_n),
+    .host_data   (host_data),
+    .host_ecc    (host_ecc),
+    .host_valid  (host_valid),
+    .host_ready  (host_ready),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .apb_paddr   (apb_paddr),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .test_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (16'h0000),
+    .scan_out    (scan_out)
+  );
+
+  far_die #(.TX_TAG(FAR_TAG), .RX_TAG(PL_TAG)) far (
+    .clk0        (rx_clk0),
+    .clk1        (rx_clk1),
+    .lane_data0  (rx_data0),
+    .lane_data1  (rx_data1),
+    .lane_valid0 (rx_valid0),
+    .lane_valid1 (rx_valid1),
+    .peer_clk    (core_clk),
+    .peer_data0  (tx_data0),
+    .peer_data1  (tx_data1),
+    .peer_valid0 (tx_valid0),
+    .peer_valid1 (tx_valid1)
+  );
+
+  // CLOCK GENERATORS
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #(core_period / 2.0) core_clk = !core_clk;
+    end
+  end
+
+  // The two forwarded clocks share one period, so a ppm offset moves both modules together.
+  initial begin
+    wait (clocks_on);
+    #(rx_phase);
+    forever begin
+      if (!rx_stopped) rx_clk0 = !rx_clk0;
+      #(rx_period / 2.0);
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(rx_phase + rx_skew);
+    forever begin
+      if (!rx_stopped) rx_clk1 = !rx_clk1;
+      #(rx_period / 2.0);
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(host_phase);
+    forever begin
+      #(host_period / 2.0) host_clk = !host_clk;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(apb_phase);
+    forever begin
+      #(apb_period / 2.0) apb_clk = !apb_clk;
+    end
+  end
+
+  // EDGES SEEN IN RESET
+  int core_reset_edges = 0;
+  int host_reset_edges = 0;
+  int apb_reset_edges = 0;
+  realtime core_fall_time = -1.0;
+  realtime host_fall_time = -1.0;
+
+  always @(posedge core_clk) core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
+  always @(posedge host_clk) host_reset_edges = host_rst_n ? 0 : host_reset_edges + 1;
+  always @(posedge apb_clk) apb_reset_edges = apb_rst_n ? 0 : apb_reset_edges + 1;
+
+  // PROTOCOL PORT
+  int pl_mode = 0;
+  longint pl_next = 0;
+  longint pl_limit = 0;
+  longint pl_taken = 0;
+  int pl_idle = 0;
+  bit pl_seen_valid = 0;
+  bit pl_seen_ready = 0;
+  bit pl_ready_early = 0;
+  realtime pl_sample_time = 0.0;
+  realtime pl_down_ready_time = -1.0;
+  bit [511:0] pl_word = 0;
+  longint pl_word_index = -1;
+
+  always @(negedge core_clk) begin
+    pl_seen_valid = pl_valid;
+    pl_seen_ready = pl_ready;
+    pl_sample_time = $realtime;
+    if (core_reset_edges >= 1) begin
+      if (pl_ready !== 1'b0) fail("pl_ready not low during a core reset");
+      if (tx_valid0 !== 1'b0 || tx_valid1 !== 1'b0) fail("tx valid not low during a core reset");
+    end
+    if (core_rst_n && pl_ready !== pl_ready_early && core_fall_time < $realtime - core_period)
+      fail("pl_ready changed with pl_valid inside a cycle");
+    if (pl_ready === 1'b1 && !far.peer_up) begin
+      if (pl_down_ready_time < 0 && far.verbose)
+        $display("[%0.3f] pl_ready high while the far die sees no link", $realtime);
+      if (pl_down_ready_time < 0) pl_down_ready_time = $realtime;
+      if ($realtime - pl_down_ready_time > 24.0 * core_period) fail("pl_ready high while the link is not up");
+    end else begin
+      pl_down_ready_time = -1.0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (pl_seen_valid && pl_seen_ready && core_rst_n && core_fall_time < pl_sample_time) begin
+      pl_taken++;
+      pl_next++;
+      pl_idle = 0;
+    end else begin
+      pl_idle++;
+      if (pl_idle == 4) far.source_idle_time = $realtime;
+    end
+    #(0.2 * core_period);
+    pl_ready_early = pl_ready;
+    #(0.1 * core_period);
+    pl_valid = pl_next < pl_limit && (pl_mode == 1 || (pl_mode == 2 && $urandom % 4 != 0));
+    if (pl_valid) begin
+      if (pl_word_index != pl_next) begin
+        pl_word = stream_word(PL_TAG, int'(pl_next));
+        pl_word_index = pl_next;
+      end
+      pl_data = pl_word;
+    end else begin
+      pl_data = {16{$urandom}};
+    end
+  end
+
+  // HOST PORT
+  int host_mode = 0;
+  int host_stall = 0;
+  longint host_words = 0;
+  longint host_last = -1;
+  bit host_gap_allowed = 1;
+  longint host_gap_target = 0;
+  bit host_seen_valid = 0;
+  bit host_seen_ready = 0;
+  bit [511:0] host_seen_data = 0;
+  bit [63:0] host_seen_ecc = 0;
+  realtime host_sample_time = 0.0;
+  bit host_offered = 0;
+
+  always @(negedge host_clk) begin
+    if (host_reset_edges >= 1 && host_valid !== 1'b0) fail("host_valid not low during a host reset");
+    if (host_offered && host_rst_n && host_fall_time < host_sample_time) begin
+      if (host_valid !== 1'b1) fail("host_valid withdrawn before the word was taken");
+      else if (host_data !== host_seen_data || host_ecc !== host_seen_ecc) fail("offered host word changed");
+    end
+    host_seen_valid = host_valid === 1'b1;
+    host_seen_ready = host_ready;
+    host_seen_data = host_data;
+    host_seen_ecc = host_ecc;
+    host_sample_time = $realtime;
+  end
+
+  always @(posedge host_clk) begin
+    host_offered = 0;
+    if (host_seen_valid && host_rst_n && host_fall_time < host_sample_time) begin
+      if (host_seen_ready) take_host_word();
+      else host_offered = 1;
+    end
+    #(0.3 * host_period);
+    case (host_mode)
+      0: host_ready = 1;
+      1: host_ready = $urandom % 3 != 0;
+      2: begin
+        if (host_stall > 0) host_stall--;
+        else if ($urandom % 400 == 0) host_stall = 200 + $urandom % 800;
+        host_ready = host_stall == 0 && $urandom % 8 != 0;
+      end
+      default: host_ready = 0;
+    endcase
+  end
+
+  task automatic take_host_word();
+    longint index;
+    index = longint'(host_seen_data[31:0]);
+    host_words++;
+    if (host_seen_ecc != frt_codec::host_ecc(host_seen_data)) begin
+      fail($sformatf("host_ecc wrong on word %0d", index));
+      return;
+    end
+    if (host_seen_data != stream_word(FAR_TAG, int'(index))) begin
+      fail($sformatf("host word %0d does not match its pattern (spliced or corrupted)", index));
+      return;
+    end
+    if (index != host_last + 1 && !(host_gap_allowed && index > host_last && index >= host_gap_target))
+      fail($sformatf("host word %0d after %0d", index, host_last));
+    if (index != host_last + 1) host_gap_allowed = 0;
+    host_last = index;
+    far.peer_delivered_bytes = (index + 1) * 64;
+  endtask
+
+  // APB MASTER
+  bit apb_lock = 0;
+  int apb_waits = 0;
+  int apb_release_edges = 0;
+  int apb_allowed_waits = 0;
+
+  // APB domain leaves reset on the second edge after the pin rises
+  always @(posedge apb_clk) apb_release_edges = apb_rst_n ? apb_release_edges + 1 : 0;
+  bit apb_abandoned = 0;
+
+  task automatic apb_access(bit write, bit [11:0] addr, bit [31:0] wdata, output bit [31:0] rdata, output bit err);
+    wait (!apb_lock);
+    apb_lock = 1;
+    apb_abandoned = 0;
+    @(posedge apb_clk);
+    #(0.2 * apb_period);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(posedge apb_clk);
+    apb_allowed_waits = (apb_release_edges <= 2) ? 2 : 0;
+    #(0.2 * apb_period);
+    apb_penable = 1;
+    apb_waits = 0;
+    #(0.6 * apb_period);
+    while (apb_pready !== 1'b1) begin
+      if (!apb_rst_n) begin
+        apb_abandoned = 1;
+        break;
+      end
+      apb_waits++;
+      if (apb_waits > 64) begin
+        fail($sformatf("APB access to 0x%03x never completed", addr));
+        break;
+      end
+      #(apb_period);
+    end
+    rdata = apb_prdata;
+    err = apb_pslverr;
+    @(posedge apb_clk);
+    #(0.2 * apb_period);
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = $urandom;
+    apb_paddr = $urandom;
+    apb_pwdata = $urandom;
+    apb_lock = 0;
+  endtask
+
+  function automatic bit core_register(bit [11:0] addr);
+    return addr[11:2] == A_STATUS[11:2] || (addr[11:2] >= A_CORRECTED[11:2] && addr[11:2] <= A_LINK_RESET[11:2]);
+  endfunction
+
+  function automatic bit mapped(bit [11:0] addr);
+    return addr[11:2] <= A_TIMEOUT[11:2] || core_register(addr);
+  endfunction
+
+  task automatic read_reg(bit [11:0] addr, output bit [31:0] data);
+    bit err;
+    apb_access(0, addr, $urandom, data, err);
+    if (err) fail($sformatf("APB read of 0x%03x returned PSLVERR", addr));
+    if (!core_register(addr) && apb_waits > apb_allowed_waits) fail($sformatf("APB read of 0x%03x took wait states", addr));
+    if (core_register(addr) && apb_waits > 12) fail($sformatf("APB read of 0x%03x waited %0d cycles", addr, apb_waits));
+  endtask
+
+  task automatic write_reg(bit [11:0] addr, bit [31:0] data);
+    bit [31:0] unused;
+    bit err;
+    apb_access(1, addr, data, unused, err);
+    if (err) fail($sformatf("APB write of 0x%03x returned PSLVERR", addr));
+    if (!core_register(addr) && apb_waits > apb_allowed_waits) fail($sformatf("APB write of 0x%03x took wait states", addr));
+  endtask
+
+  task automatic expect_reg(bit [11:0] addr, bit [31:0] expected, string name);
+    bit [31:0] data;
+    read_reg(addr, data);
+    if (data != expected) fail($sformatf("%s reads 0x%08x, expected 0x%08x", name, data, expected));
+  endtask
+
+  task automatic expect_error(bit write, bit [11:0] addr, string why);
+    bit [31:0] data;
+    bit err;
+    apb_access(write, addr, $urandom, data, err);
+    if (!err) fail($sformatf("no PSLVERR for %s at 0x%03x", why, addr));
+    if (!write && data != 0) fail($sformatf("read data 0x%08x with PSLVERR for %s", data, why));
+    if (apb_waits != 0) fail($sformatf("PSLVERR for %s after %0d wait states", why, apb_waits));
+  endtask
+
+  // CONFIGURATION
+  bit cfg_correct = 1;
+  int cfg_timeout = 128;
+  int link_resets_expected = 0;
+
+  task automatic set_config(bit correct, int timeout);
+    write_reg(A_CTRL, {$urandom, correct});
+    write_reg(A_TIMEOUT, {$urandom, timeout[11:0]});
+    cfg_correct = correct;
+    cfg_timeout = timeout;
+    // the copy reaches the core within a few APB cycles
+    #(12.0 * apb_period);
+    far.peer_correct_enable = correct;
+    far.peer_timeout = timeout;
+  endtask
+
+  task automatic expect_config();
+    expect_reg(A_CTRL, {31'd0, cfg_correct}, "CTRL");
+    expect_reg(A_TIMEOUT, {20'd0, cfg_timeout[11:0]}, "REPLAY_TIMEOUT");
+  endtask
+
+  // Flits still arriving when a short core reset ends are decoded out of step while the DUT is quiet, so the
+  // FEC counters may hold up to that many extra flits.
+  task automatic expect_counters();
+    bit [31:0] corrected, uncorrectable, crc;
+    int extra;
+    read_reg(A_CORRECTED, corrected);
+    read_reg(A_UNCORRECTABLE, uncorrectable);
+    read_reg(A_CRC_ERROR, crc);
+    extra = int'(corrected + uncorrectable + crc) - far.expected("CORRECTED") - far.expected("UNCORRECTABLE") -
+            far.expected("CRC_ERROR");
+    if (corrected < far.expected("CORRECTED") || uncorrectable < far.expected("UNCORRECTABLE") ||
+        crc < far.expected("CRC_ERROR") || extra > far.stray_flits)
+      fail($sformatf("FEC counters %0d %0d %0d, expected %0d %0d %0d with at most %0d stray flits", corrected,
+                     uncorrectable, crc, far.expected("CORRECTED"), far.expected("UNCORRECTABLE"),
+                     far.expected("CRC_ERROR"), far.stray_flits));
+    expect_reg(A_NAK_SENT, far.expected("NAK_SENT"), "NAK_SENT");
+    expect_reg(A_REPLAY, far.expected("REPLAY"), "REPLAY");
+    expect_reg(A_DUPLICATE, far.expected("DUPLICATE"), "DUPLICATE");
+    expect_reg(A_QUEUE_DROP, far.expected("QUEUE_DROP"), "QUEUE_DROP");
+    expect_reg(A_LINK_RESET, link_resets_expected, "LINK_RESET");
+  endtask
+
+  // Link up, nothing pending, so STATUS is fixed by the far die's model.
+  task automatic expect_quiet_status();
+    bit [31:0] expected;
+    expected = 0;
+    expected[1:0] = 2'd2;
+    expected[12:3] = far.sh.e[9:0];
+    expected[22:13] = far.sh.n[9:0];
+    expect_reg(A_STATUS, expected, "STATUS");
+  endtask
+
+  // RESETS
+  task automatic core_reset_start();
+    if (far.verbose) $display("[%0.3f] core_rst_n falls", $realtime);
+    core_rst_n = 0;
+    core_fall_time = $realtime;
+    far.peer_reset(1);
+    host_gap_allowed = 1;
+    host_gap_target = (far.tx_pos + 63) / 64;
+    link_resets_expected = 0;
+  endtask
+
+  task automatic core_reset_end();
+    if (far.verbose) $display("[%0.3f] core_rst_n rises", $realtime);
+    core_rst_n = 1;
+    far.peer_reset(0);
+    link_resets_expected = 1;
+  endtask
+
+  task automatic core_reset(realtime length);
+    core_reset_start();
+    #(length);
+    core_reset_end();
+  endtask
+
+  task automatic host_reset(realtime length);
+    host_rst_n = 0;
+    host_fall_time = $realtime;
+    host_gap_allowed = 1;
+    // flits already on the wire can still reach the queue after a short host reset
+    host_gap_target = (far.tx_pos - 16 * 236) / 64;
+    #(length);
+    host_rst_n = 1;
+  endtask
+
+  task automatic apb_reset(realtime length);
+    apb_rst_n = 0;
+    #(length);
+    apb_rst_n = 1;
+    cfg_correct = 1;
+    cfg_timeout = 128;
+    far.peer_correct_enable = 1;
+    far.peer_timeout = 128;
+  endtask
+
+  task automatic far_link_reset();
+    far.start_link_reset();
+    link_resets_expected++;
+    host_gap_allowed = 1;
+    host_gap_target = (far.tx_pos + 63) / 64;
+  endtask
+
+  // WAITS
+  task automatic wait_up(string why);
+    realtime limit;
+    limit = $realtime + 3000.0;
+    while (!(far.peer_up && far.state == far.S_UP && far.shadow_on) && $realtime < limit) #(4.0);
+    if ($realtime >= limit) fail({"link did not come up: ", why});
+    #(100.0);
+  endtask
+
+  // Traffic stops, every flit is acknowledged and both streams are complete.
+  task automatic drain(string why);
+    realtime limit;
+    limit = $realtime + 20000.0;
+    pl_limit = pl_next;
+    far.words_available = far.tx_pos / 64 + ((far.tx_pos % 64) != 0);
+    while ($realtime < limit) begin
+      #(50.0);
+      if (far.tx_a == far.tx_n && far.sh.a == far.sh.n && !far.replaying && !far.sh.replaying &&
+          far.rx_last_word == pl_next - 1 && host_last == far.words_available - 1 && pl_taken == pl_next)
+        break;
+    end
+    if ($realtime >= limit)
+      fail($sformatf("%s: traffic did not drain (pl %0d of %0d at the far die, host %0d of %0d)", why,
+                     far.rx_last_word + 1, pl_next, host_last + 1, far.words_available));
+    #(200.0);
+  endtask
+
+  // CODEC AGAINST THE COMMITTED VECTORS
+  task automatic check_vectors();
+    bit [2047:0] good[0:63];
+    bit [2047:0] received[0:127];
+    bit [2051:0] expected[0:127];
+    bit [111:0] delta[0:12];
+    bit [575:0] words[0:63];
+    flit_t f, g;
+    bit [7:0] text[];
+    int r;
+    build_tables();
+
+    text = new[9];
+    foreach (text[i]) text[i] = 8'h31 + 8'(i);
+    if (crc_bytes(text, 9) != 64'h62EC59E3F1A4F00A) fail("CRC-64/WE check value of 123456789 wrong");
+
+    good[63] = '1;
+    received[127] = '1;
+    expected[127] = '1;
+    delta[12] = '1;
+    words[63] = '1;
+    $readmemh("tests/cases/flits_good.hex", good);
+    $readmemh("tests/cases/flits_fec.hex", received);
+    $readmemh("tests/cases/flits_fec_expect.hex", expected);
+    $readmemh("tests/cases/acknak_delta.hex", delta);
+    $readmemh("tests/cases/secded.hex", words);
+    if (&good[63] || &received[127] || &expected[127] || &delta[12] || &words[63])
+      fail("codec vectors in tests/cases missing or short");
+
+    foreach (good[i]) begin
+      for (int b = 0; b < 256; b++) f[b] = good[i][8 * b +: 8];
+      g = seal(f);
+      if (g != f) fail($sformatf("good flit vector %0d: CRC or FEC bytes differ from the bench codec", i));
+      if (!fec_clean(f) || !crc_good(f)) fail($sformatf("good flit vector %0d not clean", i));
+    end
+
+    foreach (received[i]) begin
+      for (int b = 0; b < 256; b++) f[b] = received[i][8 * b +: 8];
+      g = f;
+      r = fec_decode(g, 1);
+      if ((r == FEC_CORRECTED) != expected[i][2048] || (r == FEC_UNCORRECTABLE) != expected[i][2049])
+        fail($sformatf("FEC vector %0d: decode result %0d differs", i, r));
+      if (r != FEC_UNCORRECTABLE) begin
+        for (int b = 0; b < 256; b++)
+          if (g[b] != expected[i][8 * b +: 8]) begin
+            fail($sformatf("FEC vector %0d: corrected byte %0d differs", i, b));
+            break;
+          end
+        if (crc_good(g) != expected[i][2050]) fail($sformatf("FEC vector %0d: CRC result differs", i));
+      end
+      g = f;
+      if ((fec_decode(g, 0) == FEC_UNCORRECTABLE) != expected[i][2051])
+        fail($sformatf("FEC vector %0d: result with correction off differs", i));
+    end
+
+    for (int k = 0; k < 13; k++)
+      for (int b = 0; b < 14; b++)
+        if (field_delta[k][2 + b] != delta[k][8 * b +: 8])
+          fail($sformatf("ACK/NAK delta of field bit %0d differs at byte %0d", k, 242 + b));
+
+    foreach (words[i])
+      if (frt_codec::host_ecc(words[i][511:0]) != words[i][575:512])
+        fail($sformatf("SEC-DED vector %0d differs", i));
+  endtask
+
+  // RUN SETUP
+  string test;
+  int seed = 0;
+  realtime watchdog_ns = 60000.0;
+
+  task automatic power_up();
+    // pins carry random values before the resets act
+    pl_valid = $urandom;
+    pl_data = {16{$urandom}};
+    host_ready = $urandom;
+    apb_psel = 0;
+    apb_paddr = $urandom;
+    far.hold_reset = 0;
+    far.state = far.S_QUIET_RESP;
+    far.empties_sent = 16;
+    core_reset_start();
+    host_rst_n = 0;
+    host_fall_time = $realtime;
+    apb_rst_n = 0;
+    clocks_on = 1;
+    #(40.0 + $urandom % 20);
+    apb_rst_n = 1;
+    #(1.0 * ($urandom % 7));
+    host_rst_n = 1;
+    #(1.0 * ($urandom % 7) + 0.1 * ($urandom % 10));
+    core_reset_end();
+  endtask
+
+  task automatic finish_run();
+    if (far.latency_checks == 0) fail("no flit was checked at its fixed latency");
+    #(20.0);
+    if (failures == 0) $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic report_latency();
+    $display("answer offset %0.3f to %0.3f ns, %0d flits checked at it", far.d_low_seen, far.d_high_seen,
+             far.latency_checks);
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    real tx_rate, rx_rate;
+    pl_mode = 1;
+    host_mode = 0;
+    pl_limit = 1 << 40;
+    far.words_available = 1 << 40;
+    far.check_short = 1;
+    while (far.peer_new < 1100 || far.peer_accepted < 1100) #(100.0);
+    tx_rate = (far.peer_last_new - far.peer_first_new) / core_period / (far.peer_new - 1);
+    rx_rate = (far.peer_last_accept - far.peer_first_accept) / core_period / (far.peer_accepted - 1);
+    $display("FIGURE tx_cycles_per_flit %0.2f", tx_rate);
+    $display("FIGURE rx_cycles_per_flit %0.2f", rx_rate);
+    if (tx_rate > 4.05 || rx_rate > 4.05) fail("sustained traffic below one flit in four cycles");
+    drain("workload");
+    expect_counters();
+    expect_quiet_status();
+    report_latency();
+  endtask
+
+  task automatic traffic(int pl, int host);
+    pl_mode = pl;
+    host_mode = host;
+    pl_limit = 1 << 40;
+    far.words_available = 1 << 40;
+  endtask
+
+  task automatic inject(int kind, int count, realtime spacing);
+    repeat (count) begin
+      far.inject_q.push_back(kind);
+      #(spacing + 4.0 * ($urandom % 8));
+    end
+  endtask
+
+  task automatic lose_peer_flits(int count, realtime spacing);
+    repeat (count) begin
+      far.lose_rx = 1;
+      #(spacing + 4.0 * ($urandom % 8));
+    end
+  endtask
+
+  task automatic test_errors();
+    traffic(2, 0);
+    #(200.0);
+    far.inject_target = far.ON_ANY;
+    inject(far.INJ_CORRECTABLE, 12, 80.0);
+    inject(far.INJ_FIELD, 6, 80.0);
+    inject(far.INJ_UNCORRECTABLE, 6, 120.0);
+    inject(far.INJ_CRC, 6, 120.0);
+    inject(far.INJ_LOSE, 4, 120.0);
+    far.inject_target = far.ON_NOP;
+    pl_mode = 0;
+    #(100.0);
+    inject(far.INJ_CORRECTABLE, 3, 60.0);
+    inject(far.INJ_UNCORRECTABLE, 3, 120.0);
+    pl_mode = 2;
+    far.inject_target = far.ON_ANY;
+    drain("errors with correction on");
+    expect_counters();
+    if (far.expected("CORRECTED") < 15 || far.expected("UNCORRECTABLE") < 6 || far.expected("CRC_ERROR") < 6)
+      fail("errors run injected too few errors");
+
+    set_config(0, 128);
+    traffic(2, 0);
+    inject(far.INJ_CORRECTABLE, 6, 120.0);
+    drain("errors with correction off");
+    expect_counters();
+    set_config(1, 128);
+    far.peer_queue_may_fill = 1;
+    traffic(2, 1);
+    inject(far.INJ_CORRECTABLE, 4, 80.0);
+    drain("errors with correction on again");
+    expect_counters();
+    expect_quiet_status();
+  endtask
+
+  task automatic test_replay();
+    traffic(1, 0);
+    #(300.0);
+    // single losses, one go-back-N each
+    lose_peer_flits(4, 200.0);
+    // a second loss inside the replay restarts it with a new generation
+    repeat (3) begin
+      far.lose_rx = 1;
+      wait (far.sh.replaying);
+      #(8.0 + 4.0 * ($urandom % 3));
+      far.lose_rx = 1;
+      #(300.0);
+    end
+    // lost NAK, then lost and corrupted ACKs
+    repeat (3) begin
+      far.lose_rx = 1;
+      #(4.0);
+      far.inject_target = far.ON_ANY;
+      far.inject_q.push_back(far.INJ_UNCORRECTABLE);
+      far.inject_q.push_back(far.INJ_CRC);
+      #(300.0);
+    end
+    far.inject_target = far.ON_NOP;
+    pl_mode = 0;
+    inject(far.INJ_FIELD, 4, 40.0);
+    inject(far.INJ_UNCORRECTABLE, 2, 200.0);
+    pl_mode = 1;
+    far.inject_target = far.ON_ANY;
+    inject(far.INJ_FIELD, 6, 40.0);
+    drain("replay");
+    expect_counters();
+
+    // replay timer: replayed flits are lost again and only the timer recovers
+    set_config(1, 20 + $urandom % 20);
+    traffic(1, 0);
+    #(200.0);
+    repeat (2) begin
+      far.lose_rx = 24;
+      wait (far.lose_rx == 0);
+      #(800.0);
+    end
+    if (far.timer_replays_seen == 0) fail("replay timer never fired");
+    // timer off: recovery only by NAK
+    set_config(1, 0);
+    lose_peer_flits(3, 200.0);
+    drain("replay timer");
+    expect_counters();
+    expect_quiet_status();
+    set_config(1, 128);
+  endtask
+
+  task automatic test_backpressure();
+    far.peer_queue_may_fill = 1;
+    traffic(2, 2);
+    while (far.expected("QUEUE_DROP") < 20 && $realtime < 25000.0) #(200.0);
+    if (far.expected("QUEUE_DROP") < 20) fail("delivery queue filled too seldom");
+    host_mode = 0;
+    drain("back-pressure");
+    expect_counters();
+    expect_quiet_status();
+  endtask
+
+  task automatic test_ppm(realtime run_ns);
+    traffic(1, 0);
+    #(run_ns);
+    drain("forwarded clock offset");
+    expect_counters();
+    expect_quiet_status();
+    $display("compensation slots: %0d from the DUT, %0d from the far die, far elastic buffer peak %0d flits",
+             far.empties_seen, far.own_compensation, far.eb_peak);
+    if (ppm_offset < 0 && far.empties_seen < 2) fail("DUT sent too few compensation slots for a slow far clock");
+    if (ppm_offset > 0 && far.own_compensation < 2) fail("far die sent too few compensation slots for its fast clock");
+  endtask
+
+  task automatic test_apb();
+    bit [31:0] data, previous;
+    bit err;
+    bit [11:0] unmapped[] = '{12'h010, 12'h014, 12'h018, 12'h01C, 12'h040, 12'h100, 12'h7FC, 12'hFFC};
+
+    // map and reset values
+    expect_reg(A_ID, ID_VALUE, "ID");
+    expect_reg(A_ID | 12'h003, ID_VALUE, "ID at byte address 3");
+    expect_reg(A_CTRL, 32'h1, "CTRL");
+    expect_reg(A_TIMEOUT, 32'h80, "REPLAY_TIMEOUT");
+    write_reg(A_ID, 32'h0);
+    expect_reg(A_ID, ID_VALUE, "ID after a write");
+    write_reg(A_CTRL, 32'hFFFF_FFFE);
+    expect_reg(A_CTRL, 32'h0, "CTRL after writing bit 0 low");
+    write_reg(A_CTRL, 32'hFFFF_FFFF);
+    expect_reg(A_CTRL, 32'h1, "CTRL after writing ones");
+    write_reg(A_TIMEOUT, 32'hFFFF_FFFF);
+    expect_reg(A_TIMEOUT, 32'hFFF, "REPLAY_TIMEOUT after writing ones");
+    write_reg(A_TIMEOUT, 32'h0000_0A5C);
+    expect_reg(A_TIMEOUT, 32'hA5C, "REPLAY_TIMEOUT");
+    foreach (unmapped[i]) begin
+      expect_error(0, unmapped[i], "unmapped read");
+      expect_error(1, unmapped[i], "unmapped write");
+    end
+    for (bit [11:0] a = A_STATUS; a <= A_LINK_RESET; a += 4) begin
+      if (!core_register(a)) continue;
+      read_reg(a, previous);
+      write_reg(a, 32'hFFFF_FFFF);
+      read_reg(a, data);
+      if (a != A_STATUS && data != previous) fail($sformatf("write changed counter 0x%03x", a));
+    end
+    expect_counters();
+    set_config(1, 128);
+
+    // snapshot reads while counters move
+    traffic(1, 0);
+    previous = 0;
+    fork
+      inject(far.INJ_CORRECTABLE, 20, 40.0);
+      repeat (20) begin
+        read_reg(A_CORRECTED, data);
+        if (data > far.expected("CORRECTED") || data < previous)
+          fail($sformatf("CORRECTED snapshot %0d outside %0d to %0d", data, previous, far.expected("CORRECTED")));
+        previous = data;
+      end
+    join
+    drain("snapshots");
+    expect_counters();
+
+    // two writes close together leave the second
+    write_reg(A_TIMEOUT, 32'd30);
+    write_reg(A_TIMEOUT, 32'd200);
+    expect_reg(A_TIMEOUT, 32'd200, "REPLAY_TIMEOUT after two writes");
+
+    // core reset: PSLVERR for the core registers, configuration kept and sent again
+    core_reset_start();
+    #(2.0 * apb_period);
+    for (bit [11:0] a = A_STATUS; a <= A_LINK_RESET; a += 4) begin
+      if (!core_register(a)) continue;
+      expect_error(0, a, "core register read during a core reset");
+      expect_error(1, a, "core register write during a core reset");
+    end
+    write_reg(A_CTRL, 32'h0);
+    write_reg(A_TIMEOUT, 32'd40);
+    cfg_correct = 0;
+    cfg_timeout = 40;
+    expect_config();
+    core_reset_end();
+    wait_up("after a core reset with a configuration write");
+    far.peer_correct_enable = 0;
+    far.peer_timeout = 40;
+    expect_config();
+    traffic(2, 0);
+    inject(far.INJ_CORRECTABLE, 4, 100.0);
+    drain("correction off after core reset");
+    expect_counters();
+
+    // a read waiting for the core is cancelled by a core reset
+    fork
+      begin
+        apb_access(0, A_STATUS, 0, data, err);
+        if (!err || data != 0) fail("STATUS read cut by a core reset did not end with PSLVERR and 0");
+      end
+      begin
+        wait (apb_penable);
+        #(0.5 * apb_period);
+        core_reset_start();
+        #(30.0);
+        core_reset_end();
+      end
+    join
+    wait_up("after a core reset during a read");
+    expect_config();
+
+    // APB reset: defaults back, and the core uses them
+    fork
+      begin
+        apb_access(0, A_STATUS, 0, data, err);
+        if (!apb_abandoned && apb_waits == 0) fail("STATUS read completed without waiting for the core");
+      end
+      begin
+        wait (apb_penable);
+        #(0.5 * apb_period);
+        apb_reset(40.0 + $urandom % 10);
+      end
+    join
+    expect_config();
+    traffic(2, 0);
+    inject(far.INJ_CORRECTABLE, 4, 100.0);
+    drain("defaults after an APB reset");
+    expect_counters();
+    expect_quiet_status();
+  endtask
+
+  // One reset event in mid-traffic, then the link, ports and configuration are checked.
+  task automatic reset_case(int which);
+    bit [31:0] data;
+    bit err;
+    realtime length;
+    traffic(2, 1);
+    far.peer_queue_may_fill = 1;
+    #(100.0 + 4.0 * ($urandom % 50) + 0.001 * ($urandom % 1000));
+    length = 8.0 + 0.001 * ($urandom % 4000);
+    case (which)
+      0: begin
+        $display("[%0.3f] core reset of %0.3f ns", $realtime, length);
+        core_reset(length);
+        read_reg(A_CTRL, data);
+      end
+      1: begin
+        $display("[%0.3f] host reset of %0.3f ns", $realtime, length);
+        host_reset(length);
+      end
+      2: begin
+        $display("[%0.3f] APB reset", $realtime);
+        apb_reset(40.0 + 0.001 * ($urandom % 4000));
+        read_reg(A_ID, data);
+        expect_config();
+        set_config(1, 128);
+      end
+      3: begin
+        $display("[%0.3f] all resets together", $realtime);
+        core_reset_start();
+        host_rst_n = 0;
+        host_fall_time = $realtime;
+        apb_rst_n = 0;
+        #(40.0 + 0.001 * ($urandom % 4000));
+        fork
+          apb_rst_n = 1;
+          host_rst_n = 1;
+          core_reset_end();
+        join
+        cfg_correct = 1;
+        cfg_timeout = 128;
+        far.peer_correct_enable = 1;
+        far.peer_timeout = 128;
+        expect_config();
+      end
+      4: begin
+        $display("[%0.3f] long core reset", $realtime);
+        core_reset_start();
+        #(1500.0);
+        if (far.state != far.S_QUIET_RESP) fail("far die did not answer the long core reset");
+        core_reset_end();
+      end
+      5: begin
+        $display("[%0.3f] far reset cutting the modules on different beats", $realtime);
+        far.cut_beat0 = $urandom % 4;
+        far.cut_beat1 = 4;
+        if ($urandom % 2) begin
+          far.cut_beat1 = far.cut_beat0;
+          far.cut_beat0 = 4;
+        end
+        far.cut_request = 1;
+        far.hold_reset = 1;
+        link_resets_expected++;
+        host_gap_allowed = 1;
+        host_gap_target = (far.tx_pos + 63) / 64;
+        #(20.0 + 4.0 * ($urandom % 8));
+        far.hold_reset = 0;
+      end
+      6: begin
+        $display("[%0.3f] core reset while the host holds a partial word", $realtime);
+        host_mode = 3;
+        #(100.0);
+        core_reset(length);
+        #(200.0);
+        host_mode = 0;
+      end
+      7: begin
+        // a core reset landing on each part of a configuration copy
+        for (int k = 0; k < 8; k++) begin
+          fork
+            write_reg(A_TIMEOUT, 32'd100 + k);
+            begin
+              wait (apb_penable);
+              #(k * 0.5 * apb_period + 0.001 * ($urandom % 1000));
+              core_reset(length);
+            end
+          join
+          cfg_timeout = 100 + k;
+          far.peer_timeout = cfg_timeout;
+          expect_config();
+          wait_up("after a core reset during a configuration copy");
+        end
+      end
+      default: ;
+    endcase
+    if (which != 1 && which != 2) wait_up("after the reset");
+    else #(300.0);
+    if (far.verbose) begin
+      read_reg(A_UNCORRECTABLE, data);
+      $display("[%0.3f] UNCORRECTABLE %0d, CRC_ERROR expected %0d", $realtime, data, far.expected("CRC_ERROR"));
+    end
+    apb_access(0, A_STATUS, 0, data, err);
+    if (err && data != 0) fail("STATUS read with PSLVERR returned data");
+    host_mode = 1;
+  endtask
+
+  task automatic test_resets();
+    int order[8] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    order.shuffle();
+    foreach (order[i]) reset_case(order[i]);
+    host_mode = 0;
+    drain("resets");
+    expect_counters();
+    expect_quiet_status();
+  endtask
+
+  task automatic test_linkreset();
+    traffic(1, 0);
+    repeat (3) begin
+      #(300.0 + 4.0 * ($urandom % 100));
+      far_link_reset();
+      wait_up("after a far link reset");
+    end
+    // a link reset during a replay
+    far.lose_rx = 1;
+    wait (far.sh.replaying);
+    far_link_reset();
+    wait_up("after a link reset during a replay");
+    drain("link resets");
+    expect_counters();
+
+    // compensation slots at the exact latency, once 4096 slots have passed
+    traffic(1, 0);
+    #(16600.0);
+    // the second empty slot comes too soon after the first, so the DUT must answer it with a flit
+    far.force_empty = 1;
+    #(100.0);
+    far.force_empty = 1;
+    #(400.0);
+    if (far.empties_seen < 1) fail("no compensation slot from the DUT");
+    drain("compensation");
+    expect_counters();
+    expect_quiet_status();
+  endtask
+
+  int ppm_offset = 0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if ($value$plusargs("ppm=%d", ppm_offset)) begin
+      rx_period = 1.0 / (1.0 + ppm_offset * 1.0e-6);
+      far.exact_latency = 0;
+    end
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    far.verbose = $test$plusargs("verbose");
+    void'($value$plusargs("trace_from=%f", far.trace_from));
+    void'($value$plusargs("period_ns=%f", core_period));
+    far.own_period = rx_period;
+    far.peer_period = core_period;
+    rx_phase = 0.05 * ($urandom % 20);
+    rx_skew = 0.01 * ($urandom % 60);
+    host_phase = 0.01 * ($urandom % 100);
+    apb_phase = 0.1 * ($urandom % 100);
+    far.valid_delay = 0.1 + 0.01 * ($urandom % 31);
+    $display("test %s seed %0d: core %0.3f ns, rx %0.6f ns phase %0.2f skew %0.2f, launch %0.2f ns", test, seed,
+             core_period, rx_period, rx_phase, rx_skew, far.valid_delay);
+    check_vectors();
+
+    power_up();
+    wait_up("after power-up");
+    expect_reg(A_ID, ID_VALUE, "ID");
+    expect_config();
+
+    case (test)
+      "workload": test_workload();
+      "errors": test_errors();
+      "replay": test_replay();
+      "backpressure": test_backpressure();
+      "ppm": test_ppm(60000.0);
+      "apb": test_apb();
+      "resets": test_resets();
+      "linkreset": test_linkreset();
+      default: fail({"unknown test ", test});
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    #(1.0);
+    if (test == "ppm" || test == "linkreset") watchdog_ns = 100000.0;
+    #(watchdog_ns);
+    fail("watchdog: run did not finish");
+    $finish;
+  end
+
+endmodule
