@@ -169,6 +169,14 @@ module frt_tb;
   realtime core_fall_time = -1.0;
   realtime host_fall_time = -1.0;
 
+  // At power-up the pins start low and never fall, so an asynchronous clear
+  // has no edge to act on: the synchronisers clear on the first clock edge and
+  // the ports follow on the next. Strict timing applies to every later reset.
+  int core_reset_from = 3;
+  int host_reset_from = 3;
+
+  always @(negedge core_rst_n) core_reset_from = 1;
+  always @(negedge host_rst_n) host_reset_from = 1;
   always @(posedge core_clk) core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
   always @(posedge host_clk) host_reset_edges = host_rst_n ? 0 : host_reset_edges + 1;
   always @(posedge apb_clk) apb_reset_edges = apb_rst_n ? 0 : apb_reset_edges + 1;
@@ -191,7 +199,7 @@ module frt_tb;
     pl_seen_valid = pl_valid;
     pl_seen_ready = pl_ready;
     pl_sample_time = $realtime;
-    if (core_reset_edges >= 1) begin
+    if (core_reset_edges >= core_reset_from) begin
       if (pl_ready !== 1'b0) fail("pl_ready not low during a core reset");
       if (tx_valid0 !== 1'b0 || tx_valid1 !== 1'b0) fail("tx valid not low during a core reset");
     end
@@ -246,7 +254,7 @@ module frt_tb;
   bit host_offered = 0;
 
   always @(negedge host_clk) begin
-    if (host_reset_edges >= 1 && host_valid !== 1'b0) fail("host_valid not low during a host reset");
+    if (host_reset_edges >= host_reset_from && host_valid !== 1'b0) fail("host_valid not low during a host reset");
     if (host_offered && host_rst_n && host_fall_time < host_sample_time) begin
       if (host_valid !== 1'b1) fail("host_valid withdrawn before the word was taken");
       else if (host_data !== host_seen_data || host_ecc !== host_seen_ecc) fail("offered host word changed");
