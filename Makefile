@@ -1,0 +1,114 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+DESIGN_JSON ?= design.json
+BUILD_DIR ?= build/frt
+THREADS ?= 8
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+
+export DESIGN_JSON BUILD_DIR THREADS
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json,os,sys; d=json.load(open(sys.argv[1])); r=os.path.dirname(sys.argv[1]); print(" ".join(os.path.join(r, f) for f in d["files"]))' $(DESIGN_JSON))
+FLOW_COMMON := flow/config.tcl flow/geometry.tcl constraints/frt_func.sdc constraints/frt_shift.sdc
+
+.PHONY: all synth floorplan pdn scan place check check_bad_input image ci clean
+
+all: place check image
+
+# STAGE INPUTS
+# A stage reruns when the content of its inputs changes, never for a date alone: each .hash file is
+# rewritten only when the checksum of its inputs differs, and the stage result depends on it.
+SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl
+FLOORPLAN_INPUTS := $(BUILD_DIR)/synth.v flow/floorplan.tcl $(FLOW_COMMON)
+PDN_INPUTS := $(BUILD_DIR)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
+SCAN_INPUTS := $(BUILD_DIR)/2_pdn.odb flow/scan.tcl flow/scan_trace.tcl $(FLOW_COMMON)
+PLACE_INPUTS := $(BUILD_DIR)/3_scan.odb flow/place.tcl $(FLOW_COMMON)
+IMAGE_INPUTS := $(BUILD_DIR)/4_place.odb flow/image.tcl flow/image.py
+
+define content_hash
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+$(BUILD_DIR)/synth.hash: $(SYNTH_INPUTS) FORCE
+	$(call content_hash,$(SYNTH_INPUTS))
+$(BUILD_DIR)/floorplan.hash: $(FLOORPLAN_INPUTS) FORCE
+	$(call content_hash,$(FLOORPLAN_INPUTS))
+$(BUILD_DIR)/pdn.hash: $(PDN_INPUTS) FORCE
+	$(call content_hash,$(PDN_INPUTS))
+$(BUILD_DIR)/scan.hash: $(SCAN_INPUTS) FORCE
+	$(call content_hash,$(SCAN_INPUTS))
+$(BUILD_DIR)/place.hash: $(PLACE_INPUTS) FORCE
+	$(call content_hash,$(PLACE_INPUTS))
+$(BUILD_DIR)/image.hash: $(IMAGE_INPUTS) FORCE
+	$(call content_hash,$(IMAGE_INPUTS))
+
+FORCE:
+
+# STAGES
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.hash
+	$(YOSYS) -c flow/synth.tcl 2>&1 | tee $(BUILD_DIR)/synth.log > /dev/null
+	@cat $(BUILD_DIR)/synth.rpt
+
+# One OpenROAD stage: script, log, and the report excerpt that it leaves.
+define openroad_stage
+	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/$(1).tcl 2>&1 | tee $(BUILD_DIR)/$(1).log > /dev/null
+	@! grep -E '^\[ERROR|^Error' $(BUILD_DIR)/$(1).log
+endef
+
+$(BUILD_DIR)/1_floorplan.odb: $(BUILD_DIR)/floorplan.hash
+	$(call openroad_stage,floorplan)
+	@cat $(BUILD_DIR)/floorplan.rpt | head -3
+
+$(BUILD_DIR)/2_pdn.odb: $(BUILD_DIR)/pdn.hash
+	$(call openroad_stage,pdn)
+	@grep -h PSM-0040 $(BUILD_DIR)/pdn.log
+
+$(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/scan.hash
+	$(call openroad_stage,scan)
+	@cat $(BUILD_DIR)/scan.rpt | head -8
+
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.hash
+	$(call openroad_stage,place)
+	@grep -A3 -E '^(cells|utilisation|setup)' $(BUILD_DIR)/place.rpt | head -12
+
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/1_floorplan.odb
+pdn: $(BUILD_DIR)/2_pdn.odb
+scan: $(BUILD_DIR)/3_scan.odb
+place: $(BUILD_DIR)/4_place.odb
+
+# CHECKS
+# The placed design against the floorplan and scan targets, and the same check on a known-bad case,
+# which must fail with the misses that the case plants.
+check: $(BUILD_DIR)/4_place.odb
+	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_floorplan.log
+
+check_bad_input: $(BUILD_DIR)/4_place.odb
+	@if CHECK_CASE=tests/cases/floorplan_misses.tcl $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    flow/check_floorplan.tcl > $(BUILD_DIR)/check_bad_input.log 2>&1; then \
+	    echo "check_floorplan passed a design with planted misses"; exit 1; fi
+	@for miss in $$(grep -o 'expect: .*' tests/cases/floorplan_misses.tcl | cut -d' ' -f2-); do \
+	    grep -q "FAIL $$miss" $(BUILD_DIR)/check_bad_input.log || { echo "missed: $$miss"; exit 1; }; done
+	@grep '^FAIL' $(BUILD_DIR)/check_bad_input.log
+	@echo "check_floorplan failed on the planted misses, as it must"
+
+# PICTURE
+# The placed layout as a PNG, drawn by KLayout from a DEF of the stage.
+$(BUILD_DIR)/4_place.png: $(BUILD_DIR)/image.hash
+	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/image.tcl 2>&1 | tee $(BUILD_DIR)/image.log > /dev/null
+	$(PYTHON_EXE) flow/image.py 2>&1 | tee -a $(BUILD_DIR)/image.log
+
+image: $(BUILD_DIR)/4_place.png
+
+# CI runs the flow through placement and both floorplan checks.
+ci: check check_bad_input
+
+clean:
+	rm -rf $(BUILD_DIR)
