@@ -107,8 +107,29 @@ $(BUILD_DIR)/4_place.png: $(BUILD_DIR)/image.hash
 
 image: $(BUILD_DIR)/4_place.png
 
-# CI runs the flow through placement and both floorplan checks.
-ci: check check_bad_input
+# CI
+# Each step runs even after an earlier one fails, and the last line counts them.
+SIGNOFF ?= signoff
+CI_STEPS := \
+	"$(PYTHON) model/test_model.py" \
+	"$(PYTHON) model/gen_vectors.py --check" \
+	"$(SIGNOFF) run signoff/frt.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function" \
+	"$(MAKE) --no-print-directory check" \
+	"$(MAKE) --no-print-directory check_bad_input" \
+	"$(SIGNOFF) run signoff/frt.toml --early $(BUILD_DIR)/4_place.odb --out build/signoff/ci-early"
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if bash -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# PROTOCOL MODELS
+# Murphi models of the link rules, run outside CI; rumur comes from Debian's package of that name.
+include model/Makefile.model
 
 clean:
 	rm -rf $(BUILD_DIR)

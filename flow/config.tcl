@@ -100,11 +100,11 @@ proc require_constrained {report} {
 }
 
 # FLOORPLAN
-# Core height is 320 rows: the 84 um replay columns with four rows of halo above and below, rounded up.
-set site_width 0.054
+# Core height is set by area, not by the 84 um replay columns: 368 rows hold the placed cells and macros at
+# about 51%, which leaves room for the clock trees and repair to end near 53% on a 5:1 die.
 set row_height 0.27
 set core_margin 1.08
-set core_height [expr {320 * $row_height}]
+set core_height [expr {368 * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set die_width [expr {5 * $die_height}]
 set west_strip 15.12
