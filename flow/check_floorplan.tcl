@@ -36,7 +36,10 @@ set strip [strip_geometry $block]
 dict with strip {}
 lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
 set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
-verdict outline [expr {abs($aspect - 5.0) < 0.01 && abs(($core_y1 - $core_y0) - 320 * $row_height) < 1e-3}] \
+# The core is the height that the flow sets, and the replay columns fit in it with their halo.
+set height_ok [expr {abs(($core_y1 - $core_y0) - $core_height) < 1e-3 \
+    && ($core_y1 - $core_y0) >= $replay_height + 2 * $macro_halo}]
+verdict outline [expr {abs($aspect - 5.0) < 0.01 && $height_ok}] \
     [format "die %.2f x %.2f um (aspect %.3f), core height %.2f um" [expr {$die_x1 - $die_x0}] \
     [expr {$die_y1 - $die_y0}] $aspect [expr {$core_y1 - $core_y0}]]
 

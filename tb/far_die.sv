@@ -30,6 +30,7 @@ module far_die #(
   localparam int INJ_UNCORRECTABLE = 3;
   localparam int INJ_CRC = 4;
   localparam int INJ_LOSE = 5;
+  localparam int INJ_BYTE = 6;
 
   // INJECTION TARGETS
   localparam int ON_ANY = 0;
@@ -63,6 +64,7 @@ module far_die #(
   int lose_rx = 0;
   bit lose_rx_payload_only = 1;
   int inject_q[$];
+  int inject_byte_q[$];
   int inject_target = ON_ANY;
   realtime source_idle_time = 0.0;
   bit check_short = 0;
@@ -76,6 +78,10 @@ module far_die #(
   real answer_max = 28.0;
   real answer_guess = 20.0;
   realtime trace_from = 1.0e9;
+  bit hold_ack = 0;
+  bit resend_oldest = 0;
+  realtime flush_from = 0.0;
+  realtime flush_until = -1.0;
 
   // OWN LINK STATE
   int state = S_RESET;
@@ -127,6 +133,7 @@ module far_die #(
   realtime peer_last_accept = 0.0;
   int empties_seen = 0;
   int timer_replays_seen = 0;
+  int window_full_slots = 0;
 
   // ELASTIC BUFFER
   typedef struct {
@@ -264,10 +271,17 @@ module far_die #(
     end
   endtask
 
+  bit [12:0] held_field = 0;
+
+  // While hold_ack is set, the last ACK sent is repeated, which the peer ignores as stale.
   function automatic bit [12:0] own_field();
-    if (!rx_started) return make_field(AK_NONE, 0, 0);
-    if (rx_nak) return make_field(AK_NAK, rx_e, rx_g);
-    return make_field(AK_ACK, mod1024(rx_e - 1), rx_g);
+    bit [12:0] field;
+    if (!rx_started) field = make_field(AK_NONE, 0, 0);
+    else if (rx_nak) field = make_field(AK_NAK, rx_e, rx_g);
+    else field = make_field(AK_ACK, mod1024(rx_e - 1), rx_g);
+    if (hold_ack && !rx_nak && field_kind(held_field) == AK_ACK) return held_field;
+    held_field = field;
+    return field;
   endfunction
 
   // TRANSMITTER SIDE OF A RECEIVED FIELD
@@ -487,6 +501,10 @@ module far_die #(
         f[fec_last(i) - 3 * p1] ^= e;
         f[fec_last(i) - 3 * p2] ^= e;
       end
+      INJ_BYTE: begin
+        b = inject_byte_q.pop_front();
+        f[b] ^= e;
+      end
       INJ_CRC: begin
         b = 6 + urand(236);
         f[b] ^= e;
@@ -597,7 +615,15 @@ module far_die #(
                                      force_empty, slot_index - last_empty_slot);
       force_empty = 0;
       if (send) begin
-        if (replaying) begin
+        if (resend_oldest && tx_a != tx_n) begin
+          if (slot_index % 2 == 0) begin
+            f = replay_buf[tx_a];
+            put_field(f, own_field());
+            is_payload = 1;
+          end else begin
+            f = build_flit(2'd0, 0, 0, 0, 0, own_field(), no_payload);
+          end
+        end else if (replaying) begin
           f = replay_buf[replay_next];
           put_field(f, own_field());
           is_payload = 1;
@@ -829,6 +855,16 @@ module far_die #(
           end
         end
       end
+      // The room for a flit is taken at the end of its cycle 4, five and a half cycles before its answer is
+      // sampled here.
+      if (drop_at >= 0 && d_known && exact_latency) begin
+        realtime sampled;
+        sampled = own_log[drop_at].t3 + d_offset - 5.5 * peer_period;
+        if (verbose) $display("[%0.3f] %m: flit %0d dropped, room sampled at %0.3f", $realtime, own_log[drop_at].seq,
+                              sampled);
+        if (sampled > flush_from && sampled < flush_until)
+          fail($sformatf("peer dropped flit %0d as queue-full while its host was in reset", own_log[drop_at].seq));
+      end
       if (drop_at >= 0)
         if (pending_flits(own_log[drop_at].seq) < 28)
           fail($sformatf("peer dropped flit %0d with only %0d flits waiting for the host", own_log[drop_at].seq,
@@ -905,6 +941,9 @@ module far_die #(
         if (check_short && flit_length(f) < MAX_DWORDS)
           if (t0 - source_idle_time >= 48.0 * peer_period)
             fail($sformatf("short flit of %0d dwords while the protocol port was busy", flit_length(f)));
+      end
+      4: begin
+        if (mod1024(sh.n - sh.a) >= 64) window_full_slots++;
       end
       5: begin
         sh.replays++;

@@ -671,7 +671,18 @@ module frt_tb;
     end
   endtask
 
+  // One correctable error at each byte position in turn
+  task automatic sweep_bytes(realtime spacing);
+    for (int b = 0; b < 256; b++) begin
+      far.inject_byte_q.push_back(b);
+      far.inject_q.push_back(far.INJ_BYTE);
+      #(spacing);
+    end
+    wait (far.inject_q.size() == 0);
+  endtask
+
   task automatic test_errors();
+    int corrected_before, uncorrectable_before, naks_before;
     traffic(2, 0);
     #(200.0);
     far.inject_target = far.ON_ANY;
@@ -692,11 +703,26 @@ module frt_tb;
     if (far.expected("CORRECTED") < 15 || far.expected("UNCORRECTABLE") < 6 || far.expected("CRC_ERROR") < 6)
       fail("errors run injected too few errors");
 
+    // every byte position corrected
+    corrected_before = far.expected("CORRECTED");
+    traffic(2, 0);
+    sweep_bytes(4.0 + 4.0 * ($urandom % 2));
+    drain("byte sweep with correction on");
+    expect_counters();
+    if (far.expected("CORRECTED") - corrected_before != 256) fail("byte sweep with correction on not all corrected");
+
     set_config(0, 128);
     traffic(2, 0);
     inject(far.INJ_CORRECTABLE, 6, 120.0);
+
+    // every byte position uncorrectable and NAKed
+    uncorrectable_before = far.expected("UNCORRECTABLE");
+    naks_before = far.expected("NAK_SENT");
+    sweep_bytes(60.0);
     drain("errors with correction off");
     expect_counters();
+    if (far.expected("UNCORRECTABLE") - uncorrectable_before < 256 || far.expected("NAK_SENT") - naks_before < 128)
+      fail("byte sweep with correction off not all uncorrectable and NAKed");
     set_config(1, 128);
     far.peer_queue_may_fill = 1;
     traffic(2, 1);
@@ -707,6 +733,7 @@ module frt_tb;
   endtask
 
   task automatic test_replay();
+    int window_slots;
     traffic(1, 0);
     #(300.0);
     // single losses, one go-back-N each
@@ -738,6 +765,17 @@ module frt_tb;
     drain("replay");
     expect_counters();
 
+    // ACKs held back until 64 flits are unacknowledged
+    traffic(1, 0);
+    #(200.0);
+    window_slots = far.window_full_slots;
+    far.hold_ack = 1;
+    #(400.0);
+    far.hold_ack = 0;
+    drain("window");
+    expect_counters();
+    if (far.window_full_slots - window_slots < 8) fail("unacknowledged flits never reached the window of 64");
+
     // replay timer: replayed flits are lost again and only the timer recovers
     set_config(1, 20 + $urandom % 20);
     traffic(1, 0);
@@ -757,13 +795,54 @@ module frt_tb;
     set_config(1, 128);
   endtask
 
+  // The far die resends its oldest flit in every other slot, so the full queue meets a flit in sequence every
+  // eight cycles. The reset falls on each of those cycles in turn, and one of them lands where the queue still
+  // reads full.
+  task automatic host_reset_on_full_queue(int phase, realtime origin);
+    int drops;
+    realtime limit;
+    host_mode = 3;
+    drops = far.expected("QUEUE_DROP");
+    limit = $realtime + 3000.0;
+    while (far.expected("QUEUE_DROP") < drops + 2 && $realtime < limit) #(20.0);
+    if ($realtime >= limit) fail("delivery queue did not fill with the host stalled");
+    far.resend_oldest = 1;
+    #(100.0);
+    do @(posedge core_clk);
+    while (int'(($realtime - origin) / core_period) % 8 != phase);
+    #(0.3 * core_period);
+    if (far.verbose) $display("[%0.3f] host_rst_n falls on a full queue", $realtime);
+    host_rst_n = 0;
+    host_fall_time = $realtime;
+    far.flush_from = $realtime + 2.2 * core_period;
+    far.flush_until = 1.0e9;
+    host_gap_allowed = 1;
+    host_gap_target = (far.end_of_seq[far.mod1024(far.tx_a - 1)] + 63) / 64;
+    #(8.0 + 0.001 * ($urandom % 4000));
+    host_rst_n = 1;
+    far.flush_until = $realtime + 40.0 * core_period;
+    far.resend_oldest = 0;
+    host_mode = 0;
+    #(400.0);
+  endtask
+
   task automatic test_backpressure();
+    realtime origin;
     far.peer_queue_may_fill = 1;
     traffic(2, 2);
     while (far.expected("QUEUE_DROP") < 20 && $realtime < 25000.0) #(200.0);
     if (far.expected("QUEUE_DROP") < 20) fail("delivery queue filled too seldom");
     host_mode = 0;
     drain("back-pressure");
+    expect_counters();
+    expect_quiet_status();
+
+    // host resets while the queue is full
+    traffic(1, 0);
+    @(posedge core_clk);
+    origin = $realtime;
+    for (int k = 0; k < 8; k++) host_reset_on_full_queue(k, origin);
+    drain("host resets on a full queue");
     expect_counters();
     expect_quiet_status();
   endtask
