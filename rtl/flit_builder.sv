@@ -33,7 +33,20 @@ module flit_builder #(
   logic [47:0]  header;
   logic [511:0] in_beat;
 
-  assign in_index = slot_phase - FIRST_PHASE;
+  // SLOT PHASE COPY
+  // The builder keeps its own copy of the slot phase, because the shared
+  // counter's fanout across the strip cost about 250 ps on the encoder's input.
+  logic [1:0] local_phase;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      local_phase <= 2'd0;
+    end else begin
+      local_phase <= local_phase + 2'd1;
+    end
+  end
+
+  assign in_index = local_phase - FIRST_PHASE;
   assign first_beat = (in_index == 2'd0);
 
   // HEAD RELEASE
