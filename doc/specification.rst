@@ -536,10 +536,10 @@ The block is a 5:1 strip along the die edge, with the PHY to the south and the c
 capture, TX data and ``core_clk`` enter on the south edge in the PHY's lane order. The protocol and host ports are on
 the north edge, and APB and test on the west edge. Routing uses M1 to M7.
 
-The replay macros are 84.0 um tall and stand as full-height columns, so they set the core height. With a halo of
-four rows (1.08 um) above and below, the core is 86.16 um, rounded up to 320 rows of 0.27 um, which is 86.4 um. A
-5:1 die with a margin of about 1.1 um on each side is then about 443 x 88.6 um, and the core about 440.8 x 86.4 um,
-or about 38,100 um2.
+The plan first set the core height from the replay macros, which are 84.0 um tall and stand as full-height columns:
+with a halo of four rows above and below, 320 rows (86.4 um) and a die of about 443 x 88.6 um. Trial synthesis gave
+about 13,700 um2 of standard cells against the 9,200 planned, and placement about 15,900 um2 with scan and repair,
+so that core would be 67% full. The core is therefore sized from area at 5:1, and the replay columns fit inside it.
 
 .. list-table::
    :header-rows: 1
@@ -554,11 +554,14 @@ or about 38,100 um2.
      - 2,247
    * - macros
      - 9,738
-   * - standard cells and taps at 53% of the core
-     - about 10,450
+   * - standard cells and taps, placed
+     - about 15,900
+   * - expected growth by clock trees and repair
+     - about 8%
 
-Utilisation counts standard cells without fill and decap, taps and macros over the core, on the final layout. The
-cell area at synthesis grows by scan, the clock trees and repair, so the final figure should lie close to 53%. A
+With 368 rows of 0.27 um the core is 505.44 x 99.36 um (50,220 um2) inside a die of 507.6 x 101.52 um, which is
+5:1. The placed design then fills 51% of the core, and the clock trees and repair should bring it close to 53%.
+Utilisation counts standard cells without fill and decap, taps and macros over the core, on the final layout. A
 shortfall is recorded, and no cell is added to close it.
 
 West to east the strip holds:
@@ -625,7 +628,8 @@ Budgets
 
 - SLVT cells are at most 25% of all cells, so the CRC and syndrome trees start in RVT and LVT.
 - The plan counted about 50,000 cells, about 12,700 of them registers (3,072 of these the FEC staging), and about
-  9,200 um2 of standard cells at synthesis. The measured figures are in the run records.
+  9,200 um2 of standard cells at synthesis. Trial synthesis gave about 98,000 cells, 18,880 registers and 13,700 um2.
+  The two packers hold most of the excess. The run records give the figures by unit.
 - Clock uncertainty is 30 ps for setup and 10 ps for hold, with 5% OCV on cells and nets and 10% on the macros,
   which have a typical view only.
 

@@ -47,7 +47,24 @@ Two faults were found on the way and fixed in the RTL:
   low with no falling edge, so an asynchronous clear has nothing to act on until the first clock edge. The bench now
   starts that check two edges later at power-up only; every later reset keeps the first-edge check.
 
-Eight mutants survived F1 and are being answered with better tests: the correction-enable bit inverted in the
-decoder, the configuration copy during a core reset, the APB core-in-reset flag stuck, an inverted elastic-buffer
-write clock, the elastic buffer's read Gray pointer published early, the 64-flit window stuck open, the reset value
-of the capture valid, and the host-reset term of the queue-full decision.
+Eight mutants survived F1. The bench then gained a correctable error at each of the 256 byte positions with
+correction on and off, a far die that holds its ACK for about 100 slots so the 64-flit window must close, and host
+resets on each cycle of the queue-full decision. The second mutant run (F2) caught three more::
+
+   PASS  bench        17 of 17 items passed, 123 s
+   PASS  mutants      2 of 2 items passed, 382 s
+   mutants_percent 90.0, control_mutants_percent 90.0
+
+Five survivors are left, and we judge each unobservable at the ports under the specification:
+
+- the configuration copy taken during a core reset: the APB side sends the whole configuration again when the flag
+  clears, so the core ends with the same values before the link can come up
+- the APB core-in-reset flag's ``test_mode`` branch: ``test_mode`` is low in every functional run
+- an inverted elastic-buffer write clock: address, data and enable are registered on the rising edge, so the word
+  is stored half a cycle early and is only read after the pointer has crossed
+- the elastic buffer's read pointer published three cycles early: the writer cannot reach the freed entry in that
+  time unless the buffer holds 16 flits, which the link rules never allow
+- the reset value of the capture valid: it only changes the beat count of flits of the old session, which the quiet
+  state discards
+
+These are reasoned, not proved, and stay listed as weaknesses of the bench.
