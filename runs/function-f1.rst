@@ -68,3 +68,13 @@ Five survivors are left, and we judge each unobservable at the ports under the s
   state discards
 
 These are reasoned, not proved, and stay listed as weaknesses of the bench.
+
+Crossings on the placed netlist (C1)
+------------------------------------
+
+``signoff run --only crossings`` on P4's database, through a scratch configuration that pointed ``files.odb`` at
+it, first listed 226 crossings without an entry. With the five entries now in the sign-off configuration (Gray
+pointers, handshake toggles, the host and receive reset levels, the qualified handshake data, the reset pins)::
+
+   PASS  crossings    7 of 7 items passed, 103 s
+   note: structure only: Gray coding, pulse widths and the data's stability are left to the bench

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/frt/synth/frt.v"
+synth = "build/frt/synth.v"
 odb = "build/frt/final/frt.odb"
 gds = "build/frt/final/frt.gds"
 
@@ -45,3 +45,30 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_elastic_buffer0.write_gray[*]_reg", "u_elastic_buffer0.read_gray[*]_reg", "u_elastic_buffer1.write_gray[*]_reg", "u_elastic_buffer1.read_gray[*]_reg", "u_delivery_queue.write_gray[*]_reg", "u_delivery_queue.read_gray[*]_reg", "u_delivery_queue.write_flit_plus[1]_reg"]
+reason = "Gray pointers of the elastic buffers and the delivery queue; synthesis merges the Gray top bit with the equal top bit of the binary write count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.config_request_reg", "u_apb_regs.snapshot_request_reg", "u_core_regs.config_seen_reg", "u_core_regs.snapshot_seen_reg"]
+reason = "request and acknowledge toggles of the configuration copy and the counter snapshot"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_reset_sync.stages[1]_reg", "u_rx0_reset_sync.stages[1]_reg", "u_rx1_reset_sync.stages[1]_reg"]
+reason = "reset state of the host and receive domains, seen by the core side as a level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.snapshot_index[*]_reg", "u_apb_regs.config_replay_timeout[*]_reg", "u_apb_regs.config_correct_enable_reg", "u_core_regs.snapshot[*]_reg"]
+reason = "held stable from before the request toggle until its acknowledge returns"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "host_rst_n", "apb_rst_n"]
+reason = "reset pins, asynchronous, each into its own synchronisers with an asynchronous clear"
