@@ -34,8 +34,9 @@ routing, GDS and a whole `signoff` run have not been done yet, so most layout an
 | mutants | 85% of 30, 70% of 20 in control | 90.0%, 90.0% | F2 |
 
 Runs are recorded in [runs/](runs/runs.rst). The placement figures come from the commit that carries this README.
-F1, F2 and E1 ran on earlier commits of the same day, before the flit builder took its own copy of the slot
-phase; the bench was run again on this commit and passes.
+F1, F2 and E1 ran on earlier commits. On this commit the function sign-off (lock, design, bench, mutants,
+coverage) was run again with the same figures (99.3% of lines, 98.2% of branches, mutants 90% and 90%), the early
+sign-off passed on P4's database, and the crossings check passed on it (C1).
 
 ## Layout of the repository
 
@@ -70,6 +71,7 @@ Tools: Yosys with read_slang, OpenROAD, Verilator, Python 3, KLayout's Python mo
 
 - Clock trees, routing, GDS, LEF, Liberty, SPEF and the hand-off report per lane are not built yet.
 - No whole `signoff run` has been made, so there is no `signoff/pending` yet.
+- Five mutants survive; the run record gives why each is judged unobservable, which is reasoned and not proved.
 - The design is about twice the planned cell count; the two packers hold most of the excess.
 - A core reset with a receive clock stopped is not in the top-level testbench.
 - The link rules livelock for a round trip of about 12 slots or more with a loss of about 30 slots; the
