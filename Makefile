@@ -16,7 +16,7 @@ export DESIGN_JSON BUILD_DIR THREADS
 RTL_FILES := $(shell $(PYTHON) -c 'import json,os,sys; d=json.load(open(sys.argv[1])); r=os.path.dirname(sys.argv[1]); print(" ".join(os.path.join(r, f) for f in d["files"]))' $(DESIGN_JSON))
 FLOW_COMMON := flow/config.tcl flow/geometry.tcl constraints/frt_func.sdc constraints/frt_shift.sdc
 
-.PHONY: all synth floorplan pdn scan place check check_bad_input image ci clean
+.PHONY: all synth floorplan pdn scan place cts global_route detail_route finish check check_bad_input image ci signoff clean
 
 all: place check image
 
@@ -28,6 +28,10 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/synth.v flow/floorplan.tcl $(FLOW_COMMON)
 PDN_INPUTS := $(BUILD_DIR)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 SCAN_INPUTS := $(BUILD_DIR)/2_pdn.odb flow/scan.tcl flow/scan_trace.tcl $(FLOW_COMMON)
 PLACE_INPUTS := $(BUILD_DIR)/3_scan.odb flow/place.tcl $(FLOW_COMMON)
+CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/cts.tcl flow/scan_trace.tcl $(FLOW_COMMON)
+GLOBAL_ROUTE_INPUTS := $(BUILD_DIR)/5_cts.odb flow/global_route.tcl $(FLOW_COMMON)
+DETAIL_ROUTE_INPUTS := $(BUILD_DIR)/6_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
+FINISH_INPUTS := $(BUILD_DIR)/7_route.odb flow/finish.tcl $(FLOW_COMMON)
 IMAGE_INPUTS := $(BUILD_DIR)/4_place.odb flow/image.tcl flow/image.py
 
 define content_hash
@@ -46,6 +50,14 @@ $(BUILD_DIR)/scan.hash: $(SCAN_INPUTS) FORCE
 	$(call content_hash,$(SCAN_INPUTS))
 $(BUILD_DIR)/place.hash: $(PLACE_INPUTS) FORCE
 	$(call content_hash,$(PLACE_INPUTS))
+$(BUILD_DIR)/cts.hash: $(CTS_INPUTS) FORCE
+	$(call content_hash,$(CTS_INPUTS))
+$(BUILD_DIR)/global_route.hash: $(GLOBAL_ROUTE_INPUTS) FORCE
+	$(call content_hash,$(GLOBAL_ROUTE_INPUTS))
+$(BUILD_DIR)/detail_route.hash: $(DETAIL_ROUTE_INPUTS) FORCE
+	$(call content_hash,$(DETAIL_ROUTE_INPUTS))
+$(BUILD_DIR)/finish.hash: $(FINISH_INPUTS) FORCE
+	$(call content_hash,$(FINISH_INPUTS))
 $(BUILD_DIR)/image.hash: $(IMAGE_INPUTS) FORCE
 	$(call content_hash,$(IMAGE_INPUTS))
 
@@ -78,11 +90,32 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.hash
 	$(call openroad_stage,place)
 	@grep -A3 -E '^(cells|utilisation|setup)' $(BUILD_DIR)/place.rpt | head -12
 
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/cts.hash
+	$(call openroad_stage,cts)
+	@grep -A3 -E '^worst setup' $(BUILD_DIR)/cts.rpt | head -12
+
+$(BUILD_DIR)/6_global_route.odb: $(BUILD_DIR)/global_route.hash
+	$(call openroad_stage,global_route)
+	@grep -E 'GRT-0096|Total overflow|overflow' $(BUILD_DIR)/global_route.log | tail -3
+	@grep -A3 -E '^worst setup' $(BUILD_DIR)/global_route.rpt | head -12
+
+$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/detail_route.hash
+	$(call openroad_stage,detail_route)
+	@grep -E 'DRT-0199|Number of violations' $(BUILD_DIR)/detail_route.log | tail -2
+
+$(BUILD_DIR)/final/frt.odb: $(BUILD_DIR)/finish.hash
+	$(call openroad_stage,finish)
+	@grep -A3 -E '^worst setup' $(BUILD_DIR)/finish.rpt | head -12
+
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/1_floorplan.odb
 pdn: $(BUILD_DIR)/2_pdn.odb
 scan: $(BUILD_DIR)/3_scan.odb
 place: $(BUILD_DIR)/4_place.odb
+cts: $(BUILD_DIR)/5_cts.odb
+global_route: $(BUILD_DIR)/6_global_route.odb
+detail_route: $(BUILD_DIR)/7_route.odb
+finish: $(BUILD_DIR)/final/frt.odb
 
 # CHECKS
 # The placed design against the floorplan and scan targets, and the same check on a known-bad case,
@@ -126,6 +159,31 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# SIGN-OFF
+# From a clean checkout: the flow to GDS, the hand-off views, the sign-off command and the project's own
+# scripts. Every step runs even after an earlier one fails, and the run fails if any step failed.
+SIGNOFF_STEPS := \
+	"$(SIGNOFF) run signoff/frt.toml --out build/signoff/frt" \
+	"$(MAKE) --no-print-directory scan_shift" \
+	"$(MAKE) --no-print-directory scan_shift_bad_input" \
+	"$(MAKE) --no-print-directory xcheck" \
+	"$(MAKE) --no-print-directory xcheck_bad_input" \
+	"$(MAKE) --no-print-directory targets" \
+	"$(MAKE) --no-print-directory targets_bad_input"
+
+signoff: $(BUILD_DIR)/final/frt.odb gds views
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if bash -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+include checks/scan.mk
+include checks/targets.mk
+include flow/views.mk
 
 # PROTOCOL MODELS
 # Murphi models of the link rules, run outside CI; rumur comes from Debian's package of that name.

@@ -66,6 +66,7 @@ module frt_tb;
   logic apb_pready;
   logic apb_pslverr;
   logic [15:0] scan_out;
+  bit test_mode = 0;
 
   frt dut (
     .rx_clk0     (rx_clk0),
@@ -99,7 +100,7 @@ module frt_tb;
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_en     (1'b0),
     .scan_in     (16'h0000),
     .scan_out    (scan_out)
@@ -448,7 +449,15 @@ module frt_tb;
   endtask
 
   // RESETS
+  // A pin edge that lands on a rising edge of core_clk races the port checks, so it is moved 1 ps later.
+  task automatic avoid_core_edge();
+    realtime phase;
+    phase = $realtime - core_period * $floor($realtime / core_period);
+    if (phase > 0.5 * core_period - 1.0e-6 && phase < 0.5 * core_period + 1.0e-6) #(0.001);
+  endtask
+
   task automatic core_reset_start();
+    avoid_core_edge();
     if (far.verbose) $display("[%0.3f] core_rst_n falls", $realtime);
     core_rst_n = 0;
     core_fall_time = $realtime;
@@ -459,6 +468,7 @@ module frt_tb;
   endtask
 
   task automatic core_reset_end();
+    avoid_core_edge();
     if (far.verbose) $display("[%0.3f] core_rst_n rises", $realtime);
     core_rst_n = 1;
     far.peer_reset(0);
@@ -467,6 +477,33 @@ module frt_tb;
 
   task automatic core_reset(realtime length);
     core_reset_start();
+    #(length);
+    core_reset_end();
+  endtask
+
+  realtime apb_rise_time = 0.0;
+  always @(posedge apb_clk) apb_rise_time = $realtime;
+
+  // The receive domains leave reset on the second rx_clk edge after the pin rises, so a rise just after the far die
+  // launches beat 2 makes the next beat 0 the first beat they count. The rise also comes just after an apb_clk edge,
+  // so the APB domain sees the end of the reset two apb_clk cycles later and only then sends the configuration.
+  task automatic core_reset_to_flit_start(realtime length, int errors);
+    realtime rise, after_apb;
+    do begin
+      @(posedge rx_clk0);
+      #(0.01);
+    end while (far.own_phase != 3);
+    // The extra 3 ps keeps both pin edges off the 10 ps grid of the clock phases, so they never meet a clock edge.
+    rise = $realtime + rx_skew + 0.003;
+    forever begin
+      after_apb = rise - apb_rise_time;
+      after_apb -= apb_period * $floor(after_apb / apb_period);
+      if (rise - length > $realtime + 1.0 && after_apb > 0.05 && after_apb < 2.05) break;
+      rise += 4.0 * rx_period;
+    end
+    #(rise - length - $realtime);
+    core_reset_start();
+    repeat (errors) far.inject_q.push_back(far.INJ_CORRECTABLE);
     #(length);
     core_reset_end();
   endtask
@@ -971,6 +1008,28 @@ module frt_tb;
     drain("defaults after an APB reset");
     expect_counters();
     expect_quiet_status();
+
+    // test mode: the reset pins act directly, also on the APB domain's core-in-reset flag
+    test_mode = 1;
+    expect_quiet_status();
+    @(posedge core_clk);
+    #(0.3 * core_period);
+    core_reset_start();
+    expect_error(0, A_STATUS, "core register read during a core reset in test mode");
+    fork
+      read_reg(A_STATUS, data);
+      begin
+        wait (apb_psel);
+        @(posedge core_clk);
+        #(0.3 * core_period);
+        core_reset_end();
+      end
+    join
+    #(3.0 * apb_period);
+    test_mode = 0;
+    wait_up("after a core reset in test mode");
+    drain("test mode");
+    expect_counters();
   endtask
 
   // One reset event in mid-traffic, then the link, ports and configuration are checked.
@@ -1065,6 +1124,23 @@ module frt_tb;
           wait_up("after a core reset during a configuration copy");
         end
       end
+      8: begin
+        $display("[%0.3f] core reset ending on a flit boundary, correction off", $realtime);
+        set_config(0, 128);
+        core_reset_to_flit_start(9.0, 16);
+        wait (far.state != far.S_UP);
+        far.inject_q.delete();
+        wait_up("after a core reset ending on a flit boundary");
+        // Each flit that arrived after the reset carried one correctable error. They are framed from their beat 0,
+        // and the first of them are decoded before the copy of CTRL arrives.
+        read_reg(A_CORRECTED, data);
+        if (data <= far.expected("CORRECTED"))
+          fail("no flit after a core reset on a flit boundary was corrected");
+        read_reg(A_CRC_ERROR, data);
+        if (data != far.expected("CRC_ERROR"))
+          fail($sformatf("%0d CRC errors after a core reset on a flit boundary", data));
+        set_config(1, 128);
+      end
       default: ;
     endcase
     if (which != 1 && which != 2) wait_up("after the reset");
@@ -1079,7 +1155,7 @@ module frt_tb;
   endtask
 
   task automatic test_resets();
-    int order[8] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    int order[9] = '{0, 1, 2, 3, 4, 5, 6, 7, 8};
     order.shuffle();
     foreach (order[i]) reset_case(order[i]);
     host_mode = 0;

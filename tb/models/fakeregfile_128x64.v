@@ -29,6 +29,25 @@ module fakeregfile_128x64 (
     end
   end
 
+  // The write inputs come from registers on the rising edge of wclk. With no delays they change only at those
+  // edges, so a change between two of them means the port is clocked from the wrong edge or domain.
+  realtime write_rise = -1.0;
+  realtime write_change = -1.0;
+
+  initial begin
+    forever begin
+      @(wen_in or waddr_in or wdata_in);
+      write_change = $realtime;
+    end
+  end
+
+  always @(posedge wclk) begin
+    if (write_rise >= 0.0 && write_change > write_rise && write_change < $realtime) begin
+      $error("write inputs of %m changed between two rising edges of wclk");
+    end
+    write_rise = $realtime;
+  end
+
   // Read data hold while the read enable is low.
   always @(posedge rclk) begin
     if (ren_in) begin

@@ -1,0 +1,73 @@
+Port buffers and the first clock trees (P5, T1 to T3)
+====================================================
+
+P5 is P4's placement with a buffer on every switching port, which the sign-off's electrical check asks for
+(1,074 input and 1,142 output buffers of BUFx4). Its slack at placement was -15.5 ps with ideal clocks, and the
+worst path moved from the encoder's CRC register to the module 1 capture flops, which gain from the tree's
+insertion once clocks are propagated.
+
+T1 to T3 build the clock trees on P5 with the stage ``cts.tcl``: TritonCTS with LVT buffers (BUFx12 root,
+BUFx4 to BUFx12 in the tree), clock wires estimated on M5, then setup and hold repair with both corners loaded.
+The macros' clock pins are taken off before the tree is built and hung on it afterwards.
+
+T1: macros on the nearest register's leaf net
+---------------------------------------------
+
+The tree itself met its figures at the registers (core_clk 303 to 330 ps at the slow corner), but the macros
+came out late, because each pin and its wire loaded a leaf buffer that was sized for about ten flops::
+
+   Clock core_clk
+     425.8 source latency u_replay_ctrl/buffer/g_macro[2].ram/macro/clk ^
+    -303.0 target latency u_tx_merge/tx_data1[100]_reg/CLK ^
+
+Each macro input needs 50 ps of hold at every corner, so a late macro clock costs hold buffers. Hold repair
+inserted 9,107 buffers: 3,008 in front of scan inputs, 1,047 in front of macro pins and 2,667 in chains behind
+those. After repair, setup was +11.8 ps and hold +1.1 ps with placement parasitics. The project's clock script
+(``make targets`` on a copy of T1) read a core_clk insertion of 454.7 ps and a host_clk skew of 171.2 ps at the
+slow corner, both at macro pins.
+
+T2: macros on the leaf's feed net (rejected)
+--------------------------------------------
+
+Joining the net one level up moved the load, not the problem. The pins' wires slowed the leaf buffers under that
+net, so registers there were clocked at 489 ps (core_clk) and 687 ps (host_clk), and hold fell to -369 ps before
+repair. The run was stopped there.
+
+T3: one buffer per macro clock pin
+----------------------------------
+
+Each pin now gets a BUFx8 of its own beside it, fed from the net that feeds the nearest register's leaf buffer.
+Hold buffers fell from 9,107 to 7,601, and setup after repair was +15.0 ps (hold -4.5 ps before the router's
+repair). The delivery queue and elastic buffers are now close to their registers. The replay macros at the east
+end are still late, because their nearest registers are 45 um away and the feed wire to the buffer is long::
+
+   clkbuf_7_125__f_core_clk/Y (BUFx12)   318.4
+   macro_clock_114437_buffer/Y (BUFx8)   402.8
+   u_replay_ctrl/buffer/g_macro[2].ram/macro/clk   407.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - macro hook-up
+     - latest macro clock (core_clk, ps)
+     - hold buffers
+     - setup after repair (ps)
+   * - T1
+     - leaf net
+     - 425.8
+     - 9,107
+     - +11.8
+   * - T2
+     - feed net, no buffer
+     - stopped
+     - not run
+     - not run
+   * - T3
+     - own buffer on the feed net
+     - 407.1
+     - 7,601
+     - +15.0
+
+Open: the replay macros' clock stays about 100 ps behind the registers. A branch of its own for them, driven
+from a level chosen by arrival, would bring the core_clk insertion under 350 ps.
