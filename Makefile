@@ -96,7 +96,10 @@ $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/cts.hash
 
 $(BUILD_DIR)/6_global_route.odb: $(BUILD_DIR)/global_route.hash
 	$(call openroad_stage,global_route)
-	@grep -E 'GRT-0096|Total overflow|overflow' $(BUILD_DIR)/global_route.log | tail -3
+	@grep -A10 'GRT-0096' $(BUILD_DIR)/global_route.log | tail -11
+	@# Detailed routing starts only from a global route without overflow.
+	@grep -A10 'GRT-0096' $(BUILD_DIR)/global_route.log | tail -1 | awk '$$1 == "Total" && $$NF == 0 {ok = 1} END {exit !ok}' \
+	    || { echo "global route overflows"; exit 1; }
 	@grep -A3 -E '^worst setup' $(BUILD_DIR)/global_route.rpt | head -12
 
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/detail_route.hash
@@ -147,6 +150,8 @@ CI_STEPS := \
 	"$(PYTHON) model/test_model.py" \
 	"$(PYTHON) model/gen_vectors.py --check" \
 	"$(SIGNOFF) run signoff/frt.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function" \
+	"$(MAKE) --no-print-directory xcheck" \
+	"$(MAKE) --no-print-directory xcheck_bad_input" \
 	"$(MAKE) --no-print-directory check" \
 	"$(MAKE) --no-print-directory check_bad_input" \
 	"$(SIGNOFF) run signoff/frt.toml --early $(BUILD_DIR)/4_place.odb --out build/signoff/ci-early"
@@ -169,6 +174,7 @@ SIGNOFF_STEPS := \
 	"$(MAKE) --no-print-directory scan_shift_bad_input" \
 	"$(MAKE) --no-print-directory xcheck" \
 	"$(MAKE) --no-print-directory xcheck_bad_input" \
+	"$(MAKE) --no-print-directory xcheck_gates" \
 	"$(MAKE) --no-print-directory targets" \
 	"$(MAKE) --no-print-directory targets_bad_input"
 

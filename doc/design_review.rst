@@ -107,3 +107,11 @@ covers it. Rows R12 to R15 come from a second reading of the plan.
      - medium
      - An empty slot is sent only where the paired receive slot held no flit, at most one in 4,096 slots.
      - Murphi pipeline model; RTL assertion of R1; bench run ``linkreset`` (compensation slots checked at the exact latency) and ``ppm``
+   * - R16
+     - Each elastic buffer macro stood in one column with its delivery queue macro, so a horizontal wire crossing a
+       column had M2 and M4 over only 37 um of the 99 um core. Global routing of the first clock-tree database
+       overflowed by about 22,000 on M2, M4 and M6, most of it at the column at 185 um, next to the replay
+       controller and the TX packer.
+     - high
+     - The delivery queue macros stand one lane west of their elastic buffers, still over the same four lanes.
+     - global route record (runs G1 and G2); floorplan check ``macro_position``

@@ -577,8 +577,11 @@ The macros block M1 to M4, so only M5 and M6 cross them. The replay macros stand
 centre stays open for the packers and the CRC and syndrome trees, whose 512-bit buses cross the strip.
 
 Inside each module band the south rows hold the capture, retime and TX output registers under their own lanes. The
-four elastic buffer macros stand above them, each over its four lanes, with pins facing the logic. The four delivery
-queue macros of the band stand along the north edge over the same lanes. FEC staging and correction are sliced by
+four elastic buffer macros stand above them, each over its four lanes (centred on lane 4k+2), with pins facing the
+logic. The four delivery queue macros of the band stand along the north edge over the same lanes, centred one lane
+further west (lane 4k+1), so that no vertical line through the band crosses two macros. A horizontal wire that meets
+a macro column then still has M2 and M4 over about two thirds of the core height. With both macros of a group in
+one column only 37 um was left, and global routing overflowed at the columns (run G1). FEC staging and correction are sliced by
 lane in the middle rows. On the south edge each lane's 16 receive pins are followed by its 16 transmit pins, in lane
 order. On the north edge the pins run in byte order, each 64-bit group of ``pl_data`` next to the same group of
 ``host_data`` and its ``host_ecc`` byte.
@@ -594,11 +597,12 @@ Clocking
      - insertion
      - skew
    * - ``rx_clk0``, ``rx_clk1``
-     - balanced trunk along the band's south rows, from the band's centre pin
+     - balanced tree over the band's south rows and elastic buffers, from the band's centre pin
      - at most 350 ps, about 250 ps planned
      - at most 30 ps within each lane's 16 capture flops, 80 ps across a module
    * - ``core_clk``
-     - from the centre channel over the whole strip; the macros' clock pins join the register tree after CTS
+     - from the centre channel over the whole strip; each macro clock pin gets a buffer of its own after CTS, fed
+       from the level above the nearest register's leaf buffer
      - at most 350 ps
      - at most 80 ps
    * - ``host_clk``
@@ -609,6 +613,13 @@ Clocking
      - west strip
      - not limited
      - not limited
+
+The trees are built by TritonCTS from LVT buffers (BUFx12 at the root, BUFx4 to BUFx12 below), with clock wires
+estimated on M5. The tree builder would give the macros a tree of their own, clocked well ahead of their registers,
+so their clock pins are taken off before the tree is built and hung on it afterwards. The host packer's registers sit
+behind seven clock gates, whose branches the builder balances against the free registers. The project's clock
+script measures insertion at every register and macro clock pin of each clock, and spread over each lane's capture
+flops, at the slow and fast corners (``make targets``).
 
 The receive data are captured on the falling edge of the forwarded clock. The data at the pins are stable from
 0.4 ns after a rising edge to 0.1 ns after the next, so the centre of the eye lies 0.75 ns after the edge. A falling

@@ -2,9 +2,10 @@ source [file join [file dirname [info script]] config.tcl]
 source $flow_dir/geometry.tcl
 source $flow_dir/scan_trace.tcl
 
-# Buffers in LVT, the flops' Vt, so the tree leaves the SLVT share to the logic.
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Buffers in SLVT: an LVT tree of nine levels clocked the core registers at 357 ps on average at the slow
+# corner, over the 350 ps limit. The tree's 2,000 or so buffers cost under 2% of the SLVT share.
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set setup_margin 10
 set hold_margin 5
 
@@ -46,7 +47,8 @@ repair_clock_nets
 # of the nearest rising-edge register on the same clock port, so the macro is clocked at about the time of
 # the registers around it. Hung on the leaf net itself, the pins' load and long wires clocked the macros
 # 40 to 120 ps after those registers. The search passes buffers only, so no macro lands behind a clock gate.
-set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_buffer BUFx8_ASAP7_75t_SL
+set macro_buffers {}
 proc buffered_root {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -109,6 +111,7 @@ foreach entry $macro_clock_pins {
     [$buffer findITerm A] connect $feed_net
     [$buffer findITerm Y] connect $net
     $iterm connect $net
+    lappend macro_buffers [list $buffer "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $port]
     $buffer setLocation [expr {$pin_x - 2 * [$block getDbUnitsPerMicron]}] $pin_y
     $buffer setPlacementStatus PLACED
     puts [format "%s/%s buffered from %s (%.1f um to the register)" [[$iterm getInst] getName] \
@@ -121,6 +124,51 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# MACRO CLOCK LEVEL
+# A macro far from its registers is still clocked late through the long wire to its buffer. Such a buffer moves
+# up the tree one level at a time, at most three, while its macro is clocked more than 20 ps after the mean of
+# the registers of its clock.
+proc mean_register_arrival {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock $clock -clock_pins] {
+        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$total / $count}]
+}
+
+for {set round 0} {$round < 3} {incr round} {
+    set means {}
+    foreach clock {core_clk host_clk rx_clk0 rx_clk1} {
+        dict set means $clock [mean_register_arrival $clock]
+    }
+    set moved 0
+    foreach entry $macro_buffers {
+        lassign $entry buffer macro_pin clock
+        set late [expr {[get_property [get_pins $macro_pin] arrival_max_rise] - [dict get $means $clock]}]
+        if {$late <= 20} {
+            continue
+        }
+        set feed_driver [driver_of [[$buffer findITerm A] getNet]]
+        if {$feed_driver eq "" || ![string match BUF* [[[$feed_driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set upper_net [[[$feed_driver getInst] findITerm A] getNet]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $upper_net
+        puts [format "%s clocked %.1f ps after its registers, buffer moved to %s" $macro_pin $late [$upper_net getName]]
+        incr moved
+    }
+    if {!$moved} {
+        break
+    }
+    estimate_parasitics -placement
+}
 
 utl::teeFileBegin $build/cts_tree.rpt
 report_clock_skew -setup -digits 1

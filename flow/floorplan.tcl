@@ -47,7 +47,10 @@ foreach module {0 1} {
 }
 
 # DELIVERY QUEUE
-# Macro k stands along the north edge over lanes 4k to 4k+3, macros 0 to 3 in the module 0 band.
+# Macro k stands along the north edge over lanes 4k to 4k+3, macros 0 to 3 in the module 0 band. It is centred
+# on lane 4k+1, one lane west of its elastic buffer, so that no vertical line crosses two macros. Stacked in one
+# column, the pair left M2 and M4 only 37 um of the core height, and global routing overflowed at the columns.
+set queue_lane 1
 set queue [macros_by_pattern $block fakeregfile_128x64 {u_delivery_queue}]
 if {[llength $queue] != 8} {
     error "expected 8 delivery queue macros, found [llength $queue]"
@@ -55,7 +58,7 @@ if {[llength $queue] != 8} {
 set queue_y [snap_down [expr {$core_y1 - $queue_height}] $macro_grid_y]
 foreach inst $queue k {0 1 2 3 4 5 6 7} {
     set module [expr {$k / 4}]
-    set centre [lane_centre $strip $module [expr {4 * ($k % 4) + 2}] 0]
+    set centre [lane_centre $strip $module [expr {4 * ($k % 4) + $queue_lane}] 0]
     set x [snap_nearest [expr {$centre - [macro_width $inst] / 2}] $macro_grid_x]
     place_macro -macro_name [$inst getName] -location [list $x $queue_y] \
         -orientation [centre_facing $module] -exact

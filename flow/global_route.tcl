@@ -13,7 +13,7 @@ set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
 
 # GLOBAL ROUTE
 global_route \
-    -congestion_iterations 60 \
+    -congestion_iterations 30 \
     -congestion_report_file $build/global_route_congestion.rpt \
     -allow_congestion \
     -verbose

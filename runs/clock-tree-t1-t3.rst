@@ -71,3 +71,35 @@ end are still late, because their nearest registers are 45 um away and the feed 
 
 Open: the replay macros' clock stays about 100 ps behind the registers. A branch of its own for them, driven
 from a level chosen by arrival, would bring the core_clk insertion under 350 ps.
+
+T4: SLVT tree and macro clock levels, on P7
+-------------------------------------------
+
+T4 builds the tree from SLVT buffers and adds a levelling step: a macro clock buffer moves up the tree one level at
+a time, at most three, while its macro is clocked more than 20 ps after the mean of its clock's registers. Eight
+buffers moved (the delivery queue's read side and two replay macros). Hold repair inserted 6,721 buffers, setup
+after repair was +7.4 ps and hold -0.5 ps with placement parasitics, and design area reached 54%.
+
+The project's target scripts (``make targets`` with placement parasitics, on a copy of the T4 database) read::
+
+   FAIL core_clk_insertion slow 410.8 ps at u_core_regs/counter[0][17]_reg/CLK over 13874 registers and 20 macro pins (at most 350 ps)
+   FAIL host_clk_insertion slow 436.3 ps at u_host_packer/c_keep_partial[36]_reg/CLK over 3864 registers and 8 macro pins (at most 350 ps)
+   PASS core_clk_skew slow 69.5 ps, registers from 341.3 to 410.8 ps (at most 80 ps)
+   FAIL host_clk_skew slow 162.0 ps, registers from 274.2 to 436.3 ps (at most 80 ps)
+   FAIL rx_clk0_lane_spread slow worst 36.6 ps in lane 13 (at most 30 ps in each lane)
+   PASS rx_clk0_module_spread slow 38.8 ps over 257 capture flops, from 135.9 to 174.7 ps (at most 80 ps)
+   PASS rx_clk1_lane_spread slow worst 24.2 ps in lane 10 (at most 30 ps in each lane)
+   PASS slvt_share 20.9%, 23861 of 114434 standard cells without fill, decap, taps and macros (at most 25%)
+   PASS lane_receive_slack slow 32 of 32 lanes with setup and hold met
+   PASS lane_transmit_slack slow 32 of 32 lanes with setup and hold met
+
+These figures are late arrivals with the 5% late derate. At the fast corner every insertion passes (core_clk
+300.3 ps, host_clk 321.9 ps), and host_clk skew (145.7 ps) and lane 13 of module 0 (39.2 ps) still fail.
+
+What the tree needs, from these figures:
+
+- core_clk has nine to ten buffer levels of about 33 ps each. SLVT buffers did not shorten it, so the depth itself
+  must come down (larger sink clusters and stronger buffers at the top levels).
+- host_clk's free registers (216) get a shallow tree, while the 3,650 registers behind the seven clock gates get
+  deep ones, so the gated branches need balancing against the free ones.
+- Lane 13 of module 0 is split between two leaf clusters.

@@ -78,3 +78,26 @@ pointers, handshake toggles, the host and receive reset levels, the qualified ha
 
    PASS  crossings    7 of 7 items passed, 103 s
    note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+
+Better tests for the survivors (F3)
+-----------------------------------
+
+F2 left five survivors. F3 (``signoff run signoff/frt.toml --only bench,mutants``) ran after the bench gained three
+checks written from the specification:
+
+- a core reset that ends on a flit boundary with correction switched off, so that a configuration copy sent too
+  early, or a receive beat counted from 1 after reset, shows in the error counters (survivors 6 and 102);
+- APB accesses in test mode, where the reset pins act directly and STATUS must answer without PSLVERR once the core
+  reset pin is high (survivor 7);
+- a check in the two-clock macro models that the write inputs change only at rising edges of ``wclk`` (survivor 13).
+
+::
+
+   all 100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 1 set aside)
+   control 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   survivor 96 (control): rtl/elastic_buffer.sv:133: 'read_beat == 2'd3' stuck at 1, in the logic of u_elastic_buffer0.read_gray
+
+Survivor 96 frees an elastic buffer slot up to three cycles early. The freed pointer only feeds the write side's
+full flag, which matters only when the buffer holds all 16 flits, and within the specification the buffer never
+comes near that (one flit read per slot, at most 244 ppm between the clocks). No test was found for it. The bench's
+ten runs all pass. The macro models' timing check has been seen to fail only on the 64x64 model.

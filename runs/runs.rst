@@ -2,8 +2,9 @@ Runs
 ====
 
 Every run that decided something, on 8 threads at the slow corner (SS, 0.63 V, 100 C) with 5% OCV. Slack is
-setup at placement with ideal clocks. Hold, overflow and DRC need the clock tree and routing, which no run has
-reached yet.
+setup with ideal clocks at placement and with propagated clocks and placement parasitics after the tree. Hold is
+at the fast corner. Overflow is FastRoute's total after two extra iterations. No run has reached detailed routing,
+so there is no DRC count.
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +79,96 @@ reached yet.
      - 15,922
      - 51.1%
      - Placement with the builder's phase copy
+   * - P5
+     - detailed placement
+     - -15.5
+     - -1,315
+     - not run
+     - 22,244 (on T1)
+     - not run
+     - 15,951
+     - 51.2%
+     - Port buffers and the first clock trees
+   * - T1
+     - clock tree, repair
+     - +11.8
+     - 0
+     - +1.1
+     - 
+     - not run
+     - 
+     - 54%
+     - Port buffers and the first clock trees
+   * - T2
+     - clock tree
+     - stopped
+     - 
+     - -369 before repair
+     - 
+     - 
+     - 
+     - 
+     - Port buffers and the first clock trees
+   * - T3
+     - clock tree, repair
+     - +15.0
+     - 0
+     - -4.5
+     - 
+     - not run
+     - 
+     - 
+     - Port buffers and the first clock trees
+   * - G1
+     - global route on T1
+     - stopped
+     - 
+     - 
+     - not converging
+     - 
+     - 
+     - 
+     - Global routing overflows
+   * - P6
+     - detailed placement
+     - -23.2
+     - -2,060
+     - not run
+     - 23,649
+     - not run
+     - 16,083
+     - 51.4%
+     - Global routing overflows
+   * - P7
+     - detailed placement
+     - -24.2
+     - -2,796
+     - not run
+     - 20,769
+     - not run
+     - 16,145
+     - 51.5%
+     - Global routing overflows
+   * - T4
+     - clock tree, repair
+     - +7.4
+     - 0
+     - -0.5
+     - 
+     - not run
+     - 16,962
+     - 53.7%
+     - Port buffers and the first clock trees
+   * - P8
+     - detailed placement (scratch)
+     - -23.7
+     - 
+     - not run
+     - 20,603
+     - not run
+     - 16,145
+     - 51.5%
+     - Global routing overflows
    * - E1
      - early sign-off on P2
      -
@@ -108,6 +199,16 @@ reached yet.
      -
      -
      - Function runs
+   * - F3
+     - bench and mutants with the better tests
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Function runs
    * - M1, M2
      - protocol models
      -
@@ -120,4 +221,5 @@ reached yet.
      - Protocol models
 
 Records: ``trial-synthesis.rst``, ``placement-p1-p2.rst``, ``placement-p3.rst``, ``placement-p4.rst``,
-``function-f1.rst``, ``model-m1.rst``. The picture ``place.png`` is P4.
+``function-f1.rst``, ``model-m1.rst``, ``clock-tree-t1-t3.rst`` (P5, T1 to T4), ``global-route-g1.rst`` (G1, P6 to
+P9). The picture ``place.png`` is the latest placement named in the README.

@@ -8,35 +8,40 @@ OpenROAD Tcl flow driven by make.
 ![placed layout](runs/place.png)
 
 The picture is the placed design of run P4: replay macros at both ends, elastic-buffer macros in the south band,
-delivery-queue macros along the north edge.
+delivery-queue macros along the north edge. (Later runs move the delivery-queue macros one lane west.)
 
-**Status: not signed off.** The design is synthesised, scan-stitched and placed at full size. Clock trees,
-routing, GDS and a whole `signoff` run have not been done yet, so most layout and timing targets are still open.
+**Status: not signed off.** The design is synthesised, scan-stitched, placed and clock-tree built at full size
+(run T4). Global routing overflows by about 20,000 on the horizontal layers around the flit builder and the TX
+packer (run G1 and the probes of P6 to P8), so detailed routing has not been started, and there is no GDS, no
+routed database and no whole `signoff run` yet. RTL freeze is not declared, since the routing problem may still
+call for a change in the TX path.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV | WNS -18.6 ps, TNS -52.2 ps, placed, ideal clocks (4 endpoints) | P4 |
-| hold at SS and FF | no violation | not measured (no clock tree yet) | |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV | setup +7.4 ps after the tree and repair, placement parasitics; not routed | T4 |
+| hold at SS and FF | no violation | -0.5 ps at FF after repair, placement parasitics (6,721 hold buffers) | T4 |
 | throughput, TX | at most 4.0 core cycles per flit | 4.00 | F1 |
 | throughput, RX | at most 4.0 core cycles per flit | 4.00 | F1 |
 | ACK/NAK and replay latency | at most 10 core cycles | 10 by construction; RTL assertion and bench check at a fixed offset | F1 |
-| cells | about 50,000 in the plan; at most 150,000 at synthesis by the sign-off limits | 97,753 at synthesis, 109,357 placed | P4 |
-| SLVT share | at most 25% of cells | 20.3% at synthesis, 17.2% placed | P4 |
-| outline | 5:1 | die 507.6 x 101.52 um, 5.00:1 | P4 |
-| utilisation | 53% on the final layout | 51.1% at placement | P4 |
-| routing layers | M1 to M7 | M2 to M7 set in the flow; not routed yet | P4 |
+| cells | about 50,000 in the plan; at most 100,000 planned cells by the sign-off limits | 97,753 at synthesis, 114,434 after the tree | T4 |
+| SLVT share | at most 25% of cells | 20.9% after the tree | T4 |
+| outline | 5:1 | die 507.6 x 101.52 um, 5.000:1 | T4 |
+| utilisation | 53% on the final layout | 53.7% after the tree (not the final layout) | T4 |
+| routing layers | M1 to M7 | M2 to M7 set in the flow; not routed | |
 | static IR drop | at most 3% per rail | not measured | |
-| clock insertion and skew | 350 ps, 80 ps; forwarded clocks 30 ps per lane, 80 ps per module | not measured | |
+| core_clk insertion, skew | 350 ps, 80 ps | 410.8 ps (miss), 69.5 ps at SS; 300.3 ps, 64.4 ps at FF | T4 |
+| host_clk insertion, skew | 350 ps, 80 ps | 436.3 ps (miss), 162.0 ps (miss) at SS | T4 |
+| forwarded clocks | 350 ps insertion; 30 ps per lane, 80 ps per module | 174.7 ps; lane 13 of module 0 36.6 ps (miss), others within 30; 38.8 ps | T4 |
+| per-lane interface slack | met at SS and FF | every lane met, receive and transmit | T4 |
 | port budgets | per the specification | constrained; early sign-off passes sdc, constrained, exceptions | E1 |
 | coverage | 90% of lines and branches | 99.3% lines, 98.1% branches | F1 |
-| mutants | 85% of 30, 70% of 20 in control | 90.0%, 90.0% | F2 |
+| mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 95% (19 of 20) | F3 |
 
-Runs are recorded in [runs/](runs/runs.rst). The placement figures come from the commit that carries this README.
-F1, F2 and E1 ran on earlier commits. On this commit the function sign-off (lock, design, bench, mutants,
-coverage) was run again with the same figures (99.3% of lines, 98.2% of branches, mutants 90% and 90%), the early
-sign-off passed on P4's database, and the crossings check passed on it (C1).
+Runs are recorded in [runs/](runs/runs.rst). The clock figures come from the project's target scripts run on the
+T4 database with placement parasitics, so they are estimates until the design is routed. F3 is the mutant run of
+this commit's testbench. The function sign-off (lock, design, bench, coverage, mutants) is part of CI.
 
 ## Layout of the repository
 
@@ -54,24 +59,45 @@ sign-off passed on P4's database, and the crossings check passed on it (C1).
 
 ## Using it
 
-Tools: Yosys with read_slang, OpenROAD, Verilator, Python 3, KLayout's Python module, and the ASAP7 platform under
-`$FLOW_HOME/platforms/asap7`. The project needs the `signoff` command, which is its sign-off.
+Tools: Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3, KLayout's Python module, and the ASAP7
+platform under `$FLOW_HOME/platforms/asap7`. The project needs the `signoff` command, which is its sign-off.
 
-- `make place` runs synthesis, floorplan, power grid, scan and placement into `build/frt/`. A stage reruns only when
-  the content of its inputs changes.
+- `make place`, `make cts`, `make global_route`, `make detail_route` and `make finish` run the flow stage by stage
+  into `build/frt/` (synthesis, floorplan, power grid, scan, placement, clock trees, routing, fill). A stage reruns
+  only when the content of its inputs changes. The global route stage fails when overflow remains, so detailed
+  routing never starts from an overflowing route.
+- `make gds` streams `build/frt/final/frt.gds`, and `make views` writes the hand-off views (abstract LEF, netlists,
+  SPEF, a timing model per corner, the SDC of both modes) into `build/frt/views/`.
+- `make signoff` builds to GDS, runs `signoff run signoff/frt.toml` and the project's own scripts: the scan shift
+  simulation through every chain (`make scan_shift`), the four-state simulation with no unknown control output after
+  reset (`make xcheck`, `make xcheck_gates`), and the targets that the command does not measure (`make targets`:
+  clock insertion and skew, forwarded-clock spread, SLVT share, utilisation, outline, and the per-lane report at the
+  slow and fast corners). Each script has a `*_bad_input` target that shows it failing on a planted fault.
 - `make check` holds the placed design to the floorplan and scan targets; `make check_bad_input` shows that the
   check fails on planted misses.
 - `make model` runs the Murphi models (needs Debian's `rumur`); it is not part of CI.
-- The test command is `make ci`. It runs the reference-model checks, `signoff run signoff/frt.toml --only
-  lock,design,bench,mutants,coverage`, the flow through placement with both floorplan checks, and `signoff run
-  --early` on the placed database. It takes about 50 minutes on 8 threads, well above the 20 minutes aimed at,
-  because synthesis and placement of the full design take most of it.
+- The test command is `make ci` (`.ci/run`). It runs the reference-model checks,
+  `signoff run signoff/frt.toml --only lock,design,bench,mutants,coverage`, the unknown-output simulation and its bad
+  input, the flow through placement with both floorplan checks, and `signoff run --early` on the placed database.
+  It takes about 50 minutes on 8 threads, well above the 20 minutes aimed at, because synthesis and placement of the
+  full design take most of it.
 
 ## Open items
 
-- Clock trees, routing, GDS, LEF, Liberty, SPEF and the hand-off report per lane are not built yet.
-- No whole `signoff run` has been made, so there is no `signoff/pending` yet.
-- Five mutants survive; the run record gives why each is judged unobservable, which is reasoned and not proved.
+- Global routing overflows by about 20,000 (M4 most) in the west half of the strip, where the flit builder's CRC
+  and syndrome trees and the TX packer sit; see the global route record. Detailed routing, GDS, the hand-off views
+  and a whole `signoff run` wait for a route without overflow, so `signoff/pending` does not exist yet.
+- The clock trees miss their insertion limit at the slow corner (core_clk 410.8 ps, host_clk 436.3 ps), host_clk
+  skew (162.0 ps) and the spread of lane 13 of module 0 (36.6 ps). The forwarded clocks are built by the tree
+  builder, not as the hand-built trunks of the plan.
+- The hand-off SDC files are the committed constraints, which source the sign-off command's `sdc.tcl` for the mean
+  clock arrival at port registers.
+- RTL freeze is not declared.
+- One control mutant survives (an elastic buffer slot freed up to three cycles early), which no input within the
+  specification can show; the bench adds checks that caught the other four of the last draw.
+- With some Verilator seeds and random reset values, two RTL assertions (in the flit builder and the replay buffer)
+  fire at 1 ns, before reset has acted.
+- The bench runs take about 39 s together against the 40 s that the sign-off command asks for.
 - The design is about twice the planned cell count; the two packers hold most of the excess.
 - A core reset with a receive clock stopped is not in the top-level testbench.
 - The link rules livelock for a round trip of about 12 slots or more with a loss of about 30 slots; the
