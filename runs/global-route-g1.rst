@@ -1,5 +1,5 @@
-Global routing overflows in the west half of the strip (G1, P6, P7)
-===================================================================
+Global routing overflows in the west half of the strip (G1, P6 to P9)
+=====================================================================
 
 G1 is the stage ``global_route.tcl`` on the T1 clock-tree database, with the stage's own adjustments (M2 0.45,
 M3 0.35, M4 to M7 0.15). FastRoute went into its extra iterations to remove overflow and took about a minute
@@ -64,6 +64,36 @@ Two changes were tried against this, neither enough:
      - delivery queue one lane west
      - -24.2
      - 20,769 (placement)
+   * - P8
+     - detailed placement padding of the TX path and host packer
+     - -23.7
+     - 20,603 (placement)
+   * - P9
+     - global placement padding of every cell
+     - -17.3
+     - 21,834 (placement)
+
+Two more placements tried to spread the builder's trees, again without effect:
+
+- P8 (scratch) padded the cells of the builder, the TX packer, the TX merge and the host packer by one site on each
+  side with ``set_placement_padding``, which only the detailed placer reads: 20,603.
+- P9 padded every cell by one site in global placement (``-pad_left 1 -pad_right 1``, density floor 0.60): 21,834,
+  with the same map. Its placed slack was -17.3 ps. The padding was taken out again, since it gained nothing.
+
+Counting the nets whose pins lie on both sides of a vertical line gives the demand across the strip, from the
+placed P7 database::
+
+   x (um)   25   50   75  100  125  150  175  200  225  250  275  300  325  350  375  400  425  450  475
+   nets    150  639  991 1451 1733 2455 3188 3264 2349 2443 2157 2165 2128 2263 1827 2265 2355 1160  532
+
+At 175 to 200 um about 3,200 nets cross. A macro column there leaves M2 and M4 over about 69 um of the height
+and M6 over all of it, roughly 3,500 horizontal tracks after derating, before any local wiring of the XOR trees.
+The west half is therefore limited by the cut itself, and spreading cells cannot cure it. What can:
+
+- fewer nets east and west: the TX path writes every beat to replay macros at both ends of the strip and reads
+  them back, and the TX packer's rotators are wide (it holds about 24,000 cells);
+- no macro column across the span of the builder and the TX packer, or the builder placed where the cut is
+  lowest.
 
 Detailed routing was not started, since the flow starts it only from a global route without overflow. The
 global route stage now stops after 30 extra iterations and fails when overflow remains.

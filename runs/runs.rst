@@ -169,6 +169,16 @@ so there is no DRC count.
      - 16,145
      - 51.5%
      - Global routing overflows
+   * - P9
+     - detailed placement (reverted)
+     - -17.3
+     - -2,082
+     - not run
+     - 21,834
+     - not run
+     - 16,119
+     - 51.5%
+     - Global routing overflows
    * - E1
      - early sign-off on P2
      -

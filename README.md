@@ -7,8 +7,8 @@ OpenROAD Tcl flow driven by make.
 
 ![placed layout](runs/place.png)
 
-The picture is the placed design of run P4: replay macros at both ends, elastic-buffer macros in the south band,
-delivery-queue macros along the north edge. (Later runs move the delivery-queue macros one lane west.)
+The picture is the placed design of run P7 (the placement that this commit builds): replay macros at both ends,
+elastic-buffer macros in the south band, and delivery-queue macros along the north edge, one lane west of them.
 
 **Status: not signed off.** The design is synthesised, scan-stitched, placed and clock-tree built at full size
 (run T4). Global routing overflows by about 20,000 on the horizontal layers around the flit builder and the TX
@@ -39,7 +39,8 @@ call for a change in the TX path.
 | coverage | 90% of lines and branches | 99.3% lines, 98.1% branches | F1 |
 | mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 95% (19 of 20) | F3 |
 
-Runs are recorded in [runs/](runs/runs.rst). The clock figures come from the project's target scripts run on the
+Runs are recorded in [runs/](runs/runs.rst). On this commit `make ci` passed (8 of 8 steps), and its placement
+repeated P7 exactly (WNS -24.2 ps, 112,691 cells). The clock figures come from the project's target scripts run on the
 T4 database with placement parasitics, so they are estimates until the design is routed. F3 is the mutant run of
 this commit's testbench. The function sign-off (lock, design, bench, coverage, mutants) is part of CI.
 
