@@ -103,3 +103,7 @@ What the tree needs, from these figures:
 - host_clk's free registers (216) get a shallow tree, while the 3,650 registers behind the seven clock gates get
   deep ones, so the gated branches need balancing against the free ones.
 - Lane 13 of module 0 is split between two leaf clusters.
+
+A scratch variant of T4 (T5, stopped after the tree) with sink clusters of 30 flops within 60 um and BUFx8 to BUFx16f
+buffers gave core_clk register latencies from 250.6 ps (early) to 369.3 ps (late) in ``report_clock_skew``, against
+282.0 to 354.8 ps for T4. Larger clusters alone widen the spread without shortening the tree.

@@ -159,6 +159,16 @@ so there is no DRC count.
      - 16,962
      - 53.7%
      - Port buffers and the first clock trees
+   * - T5
+     - clock tree (scratch, stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Port buffers and the first clock trees
    * - P8
      - detailed placement (scratch)
      - -23.7
