@@ -650,11 +650,18 @@ RTL freeze
 The RTL is frozen from the commit that first took the design through detailed routing (runs G3 and D2). A later
 RTL change needs a reason from a report, a review or a failing test, and its commit names that reason.
 
-One such change is already known. The TX packer's assembly and carry dwords are unpacked arrays, which synthesis
-turns into memories and widens into rows of 32 dwords. The netlist register ``assembly_dword[1][k]`` then holds
-element 32 + k/32 and not element 1, and the sign-off check of the final netlist against the RTL pairs such
-registers by name and reports 64 of them as different. Equivalence with the synthesised netlist is not affected.
-The arrays are to be declared packed at the next synthesis.
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The TX packer's assembly and carry dwords are declared packed.
+     - As unpacked arrays, synthesis turned them into memories and widened them into rows of 32 dwords, so the
+       netlist register ``assembly_dword[1][k]`` held element 32 + k/32. The sign-off check of the final netlist
+       against the RTL pairs registers by name and reported 96 of them as different (run SO1). Equivalence with
+       the synthesised netlist was not affected.
 
 Model checking
 --------------

@@ -126,8 +126,8 @@ module tx_packer (
   // to the head register in one cycle. The flit builder reads the head until
   // tx_take and wants the next one in the cycle after, so a single buffer
   // refilled after tx_take would halve the rate.
-  logic [31:0] assembly_dword [FULL];
-  logic [31:0] carry_dword [15];          // leftover of the word that crossed into the next flit
+  logic [FULL-1:0][31:0] assembly_dword;
+  logic [14:0][31:0]     carry_dword;     // leftover of the word that crossed into the next flit
   logic [5:0]  fill;
   logic [3:0]  carry_count;
   logic        fresh;
