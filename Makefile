@@ -19,7 +19,7 @@ export DESIGN_JSON BUILD_DIR THREADS
 RTL_FILES := $(shell $(PYTHON) -c 'import json,os,sys; d=json.load(open(sys.argv[1])); r=os.path.dirname(sys.argv[1]); print(" ".join(os.path.join(r, f) for f in d["files"]))' $(DESIGN_JSON))
 FLOW_COMMON := flow/config.tcl flow/geometry.tcl constraints/frt_func.sdc constraints/frt_shift.sdc
 
-.PHONY: all synth floorplan pdn scan place cts global_route detail_route eco finish check check_bad_input image image_final ci signoff clean
+.PHONY: all synth floorplan pdn scan global_place place cts shift_hold global_route detail_route eco finish check check_bad_input image image_final ci signoff clean
 
 all: place check image
 
@@ -30,14 +30,16 @@ SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl
 FLOORPLAN_INPUTS := $(BUILD_DIR)/synth.v flow/floorplan.tcl $(FLOW_COMMON)
 PDN_INPUTS := $(BUILD_DIR)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 SCAN_INPUTS := $(BUILD_DIR)/2_pdn.odb flow/scan.tcl flow/scan_trace.tcl $(FLOW_COMMON)
-PLACE_INPUTS := $(BUILD_DIR)/3_scan.odb flow/place.tcl $(FLOW_COMMON)
+GLOBAL_PLACE_INPUTS := $(BUILD_DIR)/3_scan.odb flow/global_place.tcl $(FLOW_COMMON)
+PLACE_INPUTS := $(BUILD_DIR)/4_global_place.odb flow/place.tcl $(FLOW_COMMON)
 CTS_INPUTS := $(BUILD_DIR)/4_place.odb flow/cts.tcl flow/scan_trace.tcl $(FLOW_COMMON)
-GLOBAL_ROUTE_INPUTS := $(BUILD_DIR)/5_cts.odb flow/global_route.tcl $(FLOW_COMMON)
+SHIFT_HOLD_INPUTS := $(BUILD_DIR)/5_cts.odb flow/shift_hold.tcl $(FLOW_COMMON)
+GLOBAL_ROUTE_INPUTS := $(BUILD_DIR)/5_shift_hold.odb flow/global_route.tcl $(FLOW_COMMON)
 DETAIL_ROUTE_INPUTS := $(BUILD_DIR)/6_global_route.odb flow/detail_route.tcl $(FLOW_COMMON)
 ECO_INPUTS := $(BUILD_DIR)/7_route.odb flow/eco.tcl $(FLOW_COMMON)
-# ECO=1 puts the ECO stage between detailed routing and finishing. It has run through repair and global routing
-# on a global-route database only, so it stays off until it has run on a routed one.
-ECO ?= 0
+# The ECO stage repairs the routed, extracted layout between detailed routing and finishing. ECO=0 finishes
+# the routed database as it is.
+ECO ?= 1
 FINISH_SOURCE := $(if $(filter 1,$(ECO)),$(BUILD_DIR)/8_eco.odb,$(BUILD_DIR)/7_route.odb)
 FINISH_INPUTS := $(FINISH_SOURCE) flow/finish.tcl $(FLOW_COMMON)
 IMAGE_INPUTS := $(BUILD_DIR)/4_place.odb flow/image.tcl flow/image.py
@@ -56,10 +58,14 @@ $(BUILD_DIR)/pdn.hash: $(PDN_INPUTS) FORCE
 	$(call content_hash,$(PDN_INPUTS))
 $(BUILD_DIR)/scan.hash: $(SCAN_INPUTS) FORCE
 	$(call content_hash,$(SCAN_INPUTS))
+$(BUILD_DIR)/global_place.hash: $(GLOBAL_PLACE_INPUTS) FORCE
+	$(call content_hash,$(GLOBAL_PLACE_INPUTS))
 $(BUILD_DIR)/place.hash: $(PLACE_INPUTS) FORCE
 	$(call content_hash,$(PLACE_INPUTS))
 $(BUILD_DIR)/cts.hash: $(CTS_INPUTS) FORCE
 	$(call content_hash,$(CTS_INPUTS))
+$(BUILD_DIR)/shift_hold.hash: $(SHIFT_HOLD_INPUTS) FORCE
+	$(call content_hash,$(SHIFT_HOLD_INPUTS))
 $(BUILD_DIR)/global_route.hash: $(GLOBAL_ROUTE_INPUTS) FORCE
 	$(call content_hash,$(GLOBAL_ROUTE_INPUTS))
 $(BUILD_DIR)/detail_route.hash: $(DETAIL_ROUTE_INPUTS) FORCE
@@ -96,13 +102,22 @@ $(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/scan.hash
 	$(call openroad_stage,scan)
 	@cat $(BUILD_DIR)/scan.rpt | head -8
 
+$(BUILD_DIR)/4_global_place.odb: $(BUILD_DIR)/global_place.hash
+	$(call openroad_stage,global_place)
+	@tail -1 $(BUILD_DIR)/global_place_cuts.rpt
+
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.hash
 	$(call openroad_stage,place)
+	@tail -1 $(BUILD_DIR)/place_cuts.rpt
 	@grep -A3 -E '^(cells|utilisation|setup)' $(BUILD_DIR)/place.rpt | head -12
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/cts.hash
 	$(call openroad_stage,cts)
 	@grep -A3 -E '^worst setup' $(BUILD_DIR)/cts.rpt | head -12
+
+$(BUILD_DIR)/5_shift_hold.odb: $(BUILD_DIR)/shift_hold.hash
+	$(call openroad_stage,shift_hold)
+	@grep -A1 'after repair' $(BUILD_DIR)/shift_hold.rpt | tail -1
 
 $(BUILD_DIR)/6_global_route.odb: $(BUILD_DIR)/global_route.hash
 	$(call openroad_stage,global_route)
@@ -129,8 +144,10 @@ synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/1_floorplan.odb
 pdn: $(BUILD_DIR)/2_pdn.odb
 scan: $(BUILD_DIR)/3_scan.odb
+global_place: $(BUILD_DIR)/4_global_place.odb
 place: $(BUILD_DIR)/4_place.odb
 cts: $(BUILD_DIR)/5_cts.odb
+shift_hold: $(BUILD_DIR)/5_shift_hold.odb
 global_route: $(BUILD_DIR)/6_global_route.odb
 detail_route: $(BUILD_DIR)/7_route.odb
 eco: $(BUILD_DIR)/8_eco.odb

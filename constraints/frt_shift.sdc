@@ -50,8 +50,7 @@ set_output_delay {*}$test_outside -max 2000 $functional_outputs
 set_output_delay {*}$test_outside -min 0 $functional_outputs
 
 # RESETS
-# With the synchronisers bypassed the reset pins act directly, and stay asynchronous to the test clock.
-set reset_ports [get_ports {core_rst_n host_rst_n apb_rst_n}]
-set_max_delay 1000 -ignore_clock_latency -from $reset_ports
-# Asynchronous reset pins have no hold relation to the test clock.
-set_false_path -hold -from $reset_ports
+# The tester holds every reset pin inactive while it shifts, as the scan shift simulation does. Timed as live
+# pins, the bypassed apb_rst_n reached apb_pready through 226 ps of logic against a required time of -1,000 ps
+# (a 1,000 ps bound from the pin less the tester's 2,000 ps strobe), which no layout can meet.
+set_case_analysis 1 [get_ports {core_rst_n host_rst_n apb_rst_n}]

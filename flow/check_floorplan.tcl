@@ -163,9 +163,11 @@ foreach row [$block getRows] {
 }
 verdict keepout [expr {$intruders == 0}] "$intruders cells or rows within $macro_halo um of a macro $first"
 
-# Orientation: only R0 and MY keep the M4 supply rails across the M5 straps. Replay macros face
-# their partner across the pin channel; elastic buffer and delivery queue macros face the centre channel.
+# Orientation: only R0 and MY keep the M4 supply rails across the M5 straps. Replay macros face their partner
+# across the pin channel, delivery queue macros turn their backs to their partner, and elastic buffer macros
+# face the centre channel.
 set replay [macros_by_pattern $block fakeram_256x128 {}]
+set queue [macros_by_pattern $block fakeregfile_128x64 u_delivery_queue]
 set replay_partner [dict create 0 1 1 0 2 3 3 2]
 set wrong {}
 foreach inst $macros {
@@ -177,9 +179,13 @@ foreach inst $macros {
         continue
     }
     set index [lsearch $replay $inst]
+    set queue_index [lsearch $queue $inst]
     if {$index >= 0} {
         lassign [box_um [[lindex $replay [dict get $replay_partner $index]] getBBox]] p0 q0 p1 q1
         set want_east [expr {$p0 > $x0}]
+    } elseif {$queue_index >= 0} {
+        lassign [box_um [[lindex $queue [expr {$queue_index ^ 1}]] getBBox]] p0 q0 p1 q1
+        set want_east [expr {$p0 < $x0}]
     } else {
         set want_east [expr {($x0 + $x1) / 2 < $centre_x}]
     }
@@ -189,8 +195,8 @@ foreach inst $macros {
 }
 verdict macro_orientation [expr {![llength $wrong]}] [expr {[llength $wrong] ? "pins face away: $wrong" : "all pins face their logic"}]
 
-# Positions: replay columns at the strip ends, elastic buffers above the capture rows and delivery queue
-# macros on the north edge, each over its own four lanes.
+# Positions: replay columns at the strip ends, elastic buffers above the capture rows over their own four lanes,
+# and delivery queue macros on the north edge of the receive half.
 set misplaced {}
 foreach inst $replay k {0 1 2 3} {
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
@@ -209,16 +215,24 @@ foreach module {0 1} {
         }
     }
 }
-foreach inst [macros_by_pattern $block fakeregfile_128x64 u_delivery_queue] k {0 1 2 3 4 5 6 7} {
+# Delivery queue macros stand along the north edge of the receive half, in lane order, and none shares a
+# vertical line with an elastic buffer macro.
+set previous -1e9
+foreach inst [macros_by_pattern $block fakeregfile_128x64 u_delivery_queue] {
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-    set module [expr {$k / 4}]
-    set lane_x0 [lane_centre $strip $module [expr {4 * ($k % 4)}] -0.5]
-    set lane_x1 [lane_centre $strip $module [expr {4 * ($k % 4) + 3}] 0.5]
-    if {$x0 < $lane_x0 || $x1 > $lane_x1 || $y1 < $core_y1 - $macro_grid_y - $macro_halo} {
+    set shared 0
+    foreach other [macros_by_pattern $block fakeregfile_64x64 u_elastic_buffer] {
+        lassign [box_um [$other getBBox]] a0 b0 a1 b1
+        if {$x0 < $a1 && $a0 < $x1} {
+            set shared 1
+        }
+    }
+    if {$x0 < $centre_x || $x0 <= $previous || $shared || $y1 < $core_y1 - $macro_grid_y - $macro_halo} {
         lappend misplaced [$inst getName]
     }
+    set previous $x0
 }
-verdict macro_position [expr {![llength $misplaced]}] [expr {[llength $misplaced] ? "misplaced: $misplaced" : "all macros over their lanes"}]
+verdict macro_position [expr {![llength $misplaced]}] [expr {[llength $misplaced] ? "misplaced: $misplaced" : "all macros in their places"}]
 
 # PINS
 proc pin_of {block name} {
@@ -315,35 +329,45 @@ foreach module {0 1} {
         }
     }
 }
-foreach name {core_clk core_rst_n host_clk} {
+foreach name {core_clk core_rst_n} {
     if {abs([lindex [dict get $pins $name] 0] - $centre_x) > $centre_channel / 2} {
         lappend disorder "$name outside the centre channel"
     }
 }
 
-# North order: bytes ascending, each 64-bit group of pl_data beside the same group of host_data and its ECC byte.
-set previous -1e9
-for {set group 0} {$group < 8} {incr group} {
-    set names {}
-    for {set bit 0} {$bit < 64} {incr bit} {
-        lappend names "pl_data\[[expr {64 * $group + $bit}]\]"
+# North sides: the protocol port over the transmit half, the host port over the receive half, each bus in
+# bit order, and the host clock in the middle of the host pins.
+dict for {name pin} $pins {
+    set x [lindex $pin 0]
+    if {[string match pl_* $name] && $x > $centre_x} {
+        lappend disorder "$name over the receive half"
     }
-    for {set bit 0} {$bit < 64} {incr bit} {
-        lappend names "host_data\[[expr {64 * $group + $bit}]\]"
+    if {[string match host_* $name] && $x < $centre_x} {
+        lappend disorder "$name over the transmit half"
     }
-    for {set bit 0} {$bit < 8} {incr bit} {
-        lappend names "host_ecc\[[expr {8 * $group + $bit}]\]"
-    }
-    foreach name $names {
-        set x [lindex [dict get $pins $name] 0]
+}
+foreach {bus width} {pl_data 512 host_data 512 host_ecc 64} {
+    set previous -1e9
+    for {set bit 0} {$bit < $width} {incr bit} {
+        set x [lindex [dict get $pins "$bus\[$bit\]"] 0]
         if {$x <= $previous} {
-            lappend disorder $name
+            lappend disorder "$bus\[$bit\]"
         }
         set previous $x
     }
 }
+set host_x {}
+dict for {name pin} $pins {
+    if {[regexp {^host_(data|ecc)} $name]} {
+        lappend host_x [lindex $pin 0]
+    }
+}
+set host_middle [expr {([tcl::mathfunc::min {*}$host_x] + [tcl::mathfunc::max {*}$host_x]) / 2}]
+if {abs([lindex [dict get $pins host_clk] 0] - $host_middle) > $lane_pitch} {
+    lappend disorder "host_clk away from the middle of the host pins"
+}
 verdict pin_order [expr {![llength $disorder]}] \
-    [expr {[llength $disorder] ? "out of order: [lrange $disorder 0 9]" : "lane, byte and centre order kept"}]
+    [expr {[llength $disorder] ? "out of order: [lrange $disorder 0 9]" : "lane, bit and side order kept"}]
 
 # ROUTING LAYERS
 # Signals from M2 to M7 and nothing of the grid or the pins above M7.

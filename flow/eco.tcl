@@ -42,7 +42,7 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
 }
 
 # REPAIR
-# Hold is repaired with the test controls free, so that the shift paths into scan inputs are seen too, and setup
+# Slew and capacitance come first, from the extracted wires. Hold is repaired with the test controls free, so that the shift paths into scan inputs are seen too, and setup
 # in the functional mode. The resizer works on the extracted parasitics, without the incremental global router,
 # which stopped with GRT-0703 on this design. Every cell that the repair adds or legalisation moves loses its
 # wires, and a new global route gives guides to those nets for the detailed router.
@@ -52,6 +52,7 @@ foreach inst [$block getInsts] {
 }
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+repair_design
 repair_timing -hold -hold_margin 2 -allow_setup_violations
 read_constraints
 repair_timing -setup -setup_margin 0 -repair_tns 100
@@ -83,10 +84,27 @@ set_global_routing_layer_adjustment M4-$max_routing_layer 0.0
 global_route -congestion_iterations 3 -allow_congestion -congestion_report_file $build/eco_congestion.rpt
 
 # DETAILED ROUTE OF THE CHANGED NETS
-detailed_route \
-    -output_drc $build/eco_drc.rpt \
-    -droute_end_iter 4 \
-    -verbose 1
+# On a routed database the router can stop with DRT-1231 on a pin of an untouched net that has no access
+# point left beside the new cells. That net loses its wires too, and the route is run again.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 4 -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text]
+    if {$attempt >= 4 || ![llength $pins]} {
+        error $message
+    }
+    foreach {line inst_name pin_name} $pins {
+        set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+        puts "DRT-1231 at $inst_name/$pin_name, wires taken off [$net getName] and the route run again"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
 global_connect
 
 # REPORTS

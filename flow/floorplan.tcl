@@ -47,21 +47,38 @@ foreach module {0 1} {
 }
 
 # DELIVERY QUEUE
-# Macro k stands along the north edge over lanes 4k to 4k+3, macros 0 to 3 in the module 0 band. It is centred
-# on lane 4k+1, one lane west of its elastic buffer, so that no vertical line crosses two macros. Stacked in one
-# column, the pair left M2 and M4 only 37 um of the core height, and global routing overflowed at the columns.
-set queue_lane 1
+# The queue belongs to the receive half, east of the centre channel, along the north edge under the host pins.
+# Its macros stand in pairs, back to back with their pins facing out, in the gaps between the module 1 elastic
+# buffer columns, so that no vertical line crosses two macros and M2 and M4 keep the rest of the core height there. Macro k holds lanes 4k to 4k+3, so
+# the pairs run west to east in host bit order.
 set queue [macros_by_pattern $block fakeregfile_128x64 {u_delivery_queue}]
 if {[llength $queue] != 8} {
     error "expected 8 delivery queue macros, found [llength $queue]"
 }
 set queue_y [snap_down [expr {$core_y1 - $queue_height}] $macro_grid_y]
-foreach inst $queue k {0 1 2 3 4 5 6 7} {
-    set module [expr {$k / 4}]
-    set centre [lane_centre $strip $module [expr {4 * ($k % 4) + $queue_lane}] 0]
-    set x [snap_nearest [expr {$centre - [macro_width $inst] / 2}] $macro_grid_x]
-    place_macro -macro_name [$inst getName] -location [list $x $queue_y] \
-        -orientation [centre_facing $module] -exact
+set queue_width [macro_width [lindex $queue 0]]
+set gap_edges [list [expr {$centre_x + $centre_channel / 2}]]
+foreach inst [macros_by_pattern $block fakeregfile_64x64 u_elastic_buffer1] {
+    set box [$inst getBBox]
+    lappend gap_edges [dbu_um [$box xMin]] [dbu_um [$box xMax]]
+}
+lappend gap_edges [expr {[lindex $replay_x 2] - $macro_halo}]
+set pair_width [expr {2 * $queue_width + 2 * $macro_halo}]
+set gaps {}
+foreach {gap_x0 gap_x1} $gap_edges {
+    if {$gap_x1 - $gap_x0 >= $pair_width + 2 * $macro_halo} {
+        lappend gaps [list $gap_x0 $gap_x1]
+    }
+}
+if {[llength $gaps] < 4} {
+    error "the receive half has [llength $gaps] gaps wide enough for a queue pair, 4 are needed"
+}
+foreach k {0 1 2 3 4 5 6 7} {
+    lassign [lindex $gaps [expr {$k / 2}]] gap_x0 gap_x1
+    set pair_x0 [expr {($gap_x0 + $gap_x1 - $pair_width) / 2}]
+    set x [snap_nearest [expr {$pair_x0 + ($k % 2) * ($queue_width + 2 * $macro_halo)}] $macro_grid_x]
+    place_macro -macro_name [[lindex $queue $k] getName] -location [list $x $queue_y] \
+        -orientation [expr {$k % 2 ? "MY" : "R0"}] -exact
 }
 
 foreach inst [all_macros $block] {
@@ -93,37 +110,35 @@ edge_pin core_clk south $centre_x
 edge_pin core_rst_n south [expr {$centre_x + 0.384}]
 
 # NORTH PINS
-# Group g carries pl_data and host_data bits 64g to 64g+63 and host_ecc byte g; groups 0 to 3 cover the module 0 band.
-for {set group 0} {$group < 8} {incr group} {
-    set names {}
-    for {set bit 0} {$bit < 64} {incr bit} {
-        lappend names "pl_data\[[expr {64 * $group + $bit}]\]"
-    }
-    for {set bit 0} {$bit < 64} {incr bit} {
-        lappend names "host_data\[[expr {64 * $group + $bit}]\]"
-    }
-    for {set bit 0} {$bit < 8} {incr bit} {
-        lappend names "host_ecc\[[expr {8 * $group + $bit}]\]"
-    }
-    set module [expr {$group / 4}]
-    set width [expr {$band_width / 4.0}]
-    set left [expr {[band_x0 $strip $module] + ($group % 4) * $width}]
+# The protocol port stands over the transmit half and the host port over the receive half, each bus in bit
+# order. Each host ECC byte follows the 64 data bits that it covers, and the host clock, reset and handshake
+# sit in the middle of the host pins.
+proc north_span {names x0 x1} {
     set count [llength $names]
     for {set i 0} {$i < $count} {incr i} {
-        edge_pin [lindex $names $i] north [expr {$left + $width * (0.05 + 0.9 * ($i + 0.5) / $count)}]
+        edge_pin [lindex $names $i] north [expr {$x0 + ($x1 - $x0) * ($i + 0.5) / $count}]
     }
 }
-edge_pin host_clk north $centre_x
-set offset 0.384
-foreach port {host_rst_n host_valid host_ready} {
-    edge_pin $port north [expr {$centre_x + $offset}]
-    set offset [expr {$offset + 0.384}]
+
+set transmit_x0 [expr {$core_x0 + $west_strip}]
+set transmit_x1 [expr {$centre_x - $centre_channel / 2}]
+north_span [concat [bus_bits pl_data 512] {pl_valid pl_ready}] $transmit_x0 $transmit_x1
+
+set host_names {}
+for {set group 0} {$group < 8} {incr group} {
+    if {$group == 4} {
+        lappend host_names host_valid host_ready host_clk host_rst_n
+    }
+    for {set bit 0} {$bit < 64} {incr bit} {
+        lappend host_names "host_data\[[expr {64 * $group + $bit}]\]"
+    }
+    for {set bit 0} {$bit < 8} {incr bit} {
+        lappend host_names "host_ecc\[[expr {8 * $group + $bit}]\]"
+    }
 }
-set offset -0.384
-foreach port {pl_valid pl_ready} {
-    edge_pin $port north [expr {$centre_x + $offset}]
-    set offset [expr {$offset - 0.384}]
-}
+set receive_x0 [expr {$centre_x + $centre_channel / 2}]
+set receive_x1 [expr {$core_x1 - $macro_halo}]
+north_span $host_names $receive_x0 $receive_x1
 
 # WEST PINS
 set names [concat {apb_clk apb_rst_n} [bus_bits apb_paddr 12] {apb_psel apb_penable apb_pwrite} \

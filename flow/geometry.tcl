@@ -149,3 +149,103 @@ proc edge_pin {name side position} {
         }
     }
 }
+
+# CUT COUNT
+# Nets with pins on both sides of each vertical line, against the horizontal tracks (M2, M4, M6) that the
+# macros and the supply grid leave at that line.
+proc report_cuts {block file} {
+    set tech [[ord::get_db] getTech]
+    set core [$block getCoreArea]
+    set x0 [dbu_um [$core xMin]]
+    set x1 [dbu_um [$core xMax]]
+    set height [dbu_um [$core dy]]
+    set step 5.0
+    set lines [expr {int(($x1 - $x0) / $step)}]
+    set diff [lrepeat [expr {$lines + 2}] 0]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set xs {}
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                set box [$bpin getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set low [expr {int(floor(([dbu_um [tcl::mathfunc::min {*}$xs]] - $x0) / $step)) + 1}]
+        set high [expr {int(ceil(([dbu_um [tcl::mathfunc::max {*}$xs]] - $x0) / $step)) - 1}]
+        set low [expr {max($low, 1)}]
+        set high [expr {min($high, $lines)}]
+        if {$high < $low} {
+            continue
+        }
+        lset diff $low [expr {[lindex $diff $low] + 1}]
+        lset diff [expr {$high + 1}] [expr {[lindex $diff [expr {$high + 1}]] - 1}]
+    }
+
+    # Blockages by layer: macro obstructions up to M4, and the grid's special wires.
+    set blocks {}
+    foreach inst [all_macros $block] {
+        set box [$inst getBBox]
+        foreach layer {M2 M4} {
+            dict lappend blocks $layer [list [dbu_um [$box xMin]] [dbu_um [$box xMax]] [dbu_um [$box getDY]]]
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia]} {
+                    continue
+                }
+                set layer [[$wire getTechLayer] getName]
+                if {$layer in {M2 M4 M6} && [$wire getDX] > [$wire getDY]} {
+                    dict lappend blocks $layer [list [dbu_um [$wire xMin]] [dbu_um [$wire xMax]] [dbu_um [$wire getDY]]]
+                }
+            }
+        }
+    }
+
+    set handle [open $file w]
+    puts $handle [format "%8s %7s %7s %6s" x nets tracks share]
+    set count 0
+    set worst_share 0.0
+    set worst_x 0.0
+    for {set line 1} {$line <= $lines} {incr line} {
+        set count [expr {$count + [lindex $diff $line]}]
+        set x [expr {$x0 + $line * $step}]
+        set tracks 0
+        foreach layer {M2 M4 M6} {
+            set pitch [dbu_um [[$tech findLayer $layer] getPitch]]
+            set free [expr {$height / $pitch}]
+            if {[dict exists $blocks $layer]} {
+                foreach item [dict get $blocks $layer] {
+                    lassign $item bx0 bx1 dy
+                    if {$bx0 < $x && $x < $bx1} {
+                        set free [expr {$free - ceil(($dy + $pitch) / $pitch)}]
+                    }
+                }
+            }
+            set tracks [expr {$tracks + max(0, int($free))}]
+        }
+        set share [expr {$tracks ? 100.0 * $count / $tracks : 100.0}]
+        if {$share > $worst_share} {
+            set worst_share $share
+            set worst_x $x
+        }
+        puts $handle [format "%8.1f %7d %7d %5.1f%%" $x $count $tracks $share]
+    }
+    puts $handle [format "worst cut at x %.1f um: %.1f%% of its horizontal tracks" $worst_x $worst_share]
+    close $handle
+    puts [format "worst cut at x %.1f um: %.1f%% of its horizontal tracks" $worst_x $worst_share]
+}

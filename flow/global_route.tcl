@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] config.tcl]
 
 set ::clock_tree_built 1
-open_stage $build/5_cts.odb
+open_stage $build/5_shift_hold.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
