@@ -42,7 +42,7 @@ ECO_INPUTS := $(BUILD_DIR)/7_route.odb flow/eco.tcl $(FLOW_COMMON)
 ECO ?= 1
 FINISH_SOURCE := $(if $(filter 1,$(ECO)),$(BUILD_DIR)/8_eco.odb,$(BUILD_DIR)/7_route.odb)
 FINISH_INPUTS := $(FINISH_SOURCE) flow/finish.tcl $(FLOW_COMMON)
-IMAGE_INPUTS := $(BUILD_DIR)/4_place.odb flow/image.tcl flow/image.py
+IMAGE_INPUTS := $(BUILD_DIR)/4_place.odb flow/unit_map.tcl flow/unit_image.py
 
 define content_hash
 	@mkdir -p $(@D)
@@ -169,16 +169,19 @@ check_bad_input: $(BUILD_DIR)/4_place.odb
 	@echo "check_floorplan failed on the planted misses, as it must"
 
 # PICTURE
-# The placed layout as a PNG, drawn by KLayout from a DEF of the stage.
+# The placed layout as a PNG drawn by KLayout, cells coloured by unit and macros in grey.
 $(BUILD_DIR)/4_place.png: $(BUILD_DIR)/image.hash
-	$(OPENROAD) -exit -no_init -threads $(THREADS) flow/image.tcl 2>&1 | tee $(BUILD_DIR)/image.log > /dev/null
-	$(PYTHON_EXE) flow/image.py 2>&1 | tee -a $(BUILD_DIR)/image.log
+	MAP_ODB=$(BUILD_DIR)/4_place.odb MAP_FILE=$(BUILD_DIR)/4_place_units.txt \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) flow/unit_map.tcl 2>&1 | tee $(BUILD_DIR)/image.log > /dev/null
+	$(PYTHON_EXE) flow/unit_image.py $(BUILD_DIR)/4_place_units.txt $@ 2>&1 | tee -a $(BUILD_DIR)/image.log
 
 image: $(BUILD_DIR)/4_place.png
 
-# The routed layout, from the DEF that the finishing stage writes.
-$(BUILD_DIR)/final/frt.png: $(BUILD_DIR)/final/frt.def flow/image.py
-	$(PYTHON_EXE) flow/image.py $< $@ 2>&1 | tee $(BUILD_DIR)/image_final.log
+# The routed layout, cells coloured by unit.
+$(BUILD_DIR)/final/frt.png: $(BUILD_DIR)/final/frt.odb flow/unit_map.tcl flow/unit_image.py
+	MAP_ODB=$(BUILD_DIR)/final/frt.odb MAP_FILE=$(BUILD_DIR)/final/frt_units.txt \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) flow/unit_map.tcl 2>&1 | tee $(BUILD_DIR)/image_final.log > /dev/null
+	$(PYTHON_EXE) flow/unit_image.py $(BUILD_DIR)/final/frt_units.txt $@ 2>&1 | tee -a $(BUILD_DIR)/image_final.log
 
 image_final: $(BUILD_DIR)/final/frt.png
 
