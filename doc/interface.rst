@@ -222,14 +222,15 @@ Registers
      - RW
      - APB
      - 0x00000080
-     - bits 11 to 0: replay timer in slots, 0 turns it off; other bits read 0
+     - bits 11 to 0: replay timer in slots, 0 turns it off; other bits read 0. The default of 128 slots is about
+       twice the longest ACK loop, as derived in the Savaiite-FRT specification (Link reset)
    * - 0x00C
      - ``STATUS``
      - RO
      - core
      - 0
-     - bits 1 to 0 link state (0 reset, 1 quiet, 2 up); bit 2 NAK pending; bits 12 to 3 expected sequence E;
-       bits 22 to 13 next sequence N; bits 29 to 23 unacknowledged flits
+     - bits 1 to 0 link state (0 reset, 1 request, 2 up, 3 answer); bit 2 NAK pending; bits 12 to 3 expected
+       sequence E; bits 22 to 13 next sequence N; bits 29 to 23 unacknowledged flits
    * - 0x020
      - ``CORRECTED``
      - RO
@@ -277,7 +278,7 @@ Registers
      - RO
      - core
      - 0
-     - entries into the quiet state
+     - entries into the request or answer state, answer entered again included
 
 Counters are 32 bits, count up in the core domain, wrap at 2^32 and are cleared by a core reset. A write to a RO
 register is ignored and completes without error. An access to any other address completes at once with

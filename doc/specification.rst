@@ -94,10 +94,10 @@ The header is a 48-bit field H with H[8b+7:8b] in byte b.
      - values
    * - H[1:0]
      - flit type
-     - 0 NOP, 1 payload; 2 and 3 are reserved and received as NOP
+     - 0 NOP, 1 payload, 2 reset request, 3 reset answer
    * - H[7:2]
      - payload length in dwords
-     - 1 to 59 in a payload flit, 0 in a NOP flit
+     - 1 to 59 in a payload flit, 0 in other flits
    * - H[11:8]
      - first-word offset in dwords
      - offset within the payload of the first protocol word that starts in this flit
@@ -105,11 +105,11 @@ The header is a 48-bit field H with H[8b+7:8b] in byte b.
      - first-word present
      - 1 when a protocol word starts within the payload length; the offset is 0 when it is 0
    * - H[13]
-     - reserved
-     - sent as 0, ignored on receive
+     - request identifier
+     - in reset requests and answers, see Link reset; sent as 0 and ignored in NOP and payload flits
    * - H[23:14]
      - sequence number
-     - payload flits only, 0 in NOP flits
+     - payload flits only, 0 in other flits
    * - H[25:24]
      - ACK/NAK type
      - 0 none, 1 ACK, 2 NAK, 3 reserved and ignored
@@ -219,13 +219,13 @@ The core domain has one free-running slot counter of four cycles. Each TX slot c
 valid beat after an empty slot is beat 0. A receive slot holds a flit when ``rx_align`` reads a whole flit from both
 elastic buffers at its start.
 
-The transmitter sends a flit in every slot while the link is up, a NOP flit when it has nothing else, with one
-exception for clock compensation: a slot is sent empty when its paired receive slot held no flit and no empty slot
-was sent in the 4,095 slots before it. The paired receive slot is the one whose ACK/NAK falls into this TX slot
-(see Pipeline). Both ends follow the same rule. The end with the faster clock sees its elastic buffer run short, so it
-gets receive slots without a flit at about the rate at which the far end's buffer needs an empty slot. One empty
-slot in 4,096 covers 244 ppm each way. Because the empty slot only replaces a slot that had nothing to answer, the
-latency limit holds for every flit.
+The transmitter sends a flit in every slot outside the reset state, in up a NOP flit when it has nothing else (see
+Link reset for the other states), with one exception for clock compensation: a slot is sent empty when its paired
+receive slot held no flit and no empty slot was sent in the 4,095 slots before it. The paired receive slot is the
+one whose ACK/NAK falls into this TX slot (see Pipeline). Both ends follow the same rule. The end with the faster
+clock sees its elastic buffer run short, so it gets receive slots without a flit at about the rate at which the far
+end's buffer needs an empty slot. One empty slot in 4,096 covers 244 ppm each way. Because the empty slot only
+replaces a slot that had nothing to answer, the latency limit holds for every flit.
 
 Sequence numbers and acknowledgement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -265,8 +265,7 @@ NAK acted on. The replay buffer holds flits A to N-1, at most 64.
 - ACK n, with n from A to N-1: A = n+1.
 - NAK n, with n from A to N: A = n. If its generation differs from the last one acted on, the generation is recorded
   and go-back-N starts at n, unless n = N.
-- A field outside these ranges is stale and ignored. Such fields do arrive after a link reset, from a far end that
-  has not yet seen it, so they are not errors.
+- A field outside these ranges is stale and ignored. A repeated ACK of A-1 is one, and it is not an error.
 - A new payload flit is sent only when fewer than 64 flits are unacknowledged and no replay is running.
 - A replay sends flits n to N-1 in consecutive slots from the replay buffer, ahead of any new flit, except that an
   empty slot for clock compensation can fall between two of them. The replay then holds its place for that slot.
@@ -287,70 +286,135 @@ pending with an old generation, and the replay timer then recovers.
 Link reset
 ~~~~~~~~~~
 
-A core reset starts a link reset, and either end takes part in one when it sees a run of at least 8 consecutive
-receive slots without a flit. Clock compensation never leaves more than one slot empty in a row, so 8 empty slots
-only come from a reset or from a loss of 8 slots or more.
+A link reset clears the sequence state of both ends and starts a new session. It begins when a core reset ends, and
+the far end joins it when it receives the request. Two NOP-like flit types carry it:
 
-Each end is in one of three link states. A run counts consecutive receive slots without a flit, and "seen a run"
-means a run of 8 within the current state.
+- a reset request (type 2), sent by an end that has left core reset, until it is answered
+- a reset answer (type 3), sent by an end that has received a request, until the far end's first flit
+
+Neither has a sequence number or a payload, neither is stored for replay, and both carry an ACK/NAK field of type
+none. FEC and CRC are checked as for any flit, and a request or answer that fails them is ignored. Each end keeps a
+one-bit identifier I, which it inverts when a core reset ends and sends in H[13] of its requests. An answer carries
+the identifier of the request that it answers. I has no reset, so its value after power-up is arbitrary.
 
 .. list-table::
    :header-rows: 1
 
    * - state
      - TX slots
-     - received flits
-     - leaves when
+     - good flit received, and next state
    * - reset
      - valids low
-     - ignored
-     - the synchronised core reset ends, to quiet as initiator
-   * - quiet, initiator
-     - empty
-     - discarded
-     - 16 empty slots sent, and a run seen or a flit received after a run, to up
-   * - quiet, responder
-     - empty
-     - discarded
-     - 16 empty slots sent, and a flit received after a run, or 64 slots in quiet after a run, to up
+     - every flit ignored; when the synchronised core reset ends, I is inverted and the end goes to request
+   * - request
+     - request(I)
+     - every flit ignored in the first 64 slots of the state; after them:
+
+       - request(x): to answer(x)
+       - answer(I): to up
+       - any other flit ignored
+   * - answer(x)
+     - answer(x), except that slots 0 to 3 of every 64 counted from the entry are empty
+     - - request(x) ignored, as the same request still in flight
+       - request(y) with y not x: to answer(y), entered again
+       - answer(I): to up
+       - NOP or payload, the far end's first flit: to up, and the flit is handled as in up
+       - answer(y) with y not I ignored
    * - up
-     - flits
-     - handled as above
-     - a run of 8 after the first flit counted in up, or a run of 32 before it, to quiet as responder
+     - NOP or payload, see Link rules
+     - - request(x): to answer(x)
+       - answers ignored
+       - NOP and payload as in Link rules
 
-In the quiet state a flit counts only after a run, because flits of the far end's old session can still be in
-flight when this end enters quiet. Entering the quiet state clears both sequence numbers, the NAK-pending flag, both generations,
-the replay buffer's contents and the replay timer, and discards a flit being queued. Flits that were not
-acknowledged before a link reset are lost. Protocol words already accepted but not yet sent stay in the TX packer
-and are sent after the link is up.
+A flit that fails FEC or CRC is ignored in request and answer, and handled as in Link rules in up. The TX slot paired
+with a decision that changes the link state is empty. Clock compensation follows the same rule in request, answer and
+up, and the empty slots of the answer state count as empty slots sent.
 
-The responder keeps sending empty slots until the initiator's first flit, so a core reset of any length is answered:
-the initiator sees the empty slots whenever its reset ends. When both ends reset together both are initiators, and
-each leaves quiet once it has sent 16 and seen 8 empty slots.
+Entering request or answer, also answer(y) from answer(x), clears both sequence numbers, the NAK-pending flag, both
+generations, the replay buffer's contents and the replay timer, and discards a flit being queued. ``LINK_RESET``
+counts each entry. Flits that were not acknowledged before a link reset are lost. Protocol words already accepted but
+not yet sent stay in the TX packer and are sent after the link is up. The first flit queued after a core reset, a
+link reset or a host reset is marked for the host packer (see Host side).
 
-Three limits keep the link from locking up in cases that the rules above leave open.
+No rule watches runs of empty receive slots. A loss burst of any length, or a far end held in core reset, leaves an
+end in up, sending flits. When the far end's flits come back, the NAK and the replay timer recover what was lost, and
+a far end that was reset sends its request.
 
-- An initiator can take the far end's own reset slots as its run, go up while the far end is still in reset, and
-  then send flits to an initiator that waits for empty slots. The run of 32 before the first flit in up takes it
-  back to quiet as a responder. The limit must exceed the responder's tail of empty slots after the initiator goes
-  up, which is 8 slots plus the round trip, so 32 holds for a round trip of up to 23 slots.
-- A loss of 8 slots or more in one direction makes both ends responders, each waiting for the other's flit. After
-  64 slots in quiet with a run seen, a responder goes up, and the other end follows on its first flit.
-- These rules hold for a round trip below 8 slots (32 ns), counted from this end's TX output register through the
-  far end's pipeline back to this end's EB read register, so empty slots still in flight never make a run of 8 by
-  themselves. A longer round trip with a loss of about 30 slots can leave the two ends alternating between quiet and
-  up without end; this is a known limit of the rules.
-- While the far end stays in reset for long, this end therefore moves between quiet and up about every 96 slots,
-  and ``LINK_RESET`` counts each entry. The link comes up within a few of these rounds after the reset ends.
+Why the rules hold
+^^^^^^^^^^^^^^^^^^
+
+- Requests and answers have their own types, so an end never takes the answer to its own request as a new request
+  and clears again. The runs of empty slots of the previous rules could not tell the two apart, and for a round trip
+  of 12 slots and more with a loss of about 30 slots both ends kept clearing each other.
+- The answering end answers until the far end's first flit, so a core reset of any length is answered when it ends,
+  and a lost answer or a lost first flit is followed by another.
+- The channel keeps its order. The far end's flits from before its answer, including those of an older session,
+  arrive ahead of the answer, and the request state ignores them. An answer to an earlier request of this end also
+  arrives ahead of the answer to the next, which is why one identifier bit is enough to tell the two apart when every
+  request lasts a round trip or more.
+- A request can be cut short. An end that resets twice within a round trip can see an answer to the request before
+  last, which carries its own identifier again, and the far end's flits of a session joined to that older request can
+  follow it. An end that resets while the far end still has requests in flight, sent before the far end was
+  answered, would answer them and then take the far end's flits of a session that this end never joined as a first
+  flit. The first 64 slots of the request state therefore ignore every flit. The far end sends a flit that reaches
+  this end's decision L slots later only after it has decided on every flit that this end sent up to L slots
+  earlier, so once L is at most 64 every flit taken afterwards was sent after the far end received all that this end
+  sent before its core reset.
+- ``rx_capture`` numbers beats from the first valid beat after its reset, so an end that leaves core reset while the
+  far end is sending can start in the middle of a flit, and its two modules can start on different flits. Four empty
+  slots give each module a beat 0 and let ``rx_align`` discard a flit that one module holds alone (three slot
+  starts). The answer state sends them at its start and again every 64 slots, because an end that answers the same
+  request cannot see whether the requester needs them.
+- A far end that stays in reset, or a burst that takes all its flits, leaves an end in up. Its replay timer fires
+  every ``REPLAY_TIMEOUT`` slots while flits are unacknowledged, which is harmless, and the link needs no reset for it.
+
+Round trip and derived limits
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The round trip R runs from beat 0 of a flit in this end's TX output register to beat 0 of the far end's flit of the
+paired slot in this end's EB read register. It contains both link directions (pins, capture and elastic buffer) and
+the far end's 13 cycles from its EB read register at cycle -3 to its TX output register at cycle 10. Both ends of R
+are fixed phases of the slot counter, so R is 4j + 3 cycles for a whole number j.
+
+A flit is sent from the decision of its slot (cycle 8), is in the TX output register 2 cycles later, and the far end's
+flit of the paired slot is decided 11 cycles after its beat 0 reaches the EB read register. The reply to the flit of
+decision k is therefore decided at decision k + L, with L = (R + 13) / 4 slots.
+
+The window check for the flit of decision m uses the state after decision m - 1. At full rate the flits of decisions
+m - L to m - 1 are then unacknowledged, which is L flits, so the 64-flit window sustains full rate while L is at most
+63. The longest round trip is therefore:
+
+- R = 4 x 63 - 13 = 239 cycles, 239 ns or just under 60 slots, covering both link directions together
+- L = 63 slots from a decision to the decision on the far end's reply
+
+Every other limit follows from these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - value
+     - derivation
+   * - request slots that ignore every flit
+     - 64
+     - at least L = 63, the window size
+   * - empty slots at the start of answer and every 64 slots
+     - 4
+     - ``rx_align`` discards a lone flit at its third slot start, plus one slot for the phase of the arrival
+   * - ``REPLAY_TIMEOUT`` default
+     - 128 slots
+     - a new flit's ACK is decided L = 63 slots after it is sent, at most one slot later for a clock-compensation
+       empty slot at the far end; twice that keeps replays from firing while ACKs are on their way
+
+The request state lasts at least 65 slots after a core reset, so the link is up about 65 + L slots after the later
+of the two resets ends, and one gap period later when a module pair must be realigned.
 
 An elastic buffer makes a flit visible to the read side only when all four of its beats are written. A beat 0 that
 arrives before beat 3 of the flit under way drops that partial flit. When one buffer has held a whole flit for two
 slots while the other held none, ``rx_align`` discards that flit. A flit whose two halves were cut by a reset on
-different beats is therefore drained during the empty slots of the link reset, and the modules are paired again from
-the first flit after it. The skew between the modules is well under one slot, so a flit of normal traffic never waits
-alone that long.
-
-The first flit queued after a core reset, a link reset or a host reset is marked for the host packer (see Host side).
+different beats is therefore drained during the empty slots of the answer state, and the modules are paired again from
+the first flit after them. The skew between the modules is well under one slot, so a flit of normal traffic never
+waits alone that long.
 
 Pipeline and latency
 --------------------
@@ -666,31 +730,32 @@ Changes after the freeze:
 Model checking
 --------------
 
-The link rules were checked in two Murphi models before the replay controller was finished (``make model``, which
-runs outside CI). The message model has two link ends over a channel that loses and corrupts flits, with ACK, NAK
-and generation, go-back-N, the replay timer, the link reset and core resets of either end at any time and for any
-length. The pipeline model steps the replay controller cycle by cycle from cycle 0 to cycle 10 with its stage
-registers, the TX slot phase, the replay-over-new priority, a NAK restarting a replay, the delivery queue commit and
-the empty-slot rule.
+The link rules are checked in two Murphi models (``make model``, which runs outside CI). The message model has two
+link ends over a channel that keeps order, delays each flit by any number of slots up to a scaled round trip, and
+loses and corrupts flits singly or in bursts of any length. It has ACK, NAK and generation, go-back-N, the replay
+timer, the link reset with its request and answer types, identifier, ignoring slots and answer gaps, and core resets
+of either end at any time and for any length. An end leaving core reset can start misframed, and then takes every
+flit as bad until it sees the gap. The pipeline model steps the replay controller cycle by cycle from cycle 0 to
+cycle 10 with its stage registers, the TX slot phase, the replay-over-new priority, a NAK restarting a replay, the
+delivery queue commit and the empty-slot rule.
 
-The models check that delivered data stay in order with no gap or duplicate, that the replay buffer holds exactly
-flits A to N-1, the window bound, that the link always returns to up with data moving, that every ACK/NAK and first
-replayed beat is at the TX output register at cycle 10, that the replay macro never sees a read and a write in one
-cycle, and that a queued flit is resolved before the next flit's first write.
+The models check that delivered data stay in order with no gap or duplicate, that every flit handled in up comes
+from the far end's session joined to this one, that the replay buffer holds exactly flits A to N-1, the window bound,
+that the link always returns to up with data moving once faults stop, that every ACK/NAK and first replayed beat is at
+the TX output register at cycle 10, that the replay macro never sees a read and a write in one cycle, and that a
+queued flit is resolved before the next flit's first write.
 
-They found three faults in the first version of these rules, each now fixed above:
+The pipeline model found two faults in the first version of the rules, each now fixed above:
 
-- An initiator could take the far end's reset slots as its run and go up early, and then neither end left its
-  state. The run of 32 before the first flit in up fixes it.
 - The empty-slot rule and a replay in consecutive slots could claim the same slot. The empty slot keeps its place
   and the replay holds.
 - Without the extra register ahead of the delivery queue, the next flit's beat 0 was written in the commit cycle.
 
-Their writer had to settle these points, which the rules above now state: the 16 sent empty slots count in the quiet
-state only, a run once seen stays seen within the state, any flit counts as received (an uncorrectable one too),
-stale ACK/NAK fields after a link reset are ignored silently, and an ACK that passes the replay pointer moves it up.
+Their writer had to settle these points, which the rules above now state: stale ACK/NAK fields are ignored silently,
+an ACK that passes the replay pointer moves it up, and the TX slot paired with a change of link state is empty.
 
-The models scale the thresholds down (for example 2 sent and 2 seen for 16 and 8) and keep the relations between
-them. They carry payload in one direction only, since both directions did not finish within the time limit, so two
-replays at once are not checked. The message model has no clock-compensation empty slots, which are in the pipeline
-model, and only ``FEC_DEPTH`` = 6 is modelled.
+The message model scales the round trip and the limits down and keeps their relations: the ignoring slots of the
+request state cover the longest loop L, and the answer gap is long enough for the misframed end to recover. It
+carries payload in one direction only, since both directions did not finish within the time limit, so two replays at
+once are not checked. It has no clock-compensation empty slots, which are in the pipeline model, and only
+``FEC_DEPTH`` = 6 is modelled.
