@@ -186,23 +186,44 @@ $(BUILD_DIR)/final/frt.png: $(BUILD_DIR)/final/frt.odb flow/unit_map.tcl flow/un
 image_final: $(BUILD_DIR)/final/frt.png
 
 # CI
-# Each step runs even after an earlier one fails, and the last line counts them.
+# Steps run side by side, each into a log of its own that is printed in order, and the last line counts them.
+# The word wait holds later steps until the earlier ones end, since the flow checks read the databases that the
+# steps before them build. The flow keeps to CI_THREADS, beside the single-threaded simulations.
 SIGNOFF ?= signoff
+CI_THREADS ?= 4
+CI_LOGS := build/ci
 CI_STEPS := \
 	"$(PYTHON) model/test_model.py" \
 	"$(PYTHON) model/gen_vectors.py --check" \
 	"$(SIGNOFF) run signoff/frt.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function" \
 	"$(MAKE) --no-print-directory xcheck" \
 	"$(MAKE) --no-print-directory xcheck_bad_input" \
-	"$(MAKE) --no-print-directory check" \
-	"$(MAKE) --no-print-directory check_bad_input" \
-	"$(SIGNOFF) run signoff/frt.toml --early $(BUILD_DIR)/4_place.odb --out build/signoff/ci-early"
+	"$(MAKE) --no-print-directory THREADS=$(CI_THREADS) global_place" \
+	wait \
+	"$(SIGNOFF) run signoff/frt.toml --early $(BUILD_DIR)/4_global_place.odb --out build/signoff/ci-early" \
+	"$(MAKE) --no-print-directory THREADS=$(CI_THREADS) check" \
+	wait \
+	"$(MAKE) --no-print-directory THREADS=$(CI_THREADS) check_bad_input"
 
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	index=0; \
 	for step in $(CI_STEPS); do \
+	  if [ "$$step" = wait ]; then wait; continue; fi; \
+	  index=$$((index + 1)); \
+	  echo "$$step" > $(CI_LOGS)/$$index.step; \
+	  ( start=$$(date +%s); code=0; bash -c "$$step" > $(CI_LOGS)/$$index.log 2>&1 || code=$$?; \
+	    echo $$code > $(CI_LOGS)/$$index.code; echo $$(( $$(date +%s) - start )) > $(CI_LOGS)/$$index.time ) & \
+	done; \
+	wait; \
+	passed=0; failed=0; \
+	for number in $$(seq 1 $$index); do \
+	  step=$$(cat $(CI_LOGS)/$$number.step); \
 	  echo "== $$step"; \
-	  if bash -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	  cat $(CI_LOGS)/$$number.log; \
+	  echo "-- $$(cat $(CI_LOGS)/$$number.time 2>/dev/null || echo ?) s: $$step"; \
+	  if [ "$$(cat $(CI_LOGS)/$$number.code 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
