@@ -1,4 +1,4 @@
-// Frames the TX packer head, or a NOP, into a protected flit once per slot.
+// Frames the TX packer head, a NOP or a link reset flit into a protected flit once per slot.
 module flit_builder #(
   parameter int ENCODER_LATENCY = 2    // 3 halves the payload rate
 ) (
@@ -15,6 +15,8 @@ module flit_builder #(
 
   input  logic [9:0]    next_sequence,
   input  logic          window_open,
+  input  logic [1:0]    link_type,      // 2 request, 3 answer, 0 while up
+  input  logic          link_ident,
   input  logic          sent_new,       // phase 0 decision: the built payload flit goes out
 
   output logic [511:0]  store_beat,     // beat k at phase k, for the replay buffer
@@ -60,7 +62,7 @@ module flit_builder #(
 
   // PAYLOAD OR NOP
   // A head offered in the cycle of tx_take is the one just sent, so it is not used again.
-  assign payload_now = tx_head_valid & ~tx_take & window_open;
+  assign payload_now = tx_head_valid & ~tx_take & window_open & ~link_type[1];
   assign payload_select = first_beat ? payload_now : payload_held;
 
   always_ff @(posedge clk) begin
@@ -91,6 +93,10 @@ module flit_builder #(
     endcase
     if (!payload_select) begin
       in_beat = 512'd0;
+    end
+    if (first_beat && link_type[1]) begin
+      in_beat[1:0] = link_type;
+      in_beat[13] = link_ident;
     end
   end
 

@@ -6,7 +6,9 @@ module replay_ctrl (
 
   // receive path
   input  logic          rx_flit,
-  input  logic [511:0]  fec_beat,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [511:0]  fec_beat,       // only the header bits are read
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic          fec_flit,
   input  logic          fec_corrected,
   input  logic          fec_uncorrectable,
@@ -43,16 +45,18 @@ module replay_ctrl (
 );
 
   localparam logic [1:0] LINK_RESET = 2'd0;
-  localparam logic [1:0] LINK_QUIET = 2'd1;
+  localparam logic [1:0] LINK_REQUEST = 2'd1;
   localparam logic [1:0] LINK_UP = 2'd2;
+  localparam logic [1:0] LINK_ANSWER = 2'd3;
+
+  localparam logic [1:0] FLIT_REQUEST = 2'd2;
+  localparam logic [1:0] FLIT_ANSWER = 2'd3;
 
   localparam logic [1:0] FIELD_ACK = 2'd1;
   localparam logic [1:0] FIELD_NAK = 2'd2;
 
-  localparam int EMPTY_SENT_MIN = 16;
-  localparam int EMPTY_SEEN_MIN = 8;
-  localparam int FIRST_RUN_LIMIT = 32;    // empty receive slots in up before any flit
-  localparam int RESPONDER_WAIT = 64;     // empty slots a responder sends before it takes the lead
+  localparam logic [6:0] IGNORE_SLOTS = 7'd64;  // request slots that ignore every flit, at least the loop of 63
+  localparam logic [5:0] ANSWER_GAP = 6'd4;     // empty slots at the start of every 64 in answer
 
   logic decide;                           // phase 0, cycle 8 of the paired receive slot
 
@@ -60,11 +64,9 @@ module replay_ctrl (
 
   // STATE
   logic [1:0]  link_state;
-  logic        responder;
-  logic [6:0]  state_slots;               // slots in this link state, all empty in quiet
-  logic [6:0]  run_count;                 // consecutive empty receive slots
-  logic        run_seen;
-  logic        flit_seen;
+  logic        identifier;                // own request identifier, kept through a core reset
+  logic        answered;                  // identifier of the request being answered
+  logic [6:0]  state_slots;               // ignoring slots in request, answer period position
 
   logic [9:0]  expected;
   logic [9:0]  expected_plus;
@@ -102,77 +104,67 @@ module replay_ctrl (
   end
 
   // LINK STATE NEXT
-  logic [6:0] run_after;
-  logic       run_seen_after;
-  logic       flit_seen_after;
-  logic [6:0] slots_after;
+  // Everything but crc_ok is prepared a cycle ahead, like the receive path below.
+  logic [1:0] type_held;
+  logic       ident_held;
+  logic       listening;
+  logic       intact_ready;
+  logic       data_ready;                 // up or answer, where NOP and payload flits are handled
+  logic       request_ready;              // good request would enter answer
+  logic       answer_ready;               // good answer with our identifier would go up
+  logic       first_ready;                // good NOP or payload in answer would go up
+  logic       request_listening_ready;    // good flit would take request to answer or up
+  logic       intact;
+  logic       enter_request;
+  logic       enter_answer;
+  logic       enter_clear;
   logic       go_up;
-  logic       go_quiet;
-  logic       enter_quiet;
-  logic       up_after;
+  logic       state_change;
+  logic       data_after;
 
-  always_comb begin
-    run_after = run_count;
-    if (rx_slot) begin
-      run_after = 7'd0;
-    end else if (run_count != 7'(FIRST_RUN_LIMIT)) begin
-      run_after = run_count + 7'd1;
-    end
-  end
+  assign listening = (state_slots == IGNORE_SLOTS);
+  assign intact = crc_ok & intact_ready;
+  assign enter_request = (link_state == LINK_RESET);
+  assign enter_answer = intact & request_ready;
+  assign enter_clear = enter_request | enter_answer;
+  assign go_up = intact & (answer_ready | first_ready);
+  assign state_change = enter_clear | go_up;
 
-  assign run_seen_after = run_seen | (run_after >= 7'(EMPTY_SEEN_MIN));
-  assign slots_after = (state_slots == 7'(RESPONDER_WAIT)) ? state_slots : state_slots + 7'd1;
-
-  // In quiet a flit counts only after a run of empty slots, which shows that
-  // the far end has left its old session. Flits of that session can still be
-  // in flight when this end enters quiet, and taking one as the far end's
-  // first flit can make both ends alternate between up and quiet.
-  assign flit_seen_after = flit_seen | (rx_slot & ((link_state == LINK_UP) | run_seen));
-
-  // Two responders would wait for each other after a one-way loss of 8 slots,
-  // so a responder that saw the run and waited RESPONDER_WAIT slots goes up.
-  assign go_up = (link_state == LINK_QUIET) & (slots_after >= 7'(EMPTY_SENT_MIN))
-               & (flit_seen_after | (run_seen_after & (~responder | (slots_after == 7'(RESPONDER_WAIT)))));
-
-  // A run that began before the first flit in up belongs to the link reset
-  // just finished. It is still cut off at FIRST_RUN_LIMIT, because a far end
-  // that reset again meanwhile waits as initiator for empty slots.
-  assign go_quiet = (link_state == LINK_UP)
-                  & (run_after == (flit_seen ? 7'(EMPTY_SEEN_MIN) : 7'(FIRST_RUN_LIMIT)));
-  assign enter_quiet = (link_state == LINK_RESET) | go_quiet;
-  assign up_after = ((link_state == LINK_UP) & ~go_quiet) | go_up;
+  // Request and answer states take flits only at the decision, so a flit
+  // after it is handled as in up exactly when it will be up or answer.
+  assign data_after = data_ready | (intact & request_listening_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       link_state <= LINK_RESET;
-      responder <= 1'b0;
+      answered <= 1'b0;
       state_slots <= 7'd0;
-      run_count <= 7'd0;
-      run_seen <= 1'b0;
-      flit_seen <= 1'b0;
     end else if (decide) begin
-      if (enter_quiet) begin
-        link_state <= LINK_QUIET;
-        responder <= go_quiet;
-        state_slots <= {6'd0, go_quiet};
-        run_count <= 7'd0;
-        run_seen <= 1'b0;
-        flit_seen <= 1'b0;
+      if (enter_request) begin
+        link_state <= LINK_REQUEST;
+        state_slots <= 7'd0;
+      end else if (enter_answer) begin
+        link_state <= LINK_ANSWER;
+        answered <= ident_held;
+        state_slots <= 7'd1;
       end else if (go_up) begin
         link_state <= LINK_UP;
         state_slots <= 7'd0;
-        run_count <= 7'd0;
-        flit_seen <= 1'b0;
-      end else if (link_state == LINK_QUIET) begin
-        state_slots <= slots_after;
-        run_count <= run_after;
-        run_seen <= run_seen_after;
-        flit_seen <= flit_seen_after;
-      end else begin
-        state_slots <= slots_after;
-        run_count <= run_after;
-        flit_seen <= flit_seen_after;
+      end else if (link_state == LINK_REQUEST) begin
+        if (!listening) begin
+          state_slots <= state_slots + 7'd1;
+        end
+      end else if (link_state == LINK_ANSWER) begin
+        state_slots <= {1'b0, state_slots[5:0] + 6'd1};
       end
+    end
+  end
+
+  // The identifier has no reset. It is inverted when a core reset ends, so
+  // requests of two resets in a row never carry the same one.
+  always_ff @(posedge clk) begin
+    if (!rst && decide && enter_request) begin
+      identifier <= ~identifier;
     end
   end
 
@@ -190,18 +182,18 @@ module replay_ctrl (
   assign payload_now = (header_type == 2'd1);
   assign room_now = ~dq_full | dq_host_in_reset;
 
-  // E moves in this same cycle when the previous flit is accepted.
-  assign in_sequence_now = accept ? (header_sequence == expected_plus) : (header_sequence == expected);
-
-  // The link state after this decision is prepared a cycle ahead, which keeps
-  // the counter compares off the path to the queue.
-  logic up_after_ready;
-
-  always_ff @(posedge clk) begin
-    up_after_ready <= up_after;
+  // E moves in this same cycle when the previous flit is accepted or the link state is cleared.
+  always_comb begin
+    if (enter_clear) begin
+      in_sequence_now = (header_sequence == 10'd0);
+    end else if (accept) begin
+      in_sequence_now = (header_sequence == expected_plus);
+    end else begin
+      in_sequence_now = (header_sequence == expected);
+    end
   end
 
-  assign dq_write = decide & fec_flit & ~fec_uncorrectable & up_after_ready & payload_now & in_sequence_now
+  assign dq_write = decide & fec_flit & ~fec_uncorrectable & data_after & payload_now & in_sequence_now
                   & ~dq_full & ~dq_host_in_reset;
   assign dq_mark = mark_pending & ~commit;
 
@@ -230,6 +222,8 @@ module replay_ctrl (
   always_ff @(posedge clk) begin
     if (decide) begin
       payload_held <= payload_now;
+      type_held <= header_type;
+      ident_held <= fec_beat[13];
       uncorrectable_held <= fec_uncorrectable;
       corrected_held <= fec_corrected;
       sequence_held <= header_sequence;
@@ -257,6 +251,7 @@ module replay_ctrl (
   logic        pointer_bumped;
   logic        timer_due;
   logic        compensation_now;
+  logic        answer_gap;
   logic        flit_out_now;
   logic        timer_fire_good;
   logic        active_good;
@@ -281,14 +276,15 @@ module replay_ctrl (
   assign timer_due = (cfg_replay_timeout != 12'd0) & (oldest != next)
                    & ({1'b0, replay_timer} + 13'd1 >= {1'b0, cfg_replay_timeout});
 
-  assign compensation_now = (link_state == LINK_UP) & ~rx_slot & (compensation_count == 12'hFFF);
-  assign flit_out_now = (link_state == LINK_UP) & ~go_quiet & ~compensation_now;
+  assign compensation_now = (link_state != LINK_RESET) & ~rx_slot & (compensation_count == 12'hFFF);
+  assign answer_gap = (link_state == LINK_ANSWER) & (state_slots[5:0] < ANSWER_GAP);
+  assign flit_out_now = (link_state != LINK_RESET) & ~compensation_now & ~answer_gap;
 
   assign timer_fire_good = timer_due & ~field_moves & ~nak_restart;
   assign active_good = replay_active & ~(pointer_bumped & (field_oldest == next));
   assign pointer_good = pointer_bumped ? field_oldest : replay_pointer;
 
-  logic        handle_ready;              // flit to handle in up, not uncorrectable
+  logic        handle_ready;              // NOP or payload to handle in up or answer, not uncorrectable
   logic        flit_up_ready;
   logic        ahead_ready;
   logic        behind_ready;
@@ -308,7 +304,19 @@ module replay_ctrl (
 
   always_ff @(posedge clk) begin
     flit_up_ready <= flit_held & (link_state == LINK_UP);
-    handle_ready <= flit_held & ~uncorrectable_held & (link_state == LINK_UP);
+    intact_ready <= flit_held & ~uncorrectable_held;
+    handle_ready <= flit_held & ~uncorrectable_held & ~type_held[1] & link_state[1];
+    data_ready <= link_state[1];
+
+    // LINK STATE COMPARES
+    request_ready <= flit_held & ~uncorrectable_held & (type_held == FLIT_REQUEST)
+                   & ((link_state == LINK_UP) | ((link_state == LINK_REQUEST) & listening)
+                      | ((link_state == LINK_ANSWER) & (ident_held != answered)));
+    answer_ready <= flit_held & ~uncorrectable_held & (type_held == FLIT_ANSWER) & (ident_held == identifier)
+                  & (((link_state == LINK_REQUEST) & listening) | (link_state == LINK_ANSWER));
+    first_ready <= flit_held & ~uncorrectable_held & ~type_held[1] & (link_state == LINK_ANSWER);
+    request_listening_ready <= flit_held & ~uncorrectable_held & (link_state == LINK_REQUEST) & listening
+                             & ((type_held == FLIT_REQUEST) | ((type_held == FLIT_ANSWER) & (ident_held == identifier)));
     ahead_ready <= ~sequence_offset[9] & (sequence_offset != 10'd0);
     behind_ready <= sequence_offset[9];
     ack_ready <= ack_valid;
@@ -346,11 +354,12 @@ module replay_ctrl (
   logic        replay_start;
   logic [9:0]  replay_sequence;
   logic [9:0]  replay_following;
+  logic        flit_out;                  // the slot paired with a change of link state is empty
   logic        new_now;
   logic        build_payload;
 
   assign good = crc_ok & handle_ready;
-  assign bad_flit = flit_up_ready & ~good;
+  assign bad_flit = flit_up_ready & ~intact;
   assign sequence_error = good & payload_held & ((in_sequence_held & ~room_held) | ahead_ready);
   assign nak_set = (bad_flit | sequence_error) & ~nak_pending;
   assign accept = decide & good & payload_held & in_sequence_held & room_held;
@@ -359,11 +368,12 @@ module replay_ctrl (
   assign commit = decide & written_held & crc_ok;
   assign field_used = good;
 
-  assign replay_now = field_used ? replay_good_ready : replay_bad_ready;
-  assign replay_start = field_used ? start_good_ready : start_bad_ready;
+  assign replay_now = (field_used ? replay_good_ready : replay_bad_ready) & ~state_change;
+  assign replay_start = (field_used ? start_good_ready : start_bad_ready) & ~state_change;
   assign replay_sequence = field_used ? replay_good_sequence : replay_bad_sequence;
   assign replay_following = replay_sequence + 10'd1;
-  assign new_now = flit_out_ready & ~replay_now & build_payload;
+  assign flit_out = flit_out_ready & ~state_change;
+  assign new_now = flit_out & ~replay_now & build_payload;
 
   // RECEIVER
   logic       nak_after;
@@ -386,7 +396,7 @@ module replay_ctrl (
       answering <= 1'b0;
       tx_acknak <= 13'd0;
     end else if (decide) begin
-      if (enter_quiet) begin
+      if (enter_clear) begin
         expected <= 10'd0;
         expected_plus <= 10'd1;
         expected_minus <= 10'h3FF;
@@ -417,7 +427,7 @@ module replay_ctrl (
       dq_commit <= 1'b0;
     end else begin
       dq_commit <= commit;
-      if (enter_quiet & decide | dq_host_in_reset) begin
+      if (enter_clear & decide | dq_host_in_reset) begin
         mark_pending <= 1'b1;
       end else if (commit) begin
         mark_pending <= 1'b0;
@@ -436,7 +446,7 @@ module replay_ctrl (
       replay_timer <= 12'd0;
     end else begin
       if (decide) begin
-        if (enter_quiet) begin
+        if (enter_clear) begin
           oldest <= 10'd0;
           next <= 10'd0;
           last_generation <= 1'b0;
@@ -480,10 +490,10 @@ module replay_ctrl (
       slot_new <= 1'b0;
       compensation_count <= 12'd0;
     end else if (decide) begin
-      slot_flit <= flit_out_ready;
+      slot_flit <= flit_out;
       slot_replay <= replay_now;
       slot_new <= new_now;
-      if (!flit_out_ready) begin
+      if (!flit_out) begin
         compensation_count <= 12'd0;
       end else if (compensation_count != 12'hFFF) begin
         compensation_count <= compensation_count + 12'd1;
@@ -529,6 +539,20 @@ module replay_ctrl (
   );
 
   // FLIT BUILDER
+  // LINK RESET FLITS
+  logic [1:0] link_type;
+  logic       link_ident;
+
+  always_comb begin
+    case (link_state)
+      LINK_REQUEST: link_type = FLIT_REQUEST;
+      LINK_ANSWER: link_type = FLIT_ANSWER;
+      default: link_type = 2'd0;
+    endcase
+  end
+
+  assign link_ident = (link_state == LINK_ANSWER) ? answered : identifier;
+
   // WINDOW
   // Registered to keep the window compare off the encoder's input path. Both
   // ends of the window move only at the decision, two cycles before it is used.
@@ -554,6 +578,8 @@ module replay_ctrl (
     .tx_take         (tx_take),
     .next_sequence   (next),
     .window_open     (window_open),
+    .link_type       (link_type),
+    .link_ident      (link_ident),
     .sent_new        (decide & new_now),
     .store_beat      (store_beat),
     .build_beat      (build_beat),
@@ -579,7 +605,7 @@ module replay_ctrl (
         events[4] <= replay_start;
         events[5] <= duplicate;
         events[6] <= queue_drop;
-        events[7] <= enter_quiet;
+        events[7] <= enter_clear;
       end
     end
   end
