@@ -126,9 +126,21 @@ module flit_builder #(
   end
 
   // ALIGNMENT CHECKS
+  // The checks wait for two edges in reset. At power-up the reset pin is low
+  // without a falling edge, so the synchroniser output is random at the first edge.
+  logic [1:0] reset_edges;
+
+  initial reset_edges = 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst && reset_edges != 2'd2) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
+  end
+
   // Below 2 the payload flag is late for the decision, above 3 the sequence number is stale.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_edges == 2'd2 && !rst) begin
       assert (ENCODER_LATENCY == 2 || ENCODER_LATENCY == 3);
       assert (!out_valid || out_index == slot_phase);
     end

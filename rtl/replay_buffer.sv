@@ -1,6 +1,7 @@
 // Replay storage of 64 flits in four single-port macros, one beat per access.
 module replay_buffer (
   input  logic         clk,
+  input  logic         rst,
   input  logic         read_enable,
   input  logic         write_enable,
   input  logic [7:0]   address,        // {sequence mod 64, beat}
@@ -13,8 +14,22 @@ module replay_buffer (
   assign ram_enable = read_enable | write_enable;
 
   // PORT CHECK
+  // The check waits for two edges in reset, because the enables come from
+  // pipeline registers that hold random values until the reset has reached them.
+  logic [1:0] reset_edges;
+
+  initial reset_edges = 2'd0;
+
   always_ff @(posedge clk) begin
-    assert (!(read_enable && write_enable));
+    if (rst && reset_edges != 2'd2) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_edges == 2'd2) begin
+      assert (!(read_enable && write_enable));
+    end
   end
 
   // MACROS

@@ -531,6 +531,7 @@ module replay_ctrl (
 
   replay_buffer buffer (
     .clk           (clk),
+    .rst           (rst),
     .read_enable   (read_enable),
     .write_enable  (write_enable),
     .address       (ram_address),
@@ -618,10 +619,22 @@ module replay_ctrl (
   assign status_unacked = unacked[6:0];
 
   // LATENCY CHECKS
+  // The checks wait for two edges in reset, as at power-up the synchroniser
+  // output and every register are random at the first edge.
+  logic [1:0] reset_edges;
+
+  initial reset_edges = 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst && reset_edges != 2'd2) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
+  end
+
   // The decision at cycle 8 must take the flit whose beat 3 was in the EB read
   // register at cycle 0, and its field and first replayed beat leave at cycle 9.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (reset_edges == 2'd2 && !rst) begin
       if (decide && link_state == LINK_UP) begin
         assert (flit_held == rx_slot);
       end
