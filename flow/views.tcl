@@ -13,18 +13,20 @@ write_abstract_lef -bloat_occupied_layers $views/frt.lef
 # pin and obstruction layers
 set lef [open $views/frt.lef]
 set pin_layers {}
+set supply_layers {}
 set obstruction_layers {}
 set section ""
 while {[gets $lef line] >= 0} {
     if {[regexp {^\s*PIN \S+} $line]} {
         set section PIN
-    } elseif {[regexp {^\s*USE (POWER|GROUND)} $line]} {
-        set section SUPPLY
+    } elseif {[regexp {^\s*USE (POWER|GROUND)} $line -> use]} {
+        set section $use
     } elseif {[regexp {^\s*OBS\s*$} $line]} {
         set section OBS
     } elseif {[regexp {^\s*LAYER (\S+)} $line -> layer]} {
         switch $section {
             PIN { lappend pin_layers $layer }
+            POWER - GROUND { dict lappend supply_layers $section $layer }
             OBS { lappend obstruction_layers $layer }
         }
     }
@@ -32,7 +34,7 @@ while {[gets $lef line] >= 0} {
 close $lef
 set pin_layers [lsort -unique $pin_layers]
 set obstruction_layers [lsort -unique $obstruction_layers]
-puts "abstract: signal pins on $pin_layers, obstructions on $obstruction_layers"
+puts "abstract: signal pins on $pin_layers, supply pins on M7, obstructions on $obstruction_layers"
 if {![llength $pin_layers] || ![llength $obstruction_layers]} {
     error "abstract has no signal pins or no obstructions"
 }
@@ -41,9 +43,19 @@ foreach layer $pin_layers {
         error "abstract has a signal pin on $layer"
     }
 }
+foreach use {POWER GROUND} {
+    if {![dict exists $supply_layers $use] || [lsort -unique [dict get $supply_layers $use]] ne "M7"} {
+        error "abstract has no $use pin on M7 alone"
+    }
+}
 foreach layer $obstruction_layers {
     if {[scan $layer M%d level] == 1 && $level > 7} {
         error "abstract has an obstruction on $layer"
+    }
+}
+foreach level {1 2 3 4 5 6 7} {
+    if {"M$level" ni $obstruction_layers} {
+        error "abstract has no obstruction on M$level"
     }
 }
 
@@ -57,16 +69,18 @@ foreach inst [$block getInsts] {
     }
 }
 set physical_only [lsort -unique $physical_only]
+
+# The netlist carries the scan chains.
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+if {!$scan_flops} {
+    error "the final database has no scan flops"
+}
+puts "scan flops in frt.v: $scan_flops"
 puts "left out of frt.v: $physical_only"
 write_verilog -remove_cells $physical_only $views/frt.v
 write_verilog -include_pwr_gnd $views/frt_pg.v
-
-# PARASITICS
-# The platform has one rule set, so a single SPEF serves every corner.
-file delete $views/frt.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/frt.spef
-if {![file exists $views/frt.spef] || [file size $views/frt.spef] == 0} {
-    error "no parasitics were extracted"
-}
