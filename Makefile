@@ -6,9 +6,8 @@ SHELL := /bin/bash
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/frt
 THREADS ?= 8
-# Global route overflow that detailed routing may start from. It should be 0; the TX datapath's cut still leaves
-# about 3,900 after the stage's rip-up passes, and the bound lets the first full pass reach a routed layout.
-GRT_MAX_OVERFLOW ?= 5000
+# Global route overflow that detailed routing may start from.
+GRT_MAX_OVERFLOW ?= 0
 YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON ?= python3
@@ -187,23 +186,27 @@ image_final: $(BUILD_DIR)/final/frt.png
 
 # CI
 # Steps run side by side, each into a log of its own that is printed in order, and the last line counts them.
-# The word wait holds later steps until the earlier ones end, since the flow checks read the databases that the
+# The word wait holds later steps until the earlier ones end, since the flow checks read the database that the
 # steps before them build. The flow keeps to CI_THREADS, beside the single-threaded simulations.
+# CI stops at global placement. The floorplan check reads 4_place.odb of its build folder, so CI gives it a
+# folder of its own in which that name links to the global placement, and keeps make from rebuilding it there.
 SIGNOFF ?= signoff
 CI_THREADS ?= 4
 CI_LOGS := build/ci
+CI_CHECK_DIR := $(BUILD_DIR)/ci_check
+ci_check_step = $(MAKE) --no-print-directory -o $(CI_CHECK_DIR)/4_place.odb BUILD_DIR=$(CI_CHECK_DIR) THREADS=$(CI_THREADS) $(1)
 CI_STEPS := \
 	"$(PYTHON) model/test_model.py" \
 	"$(PYTHON) model/gen_vectors.py --check" \
 	"$(SIGNOFF) run signoff/frt.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function" \
 	"$(MAKE) --no-print-directory xcheck" \
 	"$(MAKE) --no-print-directory xcheck_bad_input" \
-	"$(MAKE) --no-print-directory THREADS=$(CI_THREADS) global_place" \
+	"$(MAKE) --no-print-directory THREADS=$(CI_THREADS) global_place && mkdir -p $(CI_CHECK_DIR) \
+	    && ln -sfn ../4_global_place.odb $(CI_CHECK_DIR)/4_place.odb" \
 	wait \
 	"$(SIGNOFF) run signoff/frt.toml --early $(BUILD_DIR)/4_global_place.odb --out build/signoff/ci-early" \
-	"$(MAKE) --no-print-directory THREADS=$(CI_THREADS) check" \
-	wait \
-	"$(MAKE) --no-print-directory THREADS=$(CI_THREADS) check_bad_input"
+	"$(call ci_check_step,check)" \
+	"$(call ci_check_step,check_bad_input)"
 
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
