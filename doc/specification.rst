@@ -731,19 +731,58 @@ Model checking
 --------------
 
 The link rules are checked in two Murphi models (``make model``, which runs outside CI). The message model has two
-link ends over a channel that keeps order, delays each flit by any number of slots up to a scaled round trip, and
-loses and corrupts flits singly or in bursts of any length. It has ACK, NAK and generation, go-back-N, the replay
-timer, the link reset with its request and answer types, identifier, ignoring slots and answer gaps, and core resets
-of either end at any time and for any length. An end leaving core reset can start misframed, and then takes every
-flit as bad until it sees the gap. The pipeline model steps the replay controller cycle by cycle from cycle 0 to
-cycle 10 with its stage registers, the TX slot phase, the replay-over-new priority, a NAK restarting a replay, the
-delivery queue commit and the empty-slot rule.
+link ends over a channel that keeps order and holds one or two slots in flight, the round trip being chosen by the
+start state. The channel loses flits in bursts of any length, and corrupts them. The model has ACK, NAK and
+generation, go-back-N, the replay timer, the link reset with its request and answer types, identifier, ignoring
+slots and answer gaps, and core resets of either end at any time and for any length. An end leaving core reset can
+start misframed, and then takes every flit as bad until it sees a gap. The pipeline model steps the replay
+controller cycle by cycle from cycle 0 to cycle 10 with its stage registers, the TX slot phase, the replay-over-new
+priority, a NAK restarting a replay, the delivery queue commit and the empty-slot rule.
 
-The models check that delivered data stay in order with no gap or duplicate, that every flit handled in up comes
-from the far end's session joined to this one, that the replay buffer holds exactly flits A to N-1, the window bound,
-that the link always returns to up with data moving once faults stop, that every ACK/NAK and first replayed beat is at
-the TX output register at cycle 10, that the replay macro never sees a read and a write in one cycle, and that a
-queued flit is resolved before the next flit's first write.
+The models check that delivered data stay in order with no gap or duplicate, that every payload flit handled in up
+comes from the far end's session joined to this one, that the replay buffer holds exactly flits A to N-1, the window
+bound, that once faults stop every path brings both ends up with data moving within 40 slots, that every ACK/NAK and
+first replayed beat is at the TX output register at cycle 10, that the replay macro never sees a read and a write in
+one cycle, and that a queued flit is resolved before the next flit's first write. Covers show that the message model
+reaches an answer arriving at an end already up and at an end still in reset (the two failing cases of the previous
+rules), an answer with the end's own identifier and a request inside the ignoring slots, and a misframed end framed
+by the answer gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - time
+     - result
+   * - message model
+     - 9,967,480
+     - 125 s
+     - no error, every cover hit
+   * - message model, no ignoring slots
+     - 602,219
+     - 5 s
+     - a payload flit of an older far session is handled in up after two resets of one end in a row
+   * - message model, no answer gap
+     - 6,057,830
+     - 74 s
+     - a misframed end never comes up
+   * - message model, answers sent as requests
+     - 36,411
+     - under 1 s
+     - both ends request for ever
+   * - previous message model, round trip of 6 slots
+     - 3,298,961
+     - 30 s
+     - a flit of an earlier session is delivered
+   * - pipeline model
+     - 89,324
+     - 1 s
+     - no error
+
+The runs used four threads. The last three message model rows are the model with one constant changed, and show
+that each rule is needed. The previous model had the run thresholds scaled to 3, 6, 7 and 8 slots and a round trip of
+2, and it fails once the round trip is raised above the run of 3 with only loss bursts as faults.
 
 The pipeline model found two faults in the first version of the rules, each now fixed above:
 
@@ -754,8 +793,16 @@ The pipeline model found two faults in the first version of the rules, each now 
 Their writer had to settle these points, which the rules above now state: stale ACK/NAK fields are ignored silently,
 an ACK that passes the replay pointer moves it up, and the TX slot paired with a change of link state is empty.
 
-The message model scales the round trip and the limits down and keeps their relations: the ignoring slots of the
-request state cover the longest loop L, and the answer gap is long enough for the misframed end to recover. It
-carries payload in one direction only, since both directions did not finish within the time limit, so two replays at
-once are not checked. It has no clock-compensation empty slots, which are in the pipeline model, and only
-``FEC_DEPTH`` = 6 is modelled.
+The message model scales the limits down and keeps their relations: a loop of 2 slots for 63, 2 ignoring slots for
+64, 2 empty slots in every 3 for 4 in every 64, and a replay timeout of twice the loop. Before faults stop the replay
+timer fires at any time, afterwards it counts. It leaves out the following:
+
+- Payload goes in one direction only, since both directions did not finish within the time limit, so two replays at
+  once are not checked.
+- There are no clock-compensation empty slots, which are in the pipeline model, and only ``FEC_DEPTH`` = 6 is
+  modelled.
+- A core reset frames the far end at once, where the block's reset of at least 8 ns gives it the gap later. Beats,
+  the two modules and ``rx_align`` are not modelled, only whole flits that are good, bad or missing.
+- With the round trip at 2 slots, one ignoring slot is already enough, so the model does not show that the ignoring
+  slots must cover the whole loop. That relation rests on the argument under Link reset.
+- Session ages saturate at 2, so a payload flit of a session more than two back can pass the session check.
