@@ -18,11 +18,22 @@ module far_die #(
   import frt_codec::*;
   import frt_report::*;
 
-  // LINK STATES
+  // LINK STATES, coded as in STATUS
   localparam int S_RESET = 0;
-  localparam int S_QUIET_INIT = 1;
-  localparam int S_QUIET_RESP = 2;
-  localparam int S_UP = 3;
+  localparam int S_REQUEST = 1;
+  localparam int S_UP = 2;
+  localparam int S_ANSWER = 3;
+
+  // FLIT TYPES
+  localparam bit [1:0] T_NOP = 2'd0;
+  localparam bit [1:0] T_PAYLOAD = 2'd1;
+  localparam bit [1:0] T_REQUEST = 2'd2;
+  localparam bit [1:0] T_ANSWER = 2'd3;
+
+  // LINK RESET LIMITS
+  localparam int IGNORE_SLOTS = 64;
+  localparam int ANSWER_PERIOD = 64;
+  localparam int ANSWER_GAP = 4;
 
   // INJECTED ERRORS
   localparam int INJ_CORRECTABLE = 1;
@@ -82,19 +93,29 @@ module far_die #(
   bit resend_oldest = 0;
   realtime flush_from = 0.0;
   realtime flush_until = -1.0;
+  bit lanes_down = 0;             // a module's forwarded clock is stopped, so no flit arrives whole
+  bit receive_off = 0;            // own clock stopped, so peer flits are not taken
+  realtime peer_loss_until = -1.0;  // slots from the peer may be lost on the way until then             // a module's forwarded clock is stopped, so no flit arrives whole
+  bit model_peer = 1;
+  int lose_tx = 0;                // own slots launched empty, a loss burst towards the peer
+  int lose_rx_any = 0;            // peer slots taken as empty, a loss burst from the peer
+  int lose_requests = 0;
+  int lose_answers = 0;
+  int stale_answers = 0;          // own answers sent with the other identifier
+  bit answer_once = 0;            // faulty far end that answers a request once and goes up
 
   // OWN LINK STATE
   int state = S_RESET;
   longint slot_index = 0;
   longint last_empty_slot = -100000;
-  int empties_sent = 0;
-  int rx_empty_run = 0;
-  bit quiet_flit_seen = 0;
-  bit quiet_run_seen = 0;
-  bit up_flit_seen = 0;
-  bit responder_peer = 0;
-  bit skip_next_flit = 0;
+  bit own_ident = 0;
+  bit answer_ident = 0;
+  int state_slots = 0;            // ignoring slots in request, position in the answer period
+  bit state_entered = 0;          // a link reset started outside a slot
+  bit answered_once = 0;
   int link_resets = 0;
+  int ups = 0;
+  realtime request_time[2] = '{default: -1.0e9};
 
   // OWN RECEIVER
   int rx_e = 0;
@@ -163,8 +184,6 @@ module far_die #(
     bit nak;
     bit g;
     bit started;
-    bit flit_seen;
-    int empty_run;
     bit quiet;
     int a;
     int n;
@@ -186,10 +205,10 @@ module far_die #(
   typedef struct {
     realtime t3;
     bit is_flit;
-    bit skip;
     int cls_on;
     int cls_off;
     bit payload;
+    bit [1:0] kind;
     int seq;
     bit [12:0] field;
   } own_t;
@@ -203,7 +222,7 @@ module far_die #(
   realtime d_low_seen = 0.0;
   realtime d_high_seen = 0.0;
   longint peer_slot = 0;
-  int peer_empty_run = 0;
+  int peer_gap = 0;
   bit peer_up = 0;
   realtime peer_release_time = 0.0;
   int mon_phase = -1;
@@ -212,6 +231,20 @@ module far_die #(
   flit_t mon_flit;
   int latency_checks = 0;
   bit after_peer_reset = 1;
+  bit misframe_possible = 1;
+
+  // PEER LINK STATE AS SEEN ON THE WIRE
+  int peer_class = -1;            // last flit: -1 none since reset, 0 NOP or payload, 2 request, 3 answer
+  bit peer_ident_known = 0;
+  bit peer_ident = 0;             // identifier of the peer's requests
+  bit peer_answer_ident = 0;
+  realtime peer_request_start = 0.0;
+  int peer_answer_run = 0;
+  bit peer_gaps_unknown = 0;      // a loss hid some slots of the current state
+  int peer_link_entries = 0;      // entries into request or answer, which LINK_RESET counts
+  int peer_ups = 0;
+  int own_answers_to_peer = 0;
+  int own_data_flits = 0;
   int stray_flits = 0;
 
   function automatic int mod1024(int x);
@@ -233,25 +266,33 @@ module far_die #(
     tx_gen = 0;
     replaying = 0;
     timer = 0;
-    empties_sent = 0;
-    rx_empty_run = 0;
-    quiet_flit_seen = 0;
-    quiet_run_seen = 0;
-    up_flit_seen = 0;
     rx_marked = 1;
     rx_gap_allowed = 1;
   endtask
 
-  task automatic enter_quiet(bit initiator);
-    if (verbose) $display("[%0.3f] %m: quiet as %s", $realtime, initiator ? "initiator" : "responder");
-    state = initiator ? S_QUIET_INIT : S_QUIET_RESP;
+  task automatic enter_state(int next, bit ident);
+    state = next;
+    answer_ident = ident;
+    state_slots = 0;
+    answered_once = 0;
     link_resets++;
-    if (initiator && peer_up) responder_peer = 1;
     clear_link();
+    if (verbose)
+      $display("[%0.3f] %m: %s %0d", $realtime, next == S_REQUEST ? "request" : "answer", next == S_REQUEST ? own_ident : ident);
   endtask
 
+  task automatic go_up();
+    if (verbose) $display("[%0.3f] %m: up", $realtime);
+    state = S_UP;
+    state_slots = 0;
+    ups++;
+  endtask
+
+  // A link reset as a core reset of no length would start it
   task automatic start_link_reset();
-    enter_quiet(1);
+    own_ident = !own_ident;
+    enter_state(S_REQUEST, 0);
+    state_entered = 1;
   endtask
 
   task automatic peer_reset(bit active);
@@ -263,7 +304,10 @@ module far_die #(
       mon_phase = -1;
       rx_gap_allowed = 1;
       after_peer_reset = 1;
+      misframe_possible = 1;
       stray_flits = 0;
+      peer_class = -1;
+      peer_link_entries = 0;
       clear_counts();
     end else begin
       peer_in_reset = 0;
@@ -541,65 +585,117 @@ module far_die #(
   bit [7:0] no_payload[PAYLOAD_BYTES];
 
   // ONE OWN SLOT
+  // Request and answer flits, sealed once for each type and identifier
+  flit_t link_flit[2][2];
+
+  initial begin
+    build_tables();
+    own_ident = 1'($urandom);
+    for (int k = 0; k < 2; k++)
+      for (int i = 0; i < 2; i++) begin
+        link_flit[k][i] = build_flit(k == 0 ? T_REQUEST : T_ANSWER, 0, 0, 0, 0, make_field(AK_NONE, 0, 0), no_payload);
+        link_flit[k][i][1][5] = 1'(i);
+        link_flit[k][i] = seal(link_flit[k][i]);
+      end
+  end
+
+  function automatic bit flit_ident(const ref flit_t f);
+    return f[1][5];
+  endfunction
+
+  // FEC and CRC of a received flit, which the far die corrects in place
+  function automatic bit intact(ref flit_t f);
+    if (!peer_may_corrupt) return 1;
+    return fec_decode(f, 1) != FEC_UNCORRECTABLE && crc_good(f);
+  endfunction
+
+  // ONE OWN SLOT
   task automatic own_slot();
-    bit have_rx, send, lose, is_payload, is_new;
+    bit have_rx, send, lose, is_payload, is_new, changed, good, answer_now;
+    bit [1:0] kind_rx;
     flit_t rx, f;
     int kind, cls_on, cls_off, last0, last1;
     own_t entry;
 
     slot_index++;
     align(have_rx, rx);
+    if (have_rx && lose_rx_any > 0) begin
+      lose_rx_any--;
+      have_rx = 0;
+    end
     send = 0;
     lose = 0;
     is_payload = 0;
     is_new = 0;
+    answer_now = 0;
     f = '{default: 0};
+    good = have_rx && intact(rx);
+    kind_rx = flit_type(rx);
 
     // link state
+    changed = state_entered;
+    state_entered = 0;
     case (state)
       S_RESET: begin
         if (!hold_reset) begin
-          state = S_QUIET_INIT;
-          clear_link();
+          own_ident = !own_ident;
+          enter_state(S_REQUEST, 0);
+          changed = 1;
         end
       end
-      S_QUIET_INIT, S_QUIET_RESP: begin
-        if (have_rx) begin
-          quiet_flit_seen = 1;
-          rx_empty_run = 0;
-        end else begin
-          rx_empty_run++;
+      S_REQUEST: begin
+        if (changed) begin
+        end else if (state_slots < IGNORE_SLOTS) begin
+          state_slots++;
+        end else if (good && kind_rx == T_REQUEST) begin
+          enter_state(S_ANSWER, flit_ident(rx));
+          changed = 1;
+        end else if (good && kind_rx == T_ANSWER && flit_ident(rx) == own_ident) begin
+          go_up();
+          changed = 1;
         end
-        if (rx_empty_run >= 8) quiet_run_seen = 1;
-        if (empties_sent >= 16 && ((state == S_QUIET_INIT && quiet_run_seen) ||
-                                   (state == S_QUIET_RESP && quiet_flit_seen))) begin
-          if (verbose) $display("[%0.3f] %m: up", $realtime);
-          state = S_UP;
-          rx_empty_run = 0;
-          skip_next_flit = responder_peer;
-          responder_peer = 0;
+      end
+      S_ANSWER: begin
+        if (good && kind_rx == T_REQUEST && flit_ident(rx) != answer_ident) begin
+          enter_state(S_ANSWER, flit_ident(rx));
+          changed = 1;
+        end else if (good && kind_rx == T_ANSWER && flit_ident(rx) == own_ident) begin
+          go_up();
+          changed = 1;
+        end else if (good && !kind_rx[1]) begin
+          go_up();
+          changed = 1;
+          receive(rx);
+        end else begin
+          state_slots++;
         end
       end
       default: begin
-        if (have_rx) begin
-          up_flit_seen = 1;
-          rx_empty_run = 0;
+        if (good && kind_rx == T_REQUEST && !(answer_once && flit_ident(rx) == answer_ident)) begin
+          enter_state(S_ANSWER, flit_ident(rx));
+          changed = 1;
+        end else if (have_rx && !(good && kind_rx[1])) begin
           receive(rx);
-        end else if (up_flit_seen) begin
-          rx_empty_run++;
-          if (rx_empty_run >= 8) enter_quiet(0);
         end
       end
     endcase
 
     if (hold_reset && state != S_RESET && !cut_request) begin
       state = S_RESET;
-      link_resets++;
-      if (peer_up) responder_peer = 1;
       clear_link();
     end
 
     // transmit decision
+    if (state != S_RESET) begin
+      bit compensation;
+      compensation = !have_rx && slot_index - last_empty_slot >= 4096;
+      send = !force_empty && !compensation && !changed &&
+             !(state == S_ANSWER && state_slots % ANSWER_PERIOD < ANSWER_GAP);
+      if (compensation && !force_empty && !changed) own_compensation++;
+      if (verbose && compensation)
+        $display("[%0.3f] %m: compensation slot (last empty %0d slots ago)", $realtime, slot_index - last_empty_slot);
+      force_empty = 0;
+    end
     if (state == S_UP) begin
       timer = (tx_a != tx_n) ? timer + 1 : 0;
       if (replay_timeout > 0 && timer >= replay_timeout) begin
@@ -608,12 +704,6 @@ module far_die #(
         timer = 0;
         own_replays++;
       end
-      send = !force_empty && !(!have_rx && slot_index - last_empty_slot >= 4096);
-      if (!send && !force_empty) own_compensation++;
-      if (verbose && !send)
-        $display("[%0.3f] %m: empty slot while up (forced %0d, last empty %0d slots ago)", $realtime,
-                                     force_empty, slot_index - last_empty_slot);
-      force_empty = 0;
       if (send) begin
         if (resend_oldest && tx_a != tx_n) begin
           if (slot_index % 2 == 0) begin
@@ -641,7 +731,33 @@ module far_die #(
           f = build_flit(2'd0, 0, 0, 0, 0, own_field(), no_payload);
         end
       end
+    end else if (state == S_REQUEST && send) begin
+      f = link_flit[0][own_ident];
+      request_time[own_ident] = $realtime;
+      if (lose_requests > 0) begin
+        lose_requests--;
+        lose = 1;
+      end
+    end else if (state == S_ANSWER && send) begin
+      answer_now = 1;
+      f = link_flit[1][stale_answers > 0 ? !answer_ident : answer_ident];
+      if (stale_answers > 0) stale_answers--;
+      if (lose_answers > 0) begin
+        lose_answers--;
+        lose = 1;
+      end
+      // the slot after the one answer is the empty slot paired with the change to up
+      if (answer_once) begin
+        answered_once = 1;
+        go_up();
+        state_entered = 1;
+      end
     end
+    if (send && lose_tx > 0) begin
+      lose_tx--;
+      lose = 1;
+    end
+    if (!send && lose_tx > 0) lose_tx--;
 
     // injected errors
     kind = 0;
@@ -663,12 +779,8 @@ module far_die #(
 
     // log for the peer model
     entry.t3 = $realtime + 3.0 * own_period;
-    entry.is_flit = send && !lose && !(cut_request && (cut_beat0 < 4 || cut_beat1 < 4));
-    entry.skip = 0;
-    if (entry.is_flit && skip_next_flit) begin
-      entry.skip = 1;
-      skip_next_flit = 0;
-    end
+    entry.is_flit = send && !lose && !lanes_down && !(cut_request && (cut_beat0 < 4 || cut_beat1 < 4));
+    entry.kind = flit_type(f);
     entry.cls_on = cls_on;
     entry.cls_off = cls_off;
     entry.payload = is_payload;
@@ -680,13 +792,15 @@ module far_die #(
       $display("[%0.3f] own %s field %s class %0d", $realtime, describe(entry.is_flit, f), describe_field(entry.field),
                cls_on);
     own_log.push_back(entry);
-    if (entry.is_flit && after_peer_reset) stray_flits++;
     if (!shadow_on && own_log.size() > 64) void'(own_log.pop_front());
 
-    if (!send || lose) begin
-      last_empty_slot = slot_index;
-      if (state != S_UP) empties_sent++;
-    end
+    // A peer that left reset in mid-flit decodes every flit until an empty slot as garbage.
+    if (entry.is_flit && misframe_possible) stray_flits++;
+    if (!entry.is_flit && !peer_in_reset) misframe_possible = 0;
+    if (entry.is_flit && answer_now && flit_ident(f) == peer_ident) own_answers_to_peer++;
+    if (entry.is_flit && state == S_UP) own_data_flits++;
+
+    if (!send || lose) last_empty_slot = slot_index;
 
     last0 = 4;
     last1 = 4;
@@ -742,16 +856,7 @@ module far_die #(
 
   function automatic void peer_apply(ref peer_t s, input own_t x, input bit drop);
     int cls, d;
-    if (x.skip) return;
-    if (!x.is_flit) begin
-      if (s.flit_seen) begin
-        s.empty_run++;
-        if (s.empty_run >= 8) s.quiet = 1;
-      end
-      return;
-    end
-    s.flit_seen = 1;
-    s.empty_run = 0;
+    if (!x.is_flit) return;
     cls = peer_correct_enable ? x.cls_on : x.cls_off;
     if (cls == CLASS_CORRECTED) s.corrected++;
     if (cls == CLASS_UNCORRECTABLE) s.uncorrectable++;
@@ -760,6 +865,9 @@ module far_die #(
       peer_error(s);
       return;
     end
+    // a request takes the peer to answer, and answers are ignored in up
+    if (x.kind == T_REQUEST) s.quiet = 1;
+    if (x.kind[1]) return;
     if (x.payload) begin
       d = mod1024(x.seq - s.e);
       if (d == 0 && !drop) begin
@@ -798,11 +906,14 @@ module far_die #(
     return 0;
   endfunction
 
-  // Own flits that reached the peer before it left quiet were discarded there.
+  // The peer goes up on an own answer or on the first own NOP or payload after own answers or requests, so the own
+  // flits it handles in up are those after the last own request or answer.
   task automatic start_peer_model(realtime t0);
-    realtime guess;
-    guess = d_known ? d_offset : answer_guess * peer_period;
-    while (own_log.size() > 0 && own_log[0].t3 + guess <= t0 + 0.01) void'(own_log.pop_front());
+    int last;
+    last = -1;
+    foreach (own_log[i])
+      if (own_log[i].is_flit && own_log[i].kind[1]) last = i;
+    repeat (last + 1) void'(own_log.pop_front());
     add_counts();
     sh = '{default: 0};
     sh.last_empty = peer_slot - 1;
@@ -879,8 +990,8 @@ module far_die #(
                       trial.a, trial.n, trial.replaying, trial.rnext, trial.timer);
       if (verbose)
         foreach (own_log[i])
-          $display("  own %0d: t3 %0.3f flit %0d skip %0d payload %0d seq %0d field %s class %0d", i, own_log[i].t3,
-                   own_log[i].is_flit, own_log[i].skip, own_log[i].payload, own_log[i].seq,
+          $display("  own %0d: t3 %0.3f flit %0d type %0d payload %0d seq %0d field %s class %0d", i, own_log[i].t3,
+                   own_log[i].is_flit, own_log[i].kind, own_log[i].payload, own_log[i].seq,
                    describe_field(own_log[i].field), own_log[i].cls_on);
       fail({"peer flit does not follow the link rules at its fixed latency: ", why});
       return;
@@ -892,7 +1003,7 @@ module far_die #(
       trial = sh;
       for (int i = 0; i < chosen - 1; i++) peer_apply(trial, own_log[i], 0);
       if (peer_field(trial) != peer_field(best) && field_kind(peer_field(best)) == AK_ACK &&
-          !own_log[chosen - 1].skip) begin
+          own_log[chosen - 1].kind <= T_PAYLOAD) begin
         seen = t0 - own_log[chosen - 1].t3;
         if (!d_known) begin
           d_known = 1;
@@ -1024,34 +1135,119 @@ module far_die #(
     endcase
   endfunction
 
+  // PEER LINK RULES
+  // Format, identifiers, ignoring slots and answer gaps of the peer's requests and answers, and the reason for each
+  // change of its link state, as far as the wire shows them.
+  task automatic peer_link_step(realtime t0, bit is_flit, const ref flit_t f);
+    bit [1:0] kind;
+    bit ident;
+    if (t0 <= peer_loss_until) peer_gaps_unknown = 1;
+    if (!is_flit) begin
+      peer_gap++;
+      if (peer_class == T_ANSWER && peer_gap > ANSWER_GAP + 1 && !peer_gaps_unknown)
+        fail($sformatf("peer left a gap of %0d empty slots while answering", peer_gap));
+      return;
+    end
+    kind = flit_type(f);
+    ident = flit_ident(f);
+    if (kind[1]) begin
+      if (!peer_may_corrupt && (!fec_clean(f) || !crc_good(f))) fail("peer request or answer with bad FEC or CRC bytes");
+      if (flit_length(f) != 0 || flit_offset(f) != 0 || flit_present(f) || flit_seq(f) != 0)
+        fail("peer request or answer with length, first word or sequence set");
+      if (field_kind(flit_field(f)) != AK_NONE) fail("peer request or answer with an ACK/NAK field");
+      if (f[4][7:5] != 0 || f[5] != 0) fail("peer request or answer with reserved header bits set");
+      for (int b = 6; b < 242; b++)
+        if (f[b] != 0) begin
+          fail("peer request or answer with payload bytes set");
+          break;
+        end
+      peer_up = 0;
+    end else if (f[1][5]) begin
+      fail("peer NOP or payload with H[13] set");
+    end
+
+    if (after_peer_reset && kind != T_REQUEST) fail("peer's first flit after its core reset is not a request");
+    case (kind)
+      T_REQUEST: begin
+        if (peer_class != T_REQUEST) begin
+          if (!after_peer_reset) fail("peer sent a request without a core reset");
+          if (peer_ident_known && ident == peer_ident) fail("peer request identifier not inverted by its core reset");
+          peer_ident_known = 1;
+          peer_ident = ident;
+          peer_request_start = t0;
+          peer_gaps_unknown = 0;
+          peer_link_entries++;
+          own_answers_to_peer = 0;
+          if (verbose) $display("[%0.3f] %m: peer requests %0d", $realtime, ident);
+        end else if (ident != peer_ident) begin
+          fail("peer changed its request identifier without a core reset");
+        end
+        after_peer_reset = 0;
+      end
+      T_ANSWER: begin
+        if (ident != own_ident && t0 - request_time[ident] > 600.0 * peer_period)
+          fail($sformatf("peer answers identifier %0d, which the far die has not requested lately", ident));
+        if (peer_class != T_ANSWER || ident != peer_answer_ident) begin
+          if (peer_gap != ANSWER_GAP && !peer_gaps_unknown)
+            fail($sformatf("peer entered answer after %0d empty slots", peer_gap));
+          peer_gaps_unknown = t0 <= peer_loss_until;
+          peer_answer_ident = ident;
+          peer_answer_run = 0;
+          peer_link_entries++;
+          own_data_flits = 0;
+          if (verbose) $display("[%0.3f] %m: peer answers %0d", $realtime, ident);
+        end else if (peer_gap > 0) begin
+          if ((peer_answer_run != ANSWER_PERIOD - ANSWER_GAP || peer_gap != ANSWER_GAP) && !peer_gaps_unknown)
+            fail($sformatf("peer answer gap of %0d slots after %0d answers", peer_gap, peer_answer_run));
+          peer_answer_run = 0;
+        end
+        peer_answer_run++;
+      end
+      default: begin
+        if (peer_class != 0) begin
+          if (peer_class == -1) fail("peer sent a NOP or payload flit before its request after a core reset");
+          if ((peer_gap < 1 || peer_gap > ANSWER_GAP) && !peer_gaps_unknown)
+            fail($sformatf("peer went up after %0d empty slots, not in the slot paired with the change", peer_gap));
+          if (peer_class == T_REQUEST) begin
+            // From request straight to up leaves one empty slot, so more means an answer state with no answer sent.
+            if (peer_gap > 2) peer_link_entries++;
+            if (t0 - peer_request_start < 4.0 * (IGNORE_SLOTS + 1) * peer_period - 0.01)
+              fail($sformatf("peer went up %0.3f ns after its first request, inside its ignoring slots",
+                             t0 - peer_request_start));
+            if (own_answers_to_peer == 0) fail("peer went up from request without an answer to its identifier");
+          end else if (peer_class == T_ANSWER && own_data_flits == 0 && own_answers_to_peer == 0) begin
+            fail("peer went up from answer without a NOP, payload or answer from the far die");
+          end
+          peer_ups++;
+          peer_gaps_unknown = 0;
+          if (verbose) $display("[%0.3f] %m: peer up", $realtime);
+        end
+      end
+    endcase
+    peer_class = kind[1] ? int'(kind) : 0;
+    peer_gap = 0;
+  endtask
+
   // OBSERVED PEER SLOT
   task automatic peer_slot_done(realtime t0, bit is_flit, flit_t f);
+    bit whole;
     peer_slot++;
+    whole = is_flit;
     if (is_flit && peer_may_corrupt) begin
-      if (classify(f, 1) >= CLASS_UNCORRECTABLE) begin
+      whole = classify(f, 1) < CLASS_UNCORRECTABLE;
+      if (!whole) begin
         shadow_on = 0;
         own_log.delete();
       end
       void'(fec_decode(f, 1));
     end
-    if (is_flit && shadow_on) check_format(f);
-    if (!is_flit) begin
-      peer_empty_run++;
-      if (peer_empty_run == 2) peer_up = 0;
-    end else begin
+    if (whole || !is_flit) peer_link_step(t0, whole, f);
+    if (whole && !flit_type(f)[1]) begin
+      if (shadow_on) check_format(f);
       if (!peer_up) begin
-        if (after_peer_reset) begin
-          if (t0 - peer_release_time < 64.0 * peer_period)
-            fail($sformatf("peer sent a flit %0.3f ns after its reset ended", t0 - peer_release_time));
-        end else if (peer_empty_run < 16) begin
-          fail($sformatf("peer left quiet after %0d empty slots", peer_empty_run));
-        end
-        after_peer_reset = 0;
         peer_up = 1;
-        if (verbose) $display("[%0.3f] %m: peer up", $realtime);
-        start_peer_model(t0);
+        if (model_peer) start_peer_model(t0);
       end
-      peer_empty_run = 0;
     end
     if (shadow_on) peer_model_step(t0, is_flit, f);
   endtask
@@ -1070,7 +1266,9 @@ module far_die #(
         if (!cap_prev[m]) cap_count[m] = 0;
         cap_buf[m][256 * cap_count[m] +: 256] = d[m];
         cap_count[m]++;
-        if (cap_count[m] == 4) begin
+        if (cap_count[m] == 4 && receive_off) begin
+          cap_count[m] = 0;
+        end else if (cap_count[m] == 4) begin
           half_t h;
           h.beats = cap_buf[m];
           h.visible = $realtime + 1.5 * own_period;

@@ -21,14 +21,20 @@ package frt_codec;
   int gf_log[0:255];
   bit [63:0] crc_table[0:255];
   bit [7:0] secded_col[0:63];
+  bit [7:0] secded_byte[0:7][0:255];     // check bits of one data byte of a group
   bit [7:0] field_delta[0:12][0:15];
   bit tables_ready = 0;
 
+  // Each bench fills the tables once at time 0. The codec functions do not check, because a check on every flit
+  // costs a tenth of the run time in Verilator, which inlines the filling.
   function automatic void build_tables();
+    if (!tables_ready) fill_tables();
+  endfunction
+
+  function automatic void fill_tables();
     bit [8:0] x;
     int d;
     flit_t zero, one;
-    if (tables_ready) return;
     x = 9'd1;
     for (int i = 0; i < 255; i++) begin
       gf_exp[i] = x[7:0];
@@ -59,6 +65,12 @@ package frt_codec;
         secded_col[d] = v[7:0];
         d++;
       end
+    for (int k = 0; k < 8; k++)
+      for (int v = 0; v < 256; v++) begin
+        secded_byte[k][v] = 0;
+        for (int b = 0; b < 8; b++)
+          if (v[b]) secded_byte[k][v] ^= secded_col[8 * k + b];
+      end
     tables_ready = 1;
 
     // Field bit k changes bytes 3 and 4 and, through CRC and FEC, bytes 242 to 255.
@@ -77,7 +89,6 @@ package frt_codec;
   // CRC-64/WE
   function automatic bit [63:0] crc_bytes(bit [7:0] data[], int count);
     bit [63:0] c;
-    build_tables();
     c = '1;
     for (int b = 0; b < count; b++) c = (c << 8) ^ crc_table[c[63:56] ^ data[b]];
     return ~c;
@@ -85,7 +96,6 @@ package frt_codec;
 
   function automatic bit [63:0] flit_crc(const ref flit_t f);
     bit [63:0] c;
-    build_tables();
     c = '1;
     for (int b = 0; b < 242; b++) c = (c << 8) ^ crc_table[c[63:56] ^ f[b]];
     return ~c;
@@ -128,7 +138,6 @@ package frt_codec;
   function automatic void put_fec(ref flit_t f);
     bit [7:0] s0, s1, c1;
     int last;
-    build_tables();
     for (int i = 0; i < 3; i++) begin
       last = fec_last(i);
       f[last - 3] = 0;
@@ -149,7 +158,6 @@ package frt_codec;
 
   function automatic bit fec_clean(const ref flit_t f);
     bit [7:0] s0, s1;
-    build_tables();
     for (int i = 0; i < 3; i++) begin
       syndromes(f, i, s0, s1);
       if (s0 != 0 || s1 != 0) return 0;
@@ -160,7 +168,6 @@ package frt_codec;
   function automatic int fec_decode(ref flit_t f, input bit correct_enable);
     bit [7:0] s0, s1;
     int p, result;
-    build_tables();
     result = FEC_CLEAN;
     for (int i = 0; i < 3; i++) begin
       syndromes(f, i, s0, s1);
@@ -226,7 +233,6 @@ package frt_codec;
   // Insert a field into a sealed flit by the linear contribution of each field bit alone.
   function automatic void put_field(ref flit_t f, input bit [12:0] field);
     bit [12:0] change;
-    build_tables();
     change = flit_field(f) ^ field;
     for (int k = 0; k < 13; k++)
       if (change[k]) begin
@@ -282,10 +288,8 @@ package frt_codec;
   // SEC-DED
   function automatic bit [7:0] secded(bit [63:0] data);
     bit [7:0] check;
-    build_tables();
     check = 0;
-    for (int d = 0; d < 64; d++)
-      if (data[d]) check ^= secded_col[d];
+    for (int k = 0; k < 8; k++) check ^= secded_byte[k][data[8 * k +: 8]];
     return check;
   endfunction
 

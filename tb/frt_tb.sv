@@ -39,7 +39,8 @@ module frt_tb;
   realtime rx_skew = 0.0;
   realtime host_phase = 0.0;
   realtime apb_phase = 0.0;
-  bit rx_stopped = 0;
+  bit rx_stopped0 = 0;
+  bit rx_stopped1 = 0;
 
   // DUT PORTS
   bit [255:0] rx_data0 = 0;
@@ -133,7 +134,7 @@ module frt_tb;
     wait (clocks_on);
     #(rx_phase);
     forever begin
-      if (!rx_stopped) rx_clk0 = !rx_clk0;
+      if (!rx_stopped0) rx_clk0 = !rx_clk0;
       #(rx_period / 2.0);
     end
   end
@@ -142,7 +143,7 @@ module frt_tb;
     wait (clocks_on);
     #(rx_phase + rx_skew);
     forever begin
-      if (!rx_stopped) rx_clk1 = !rx_clk1;
+      if (!rx_stopped1) rx_clk1 = !rx_clk1;
       #(rx_period / 2.0);
     end
   end
@@ -175,12 +176,40 @@ module frt_tb;
   // the ports follow on the next. Strict timing applies to every later reset.
   int core_reset_from = 3;
   int host_reset_from = 3;
+  int apb_reset_from = 3;
 
   always @(negedge core_rst_n) core_reset_from = 1;
   always @(negedge host_rst_n) host_reset_from = 1;
+  always @(negedge apb_rst_n) apb_reset_from = 1;
   always @(posedge core_clk) core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
   always @(posedge host_clk) host_reset_edges = host_rst_n ? 0 : host_reset_edges + 1;
   always @(posedge apb_clk) apb_reset_edges = apb_rst_n ? 0 : apb_reset_edges + 1;
+
+  // EDGES SINCE A RESET ENDED
+  // A synchroniser releases on the second edge after its pin rises, so until then the ports stay closed. In test
+  // mode the pins act directly.
+  int core_release_edges = 0;
+  int host_release_edges = 0;
+  int apb_release_edges = 0;
+
+  always @(posedge core_clk) core_release_edges = !core_rst_n ? 0 : core_release_edges < 8 ? core_release_edges + 1 : 8;
+  always @(posedge host_clk) host_release_edges = !host_rst_n ? 0 : host_release_edges < 8 ? host_release_edges + 1 : 8;
+  always @(posedge apb_clk) apb_release_edges = !apb_rst_n ? 0 : apb_release_edges < 8 ? apb_release_edges + 1 : 8;
+
+  function automatic bit core_held();
+    return core_reset_edges >= core_reset_from || (core_rst_n && !test_mode && core_release_edges < 2);
+  endfunction
+
+  function automatic bit host_held();
+    return host_reset_edges >= host_reset_from || (host_rst_n && !test_mode && host_release_edges < 2);
+  endfunction
+
+  function automatic bit apb_held();
+    return apb_reset_edges >= apb_reset_from || (apb_rst_n && !test_mode && apb_release_edges < 2);
+  endfunction
+
+  always @(negedge apb_clk)
+    if (apb_held() && apb_pready !== 1'b0) fail("apb_pready high while the APB domain is in reset");
 
   // PROTOCOL PORT
   int pl_mode = 0;
@@ -200,7 +229,7 @@ module frt_tb;
     pl_seen_valid = pl_valid;
     pl_seen_ready = pl_ready;
     pl_sample_time = $realtime;
-    if (core_reset_edges >= core_reset_from) begin
+    if (core_held()) begin
       if (pl_ready !== 1'b0) fail("pl_ready not low during a core reset");
       if (tx_valid0 !== 1'b0 || tx_valid1 !== 1'b0) fail("tx valid not low during a core reset");
     end
@@ -255,7 +284,7 @@ module frt_tb;
   bit host_offered = 0;
 
   always @(negedge host_clk) begin
-    if (host_reset_edges >= host_reset_from && host_valid !== 1'b0) fail("host_valid not low during a host reset");
+    if (host_held() && host_valid !== 1'b0) fail("host_valid not low during a host reset");
     if (host_offered && host_rst_n && host_fall_time < host_sample_time) begin
       if (host_valid !== 1'b1) fail("host_valid withdrawn before the word was taken");
       else if (host_data !== host_seen_data || host_ecc !== host_seen_ecc) fail("offered host word changed");
@@ -308,11 +337,8 @@ module frt_tb;
   // APB MASTER
   bit apb_lock = 0;
   int apb_waits = 0;
-  int apb_release_edges = 0;
   int apb_allowed_waits = 0;
 
-  // APB domain leaves reset on the second edge after the pin rises
-  always @(posedge apb_clk) apb_release_edges = apb_rst_n ? apb_release_edges + 1 : 0;
   bit apb_abandoned = 0;
 
   task automatic apb_access(bit write, bit [11:0] addr, bit [31:0] wdata, output bit [31:0] rdata, output bit err);
@@ -398,7 +424,6 @@ module frt_tb;
   // CONFIGURATION
   bit cfg_correct = 1;
   int cfg_timeout = 128;
-  int link_resets_expected = 0;
 
   task automatic set_config(bit correct, int timeout);
     write_reg(A_CTRL, {$urandom, correct});
@@ -435,7 +460,7 @@ module frt_tb;
     expect_reg(A_REPLAY, far.expected("REPLAY"), "REPLAY");
     expect_reg(A_DUPLICATE, far.expected("DUPLICATE"), "DUPLICATE");
     expect_reg(A_QUEUE_DROP, far.expected("QUEUE_DROP"), "QUEUE_DROP");
-    expect_reg(A_LINK_RESET, link_resets_expected, "LINK_RESET");
+    expect_reg(A_LINK_RESET, far.peer_link_entries, "LINK_RESET");
   endtask
 
   // Link up, nothing pending, so STATUS is fixed by the far die's model.
@@ -449,6 +474,11 @@ module frt_tb;
   endtask
 
   // RESETS
+  localparam realtime CORE_RESET_MIN = 8.0;
+  localparam realtime HOST_RESET_MIN = 8.0;
+  localparam realtime APB_RESET_MIN = 40.0;
+  bit minimum_lengths = 0;
+
   // A pin edge that lands on a rising edge of core_clk races the port checks, so it is moved 1 ps later.
   task automatic avoid_core_edge();
     realtime phase;
@@ -464,7 +494,6 @@ module frt_tb;
     far.peer_reset(1);
     host_gap_allowed = 1;
     host_gap_target = (far.tx_pos + 63) / 64;
-    link_resets_expected = 0;
   endtask
 
   task automatic core_reset_end();
@@ -472,7 +501,6 @@ module frt_tb;
     if (far.verbose) $display("[%0.3f] core_rst_n rises", $realtime);
     core_rst_n = 1;
     far.peer_reset(0);
-    link_resets_expected = 1;
   endtask
 
   task automatic core_reset(realtime length);
@@ -530,7 +558,6 @@ module frt_tb;
 
   task automatic far_link_reset();
     far.start_link_reset();
-    link_resets_expected++;
     host_gap_allowed = 1;
     host_gap_target = (far.tx_pos + 63) / 64;
   endtask
@@ -640,13 +667,20 @@ module frt_tb;
     apb_psel = 0;
     apb_paddr = $urandom;
     far.hold_reset = 0;
-    far.state = far.S_QUIET_RESP;
-    far.empties_sent = 16;
+    far.state = far.S_UP;
     core_reset_start();
     host_rst_n = 0;
     host_fall_time = $realtime;
     apb_rst_n = 0;
     clocks_on = 1;
+    if (minimum_lengths) begin
+      #(CORE_RESET_MIN);
+      host_rst_n = 1;
+      core_reset_end();
+      #(APB_RESET_MIN - CORE_RESET_MIN);
+      apb_rst_n = 1;
+      return;
+    end
     #(40.0 + $urandom % 20);
     apb_rst_n = 1;
     #(1.0 * ($urandom % 7));
@@ -718,8 +752,26 @@ module frt_tb;
     wait (far.inject_q.size() == 0);
   endtask
 
+  // CLOCK COMPENSATION AT THE EXACT LATENCY
+  // Runs beside the errors test, which keeps the link up for more than 4096 slots. The second empty slot comes too
+  // soon after the first, so the DUT must answer it with a flit.
+  bit compensation_done = 0;
+
+  task automatic compensation_check();
+    while (!far.shadow_on || far.peer_slot - far.sh.last_empty < 4100) #(40.0);
+    far.force_empty = 1;
+    #(100.0);
+    far.force_empty = 1;
+    #(400.0);
+    if (far.empties_seen < 1) fail("no compensation slot from the DUT");
+    compensation_done = 1;
+  endtask
+
   task automatic test_errors();
     int corrected_before, uncorrectable_before, naks_before;
+    fork
+      compensation_check();
+    join_none
     traffic(2, 0);
     #(200.0);
     far.inject_target = far.ON_ANY;
@@ -764,6 +816,7 @@ module frt_tb;
     far.peer_queue_may_fill = 1;
     traffic(2, 1);
     inject(far.INJ_CORRECTABLE, 4, 80.0);
+    wait (compensation_done);
     drain("errors with correction on again");
     expect_counters();
     expect_quiet_status();
@@ -884,9 +937,12 @@ module frt_tb;
     expect_quiet_status();
   endtask
 
+  // The run ends once the side with the faster clock has had two compensation slots.
   task automatic test_ppm(realtime run_ns);
+    realtime limit;
     traffic(1, 0);
-    #(run_ns);
+    limit = $realtime + run_ns;
+    while ($realtime < limit && (ppm_offset < 0 ? far.empties_seen : far.own_compensation) < 2) #(100.0);
     drain("forwarded clock offset");
     expect_counters();
     expect_quiet_status();
@@ -1041,10 +1097,15 @@ module frt_tb;
     far.peer_queue_may_fill = 1;
     #(100.0 + 4.0 * ($urandom % 50) + 0.001 * ($urandom % 1000));
     length = 8.0 + 0.001 * ($urandom % 4000);
+    if (minimum_lengths) length = CORE_RESET_MIN;
     case (which)
       0: begin
         $display("[%0.3f] core reset of %0.3f ns", $realtime, length);
         core_reset(length);
+        // core register read in the first APB cycle after the pin rises
+        apb_access(0, A_STATUS, 0, data, err);
+        if (err ? data != 0 || apb_waits != 0 : data[1:0] == 2'd2)
+          fail($sformatf("STATUS read right after a core reset: PSLVERR %0d, data 0x%08x", err, data));
         read_reg(A_CTRL, data);
       end
       1: begin
@@ -1053,7 +1114,8 @@ module frt_tb;
       end
       2: begin
         $display("[%0.3f] APB reset", $realtime);
-        apb_reset(40.0 + 0.001 * ($urandom % 4000));
+        length = 40.0 + 0.001 * ($urandom % 4000);
+        apb_reset(minimum_lengths ? APB_RESET_MIN : length);
         read_reg(A_ID, data);
         expect_config();
         set_config(1, 128);
@@ -1064,12 +1126,21 @@ module frt_tb;
         host_rst_n = 0;
         host_fall_time = $realtime;
         apb_rst_n = 0;
-        #(40.0 + 0.001 * ($urandom % 4000));
-        fork
-          apb_rst_n = 1;
+        if (minimum_lengths) begin
+          #(CORE_RESET_MIN);
           host_rst_n = 1;
           core_reset_end();
-        join
+          #(APB_RESET_MIN - CORE_RESET_MIN);
+          apb_rst_n = 1;
+          read_reg(A_ID, data);
+        end else begin
+          #(40.0 + 0.001 * ($urandom % 4000));
+          fork
+            apb_rst_n = 1;
+            host_rst_n = 1;
+            core_reset_end();
+          join
+        end
         cfg_correct = 1;
         cfg_timeout = 128;
         far.peer_correct_enable = 1;
@@ -1080,7 +1151,6 @@ module frt_tb;
         $display("[%0.3f] long core reset", $realtime);
         core_reset_start();
         #(1500.0);
-        if (far.state != far.S_QUIET_RESP) fail("far die did not answer the long core reset");
         core_reset_end();
       end
       5: begin
@@ -1093,7 +1163,6 @@ module frt_tb;
         end
         far.cut_request = 1;
         far.hold_reset = 1;
-        link_resets_expected++;
         host_gap_allowed = 1;
         host_gap_target = (far.tx_pos + 63) / 64;
         #(20.0 + 4.0 * ($urandom % 8));
@@ -1164,6 +1233,138 @@ module frt_tb;
     expect_quiet_status();
   endtask
 
+  // RESETS ACROSS CLOCK CROSSINGS
+  // Waits for beat 0 of a DUT TX slot at the far die, which fixes the phase of the DUT's slot counter.
+  task automatic to_dut_slot(int cycles);
+    do @(negedge core_clk);
+    while (far.mon_phase != 1);
+    @(posedge core_clk);
+    repeat (cycles) @(posedge core_clk);
+    #(0.3 * core_period);
+  endtask
+
+  // An APB reset in each half cycle of a configuration copy that turns correction off
+  task automatic apb_reset_on_config_copy();
+    bit [31:0] data;
+    bit err;
+    for (int k = 0; k < 8; k++) begin
+      fork
+        apb_access(1, A_CTRL, 32'h0, data, err);
+        begin
+          wait (apb_penable);
+          #(k * 0.5 * apb_period + 0.001 * ($urandom % 1000));
+          apb_reset(APB_RESET_MIN);
+        end
+      join
+      expect_config();
+      #(12.0 * apb_period);
+      inject(far.INJ_CORRECTABLE, 2, 40.0);
+    end
+  endtask
+
+  // A core or APB reset in each half cycle of a counter read that waits for the core
+  task automatic reset_on_snapshot(bit apb_side);
+    bit [31:0] data;
+    bit err;
+    for (int k = 0; k < 10; k++) begin
+      fork
+        begin
+          apb_access(0, A_LINK_RESET, 0, data, err);
+          if (err && data != 0) fail("counter read cut by a reset returned data with PSLVERR");
+          if (!apb_abandoned && apb_waits > 12) fail("counter read cut by a reset waited too long");
+        end
+        begin
+          wait (apb_penable);
+          #(k * 0.5 * apb_period + 0.001 * ($urandom % 1000));
+          if (apb_side) apb_reset(APB_RESET_MIN);
+          else core_reset(CORE_RESET_MIN);
+        end
+      join
+      if (!apb_side) wait_up("after a core reset during a counter read");
+      expect_reg(A_LINK_RESET, far.peer_link_entries, "LINK_RESET after a reset during a counter read");
+      expect_config();
+    end
+  endtask
+
+  // A host or core reset in each core cycle of a slot, while flits cross the delivery queue
+  task automatic reset_on_queue(bit core_side);
+    for (int k = 0; k < 8; k++) begin
+      to_dut_slot(k);
+      if (core_side) begin
+        core_reset(CORE_RESET_MIN);
+        wait_up("after a core reset while flits cross the delivery queue");
+      end else begin
+        host_reset(HOST_RESET_MIN);
+        #(200.0);
+      end
+    end
+  endtask
+
+  // A core reset in each cycle of a flit arriving at the elastic buffers
+  task automatic core_reset_on_receive();
+    for (int k = 0; k < 8; k++) begin
+      do @(posedge rx_clk0);
+      while (far.own_phase != 1);
+      #(k * rx_period + 0.2 + 0.001 * ($urandom % 500));
+      core_reset(CORE_RESET_MIN);
+      wait_up("after a core reset while a flit arrives");
+    end
+  endtask
+
+  // A core reset while one or both forwarded clocks are stopped. The far die's launch queue of a stopped module is
+  // cut back to the other's on restart, as its PHY would restart the module.
+  task automatic core_reset_clock_stopped(bit both);
+    bit [31:0] data;
+    bit err;
+    #(100.0 + 4.0 * ($urandom % 20));
+    $display("[%0.3f] core reset with %s stopped", $realtime, both ? "both receive clocks" : "rx_clk1");
+    rx_stopped1 = 1;
+    if (both) rx_stopped0 = 1;
+    far.lanes_down = 1;
+    far.receive_off = both;
+    #(20.0 + 0.001 * ($urandom % 4000));
+    core_reset(CORE_RESET_MIN);
+    apb_access(0, A_STATUS, 0, data, err);
+    if (!err && data[1:0] == 2'd2) fail("link up right after a core reset with a receive clock stopped");
+    #(300.0 + 4.0 * ($urandom % 20));
+    while (far.drive_q1.size() > far.drive_q0.size()) void'(far.drive_q1.pop_front());
+    rx_stopped0 = 0;
+    rx_stopped1 = 0;
+    far.receive_off = 0;
+    #(3.0 * rx_period);
+    far.lanes_down = 0;
+    wait_up("after a core reset with a receive clock stopped");
+  endtask
+
+  task automatic test_minresets();
+    int order[6] = '{0, 1, 2, 3, 6, 7};
+    order.shuffle();
+    foreach (order[i]) reset_case(order[i]);
+
+    traffic(1, 0);
+    far.peer_queue_may_fill = 1;
+    apb_reset_on_config_copy();
+    reset_on_snapshot(0);
+    reset_on_snapshot(1);
+    reset_on_queue(0);
+    reset_on_queue(1);
+    core_reset_on_receive();
+    host_mode = 0;
+    drain("resets at their minimum lengths");
+    expect_counters();
+    expect_quiet_status();
+  endtask
+
+  task automatic test_stopclock();
+    traffic(1, 0);
+    far.peer_queue_may_fill = 1;
+    core_reset_clock_stopped(1);
+    core_reset_clock_stopped(0);
+    drain("core resets with a receive clock stopped");
+    expect_counters();
+    expect_quiet_status();
+  endtask
+
   task automatic test_linkreset();
     traffic(1, 0);
     repeat (3) begin
@@ -1176,21 +1377,83 @@ module frt_tb;
     wait (far.sh.replaying);
     far_link_reset();
     wait_up("after a link reset during a replay");
+
+    // requests lost, from either end
+    #(200.0 + 4.0 * ($urandom % 50));
+    $display("[%0.3f] far requests lost", $realtime);
+    far.lose_requests = 20 + $urandom % 60;
+    far_link_reset();
+    wait_up("after lost far requests");
+    #(200.0 + 4.0 * ($urandom % 50));
+    $display("[%0.3f] DUT requests lost", $realtime);
+    core_reset(CORE_RESET_MIN);
+    far.lose_rx_any = 30 + $urandom % 60;
+    wait_up("after lost DUT requests");
+
+    // answers lost, from either end
+    #(200.0 + 4.0 * ($urandom % 50));
+    $display("[%0.3f] far answers lost", $realtime);
+    far.lose_answers = 70 + $urandom % 60;
+    core_reset(CORE_RESET_MIN);
+    wait_up("after lost far answers");
+    #(200.0 + 4.0 * ($urandom % 50));
+    $display("[%0.3f] DUT answers lost", $realtime);
+    far_link_reset();
+    far.lose_rx_any = far.IGNORE_SLOTS + 20 + $urandom % 60;
+    wait_up("after lost DUT answers");
+
+    // resets longer than the loop, of either end and of both together
+    #(200.0 + 4.0 * ($urandom % 50));
+    $display("[%0.3f] long core reset", $realtime);
+    core_reset(400.0 + 4.0 * ($urandom % 50));
+    wait_up("after a core reset longer than the loop");
+    #(200.0 + 4.0 * ($urandom % 50));
+    $display("[%0.3f] long far reset", $realtime);
+    far_reset(400.0 + 4.0 * ($urandom % 50));
+    wait_up("after a far reset longer than the loop");
+    #(200.0 + 4.0 * ($urandom % 50));
+    $display("[%0.3f] both ends reset together", $realtime);
+    fork
+      far_reset(40.0);
+      core_reset(40.0);
+    join
+    wait_up("after both ends reset together");
+    #(200.0 + 4.0 * ($urandom % 50));
+    $display("[%0.3f] both ends reset, far end released later", $realtime);
+    fork
+      far_reset(300.0 + 4.0 * ($urandom % 20));
+      core_reset(200.0);
+    join
+    wait_up("after both ends reset, far end released later");
+
+    // stale answers: the other identifier, then answers to the request before last
+    #(200.0 + 4.0 * ($urandom % 50));
+    $display("[%0.3f] stale answers", $realtime);
+    far.stale_answers = 60 + $urandom % 60;
+    core_reset(CORE_RESET_MIN);
+    wait_up("after stale answers");
+    #(200.0 + 4.0 * ($urandom % 50));
+    $display("[%0.3f] two core resets while the far end answers", $realtime);
+    core_reset(CORE_RESET_MIN);
+    wait (far.state == far.S_ANSWER);
+    #(80.0 + 4.0 * ($urandom % 10));
+    core_reset(CORE_RESET_MIN);
+    #(20.0 + 4.0 * ($urandom % 5));
+    core_reset(CORE_RESET_MIN);
+    wait_up("after two core resets while the far end answers");
+
     drain("link resets");
     expect_counters();
-
-    // compensation slots at the exact latency, once 4096 slots have passed
-    traffic(1, 0);
-    #(16600.0);
-    // the second empty slot comes too soon after the first, so the DUT must answer it with a flit
-    far.force_empty = 1;
-    #(100.0);
-    far.force_empty = 1;
-    #(400.0);
-    if (far.empties_seen < 1) fail("no compensation slot from the DUT");
-    drain("compensation");
-    expect_counters();
     expect_quiet_status();
+  endtask
+
+  // Core reset of the far die, which the DUT sees only as a gap and then requests.
+  task automatic far_reset(realtime length);
+    far.hold_reset = 1;
+    host_gap_allowed = 1;
+    host_gap_target = (far.tx_pos + 63) / 64;
+    #(length);
+    far.hold_reset = 0;
   endtask
 
   int ppm_offset = 0;
@@ -1202,6 +1465,7 @@ module frt_tb;
       far.exact_latency = 0;
     end
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    minimum_lengths = test == "minresets";
     void'($urandom(seed));
     far.verbose = $test$plusargs("verbose");
     void'($value$plusargs("trace_from=%f", far.trace_from));
@@ -1215,7 +1479,9 @@ module frt_tb;
     far.valid_delay = 0.1 + 0.01 * ($urandom % 31);
     $display("test %s seed %0d: core %0.3f ns, rx %0.6f ns phase %0.2f skew %0.2f, launch %0.2f ns", test, seed,
              core_period, rx_period, rx_phase, rx_skew, far.valid_delay);
-    check_vectors();
+    // The codec vectors do not depend on the test, so one run checks them.
+    if (test == "workload") check_vectors();
+    else build_tables();
 
     power_up();
     wait_up("after power-up");
@@ -1230,6 +1496,8 @@ module frt_tb;
       "ppm": test_ppm(60000.0);
       "apb": test_apb();
       "resets": test_resets();
+      "minresets": test_minresets();
+      "stopclock": test_stopclock();
       "linkreset": test_linkreset();
       default: fail({"unknown test ", test});
     endcase
