@@ -6,9 +6,8 @@ SHELL := /bin/bash
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/frt
 THREADS ?= 8
-# Global route overflow that detailed routing may start from. It should be 0; the TX datapath's cut still leaves
-# about 3,900 after the stage's rip-up passes, and the bound lets the first full pass reach a routed layout.
-GRT_MAX_OVERFLOW ?= 5000
+# Global route overflow that detailed routing may start from.
+GRT_MAX_OVERFLOW ?= 0
 YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON ?= python3

@@ -12,8 +12,10 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_design
 read_constraints
+# Buffer removal is skipped: on the first endpoint, the flit encoder's CRC register, it took the resizer more than
+# 20 minutes without one move, while sizing and buffering alone reached -150 ps from -280 ps in three.
 if {$place_repair_timing} {
-    repair_timing -setup -setup_margin 0 -repair_tns 20
+    repair_timing -setup -setup_margin 0 -repair_tns 20 -skip_buffer_removal
 }
 
 # DETAILED PLACEMENT
