@@ -25,7 +25,7 @@ all: place check image
 # STAGE INPUTS
 # A stage reruns when the content of its inputs changes, never for a date alone: each .hash file is
 # rewritten only when the checksum of its inputs differs, and the stage result depends on it.
-SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl
+SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl
 FLOORPLAN_INPUTS := $(BUILD_DIR)/synth.v flow/floorplan.tcl $(FLOW_COMMON)
 PDN_INPUTS := $(BUILD_DIR)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 SCAN_INPUTS := $(BUILD_DIR)/2_pdn.odb flow/scan.tcl flow/scan_trace.tcl $(FLOW_COMMON)
@@ -49,8 +49,13 @@ define content_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef
 
-$(BUILD_DIR)/synth.hash: $(SYNTH_INPUTS) FORCE
-	$(call content_hash,$(SYNTH_INPUTS))
+# Synthesis reads only the top, the file list and the include folders of the design file, so its bench entry
+# does not count.
+$(BUILD_DIR)/synth.hash: $(SYNTH_INPUTS) $(DESIGN_JSON) FORCE
+	@mkdir -p $(@D)
+	@{ $(PYTHON) -c 'import json,sys; d=json.load(open(sys.argv[1])); print(d["top"], d["files"], d["inc"])' $(DESIGN_JSON); \
+	    sha256sum $(SYNTH_INPUTS); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 $(BUILD_DIR)/floorplan.hash: $(FLOORPLAN_INPUTS) FORCE
 	$(call content_hash,$(FLOORPLAN_INPUTS))
 $(BUILD_DIR)/pdn.hash: $(PDN_INPUTS) FORCE
