@@ -316,7 +316,7 @@ into ``build/frt/views/``. ``make signoff`` writes them again on every layout.
    * - ``frt.v``, ``frt_pg.v``
      - gate netlist with the scan chains; the second with supplies, fillers and taps
    * - ``frt_slow.spef``, ``frt_fast.spef``
-     - parasitics extracted at each corner; the platform has one rule set, so the two are equal
+     - parasitics extracted at each corner; the platform has one rule set, so the two differ only in their date
    * - ``frt_slow.lib``, ``frt_fast.lib``
      - timing model of the functional mode at SS and at FF
    * - ``frt_func_slow.sdc``, ``frt_func_fast.sdc``, ``frt_shift_slow.sdc``, ``frt_shift_fast.sdc``
