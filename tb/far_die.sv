@@ -760,6 +760,8 @@ module far_die #(
     if (!send && lose_tx > 0) lose_tx--;
 
     // injected errors
+    // The type is taken before an error can change it, as the peer corrects it or discards the flit.
+    entry.kind = flit_type(f);
     kind = 0;
     if (send && inject_q.size() > 0 &&
         (inject_target == ON_ANY || (inject_target == ON_NEW && is_new) ||
@@ -780,7 +782,6 @@ module far_die #(
     // log for the peer model
     entry.t3 = $realtime + 3.0 * own_period;
     entry.is_flit = send && !lose && !lanes_down && !(cut_request && (cut_beat0 < 4 || cut_beat1 < 4));
-    entry.kind = flit_type(f);
     entry.cls_on = cls_on;
     entry.cls_off = cls_off;
     entry.payload = is_payload;
