@@ -1207,7 +1207,8 @@ module far_die #(
       default: begin
         if (peer_class != 0) begin
           if (peer_class == -1) fail("peer sent a NOP or payload flit before its request after a core reset");
-          if ((peer_gap < 1 || peer_gap > ANSWER_GAP) && !peer_gaps_unknown)
+          // up from the first slot after an answer gap leaves the gap and the paired slot empty
+          if ((peer_gap < 1 || peer_gap > ANSWER_GAP + 1) && !peer_gaps_unknown)
             fail($sformatf("peer went up after %0d empty slots, not in the slot paired with the change", peer_gap));
           if (peer_class == T_REQUEST) begin
             // From request straight to up leaves one empty slot, so more means an answer state with no answer sent.

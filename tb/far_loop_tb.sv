@@ -88,8 +88,8 @@ module far_loop_tb;
   // STEPS
   task automatic set_loop(int slots);
     loop_slots = slots;
-    delay_ab = slots - BASE_LOOP;
-    delay_ba = slots - BASE_LOOP;
+    delay_ab = 2 * (slots - BASE_LOOP);
+    delay_ba = 2 * (slots - BASE_LOOP);
   endtask
 
   function automatic bit both_up();
@@ -108,6 +108,20 @@ module far_loop_tb;
     if ($realtime >= limit)
       fail($sformatf("%s: no recovery (A %s, B %s, words %0d and %0d)", why, a.state == a.S_UP ? "up" : "not up",
                      b.state == b.S_UP ? "up" : "not up", a.rx_words - a_from, b.rx_words - b_from));
+  endtask
+
+  // From A's decision that sends a flit to its decision on B's ACK of it
+  task automatic measure_loop();
+    int seq;
+    realtime sent;
+    seq = a.tx_n;
+    @(posedge clk_a);
+    while (a.tx_n == seq) @(posedge clk_a);
+    sent = $realtime;
+    while (((a.tx_a - seq) & 1023) > 512 || a.tx_a == seq) @(posedge clk_a);
+    $display("loop measured at %0.1f slots", ($realtime - sent) / (4.0 * period_a));
+    if (($realtime - sent) / (4.0 * period_a) > loop_slots + 1.01 || ($realtime - sent) / (4.0 * period_a) < loop_slots - 1.01)
+      fail($sformatf("loop of %0.1f slots, set for %0d", ($realtime - sent) / (4.0 * period_a), loop_slots));
   endtask
 
   // Loss of a burst of slots in one direction. No link reset follows, so no word may be missing.
@@ -210,6 +224,7 @@ module far_loop_tb;
     a.hold_reset = 0;
     b.peer_reset(0);
     recover("power-up", 200);
+    measure_loop();
 
     case (test)
       "rt8_loss", "rt32_loss", "rtmax_loss": begin
