@@ -282,5 +282,9 @@ include flow/views.mk
 # Murphi models of the link rules, run outside CI; rumur comes from Debian's package of that name.
 include model/Makefile.model
 
+# LOOP BENCH
+# Two far-die models back to back through delay lines, for the link rules at long loops (make loop).
+include tb/loop.mk
+
 clean:
 	rm -rf $(BUILD_DIR)

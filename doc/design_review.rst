@@ -4,7 +4,12 @@ Design review
 The plan was reviewed before design work by reading concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards. Each
 row below is a fault that was shown with a failing case, with its fix in the specification and the test or run that
-covers it. Rows R12 to R15 come from a second reading of the plan.
+covers it. Rows R12 to R15 come from a second reading of the plan. Rows R17 to R24 come from reading the results of
+the first full pass (runs P7 to SO1). Rows R25 to R29 come from a review of the revised floorplan and link-reset
+rules by a reviewer with no part in them, who worked pin pitches, macro gaps, cut counts, the paths that still
+cross the strip, and slot-by-slot timelines of the link reset at loops of 8, 32 and 63 slots with loss bursts,
+lost requests and answers, and single, double and simultaneous resets. That review found no fault in the link
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -115,3 +120,84 @@ covers it. Rows R12 to R15 come from a second reading of the plan.
      - high
      - The delivery queue macros stand one lane west of their elastic buffers, still over the same four lanes.
      - global route record (runs G1 and G2); floorplan check ``macro_position``
+   * - R17
+     - With the north pins in byte order (each 64-bit group of ``pl_data`` beside the same group of ``host_data``),
+       both packers spread over the whole strip and met the flit builder's CRC and syndrome trees in the middle:
+       3,343 nets crossed x = 181 um against 4,060 horizontal tracks (82%), global routing overflowed by 3,928 and
+       detailed routing stopped at 13,933 violations with VDD-to-VSS shorts.
+     - high
+     - Transmit units and ``pl_*`` pins in the west half, receive units, delivery queue macros and ``host_*`` pins in
+       the east half, each bus in bit order. The replay pairs already held one module each and stay at the ends.
+     - cut count of every placed database (P7 82.3%, P11 65.3%); global route G4; floorplan check ``pin_order`` and
+       ``macro_position``
+   * - R18
+     - core_clk came from the tree builder's defaults, nine to ten buffer levels and 386 ps of insertion; host_clk's
+       gated branches were deeper than its free registers (480 ps, 192 ps skew), its port registers 55 ps from their
+       mean, and 30 clock pins over 60 ps of slew at TT.
+     - high
+     - A core_clk trunk built by script along the strip with the tree builder below its taps, host_clk from the
+       middle of the host pins, and clock gates at the top of their branches so that gated and free registers have
+       the same depth.
+     - ``make targets`` at SS and FF; the sign-off command's clocks check; run record T7 and T8
+   * - R19
+     - The link-reset rules, built on runs of empty slots, livelocked for a loop of 12 slots or more with a loss of
+       about 30 slots, and a reset longer than the round trip could hide the only answer, although the 64-flit
+       window allows a loop of about 60 slots.
+     - high
+     - Reset request and reset answer flit types with a one-bit identifier, the answer sent until the far end's first
+       flit, no empty-slot thresholds, and every limit derived from the longest loop (63 slots).
+     - Murphi message model (``make model``); loop bench (``make loop``) at loops of 8, 32 and 63 slots with the three
+       old failing cases; bench run ``linkreset``
+   * - R20
+     - No repair ran after the clock tree on the routed layout: hold missed by 107 ps, 429 pins were over the 320 ps
+       slew limit, and setup missed by 219 ps.
+     - medium
+     - The ECO stage repairs slew, hold and setup on the extracted routed layout and routes the change, by default
+       in ``make signoff``.
+     - the sign-off command's slack and electrical checks
+   * - R21
+     - In shift mode the bypassed ``apb_rst_n`` reached ``apb_pready`` through 226 ps of logic against a required
+       time of -1,000 ps, and the crossings, untimed in the functional mode, missed hold by up to 214 ps between the
+       trees of different clock pins.
+     - medium
+     - The tester holds the resets inactive while shifting, as the scan shift simulation does, and a shift-mode hold
+       repair runs after the tree.
+     - the sign-off command's slack check in ``shift``; scan shift simulation
+   * - R22
+     - Synthesis widened the TX packer's unpacked assembly and carry arrays into memories, so the sign-off check of
+       the final netlist against the RTL paired 96 registers with the wrong elements.
+     - medium
+     - The arrays are declared packed.
+     - the sign-off command's ``rtl`` check, with equivalence still passing
+   * - R25
+     - The revised floorplan's worst cut is 65.3% at x = 316 um (2,651 nets on 4,060 tracks), where the receive
+       traffic peaks at delivery queue macros 2 and 3, over the 60% that the floorplan aims at.
+     - medium
+     - Move that macro pair out of x 305 to 355 um, which needs about 6 um more room east of the last module 1
+       elastic buffer column; kept open while global routing shows no overflow there.
+     - cut count of P11; global route G4
+   * - R26
+     - The floorplan named one delivery queue pair "in each gap between the module 1 elastic buffer columns", three
+       gaps for four pairs; the script uses the gap west of the first column too.
+     - low
+     - The text names the four gaps as placed.
+     - floorplan check ``macro_position``
+   * - R27
+     - The floorplan said the delivery queue pairs run in host bit order. The host packer rotates flit bytes into
+       words by 44 bytes a flit, so every macro feeds every host pin.
+     - low
+     - The sentence is replaced, and the rotator counts as receive-half traffic.
+     - cut count of P11
+   * - R28
+     - At cycle 8 the CRC result crosses the strip to the replay decision by macros 0 and 1 and back to the address
+       pins of macros 2 and 3, about 800 um in one cycle, with 18 ps of slack on D2 (0.4 ps from the slot phase).
+     - low
+     - The path is listed in the floorplan. A copy of the final replay select beside each pair, as the builder keeps
+       its own slot phase, is the fix if it fails.
+     - slack check of the closing layout
+   * - R29
+     - The clocking table still started host_clk at the centre of the north edge, while the host pins and their clock
+       now stand in the east half.
+     - low
+     - The clocking table follows the floorplan.
+     - ``make targets`` for host_clk

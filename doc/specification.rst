@@ -628,6 +628,26 @@ With 368 rows of 0.27 um the core is 505.44 x 99.36 um (50,220 um2) inside a die
 Utilisation counts standard cells without fill and decap, taps and macros over the core, on the final layout. A
 shortfall is recorded, and no cell is added to close it.
 
+The strip is split by the data flow. Transmit units take the west half and receive units the east half, so that
+each 512-bit bus crosses the strip at most once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - half
+     - units
+     - macros
+     - north pins
+   * - west, transmit
+     - ``tx_packer``, ``replay_ctrl`` with the flit builder and encoder, the module 0 part of ``tx_merge``
+     - replay macros 0 and 1 at the west end
+     - ``pl_data``, ``pl_valid``, ``pl_ready``
+   * - east, receive
+     - ``rx_align``, ``fec_decoder``, ``crc_check``, ``delivery_queue``, ``host_packer``, the module 1 part of
+       ``tx_merge``
+     - delivery queue macros along the north edge, replay macros 2 and 3 at the east end
+     - ``host_data``, ``host_ecc``, ``host_valid``, ``host_ready``, ``host_clk``, ``host_rst_n``
+
 West to east the strip holds:
 
 - a strip of about 15 um for APB, test and reset logic, with the west pins
@@ -637,18 +657,40 @@ West to east the strip holds:
 - the module 1 band, laid out like module 0
 - replay macros 2 and 3, facing a shared pin channel
 
-The macros block M1 to M4, so only M5 and M6 cross them. The replay macros stand at the ends of the strip, so the
-centre stays open for the packers and the CRC and syndrome trees, whose 512-bit buses cross the strip.
+Replay macro k holds lanes 8k to 8k+7, so macros 0 and 1 hold module 0's bytes and macros 2 and 3 module 1's. Each
+pair stands beside its own module's lanes, and a replayed beat goes from its macro to the TX output registers of the
+same module without crossing the strip. A new flit crosses once, as the 256 bits of module 1 on their way east to
+macros 2 and 3 and to module 1's output registers. The receive path crosses once too, as module 0's 256 bits from
+its elastic buffers to ``rx_align``. One control path still spans the strip in a cycle: at cycle 8 the CRC result
+(``crc_ok``, in the east half) reaches the replay decision beside replay macros 0 and 1 and comes back to the
+address pins of macros 2 and 3, about 800 um of wire. On the routed layout of run D2 it met the slow corner with
+18 ps to spare, and with 0.4 ps from the slot phase.
 
 Inside each module band the south rows hold the capture, retime and TX output registers under their own lanes. The
 four elastic buffer macros stand above them, each over its four lanes (centred on lane 4k+2), with pins facing the
-logic. The four delivery queue macros of the band stand along the north edge over the same lanes, centred one lane
-further west (lane 4k+1), so that no vertical line through the band crosses two macros. A horizontal wire that meets
-a macro column then still has M2 and M4 over about two thirds of the core height. With both macros of a group in
-one column only 37 um was left, and global routing overflowed at the columns (run G1). FEC staging and correction are sliced by
-lane in the middle rows. On the south edge each lane's 16 receive pins are followed by its 16 transmit pins, in lane
-order. On the north edge the pins run in byte order, each 64-bit group of ``pl_data`` next to the same group of
-``host_data`` and its ``host_ecc`` byte.
+centre channel. On the south edge each lane's 16 receive pins are followed by its 16 transmit pins, in lane order.
+
+The delivery queue macros stand along the north edge of the east half in pairs, back to back with their pins facing
+out: one pair between the centre channel and the first module 1 elastic buffer column, and one in each of the next
+three gaps between columns. No vertical line then crosses two macros, and a horizontal wire that meets a macro
+column still has M2 and M4 over about two thirds of the core height. Macro k holds lanes 4k to 4k+3. The host
+packer rotates flit bytes into host words (each full flit moves the word offset by 44 bytes), so every macro feeds
+every host pin, and the rotator's wires are part of the receive half's own traffic.
+
+On the north edge each bus runs in bit order. ``pl_data`` spans the west half. The host pins span the east half,
+each ``host_ecc`` byte after the 64 data bits that it covers, with ``host_valid``, ``host_ready``, ``host_clk`` and
+``host_rst_n`` in the middle of them, which is where ``host_clk``'s tree starts.
+
+The macros block M1 to M4, so only M5 to M7 cross them. The first full pass (runs P7 to D2) kept the north pins in
+byte order, each 64-bit group of ``pl_data`` next to the same group of ``host_data``, so both packers spread over
+the whole strip and met the builder's CRC and syndrome trees in the middle. About 3,300 nets crossed x = 181 um
+against 4,060 horizontal tracks (82%), and global routing overflowed there whatever the placement did.
+
+The placement of every run is judged by a cut count before any routing: for each vertical line, every 5 um, the nets
+with pins on both sides, against the horizontal tracks on M2, M4 and M6 that the macros and the supply grid leave on
+that line. Global and detailed placement both write it (``global_place_cuts.rpt``, ``place_cuts.rpt``). The worst
+cut should need no more than about 60% of its tracks, since pin access, vias and the vertical layers' own needs take
+the rest.
 
 Clocking
 --------
