@@ -30,17 +30,374 @@ foreach inst [all_macros $block] {
 }
 puts "macro clock pins taken off the tree: [llength $macro_clock_pins]"
 
+# TRUNKS
+# core_clk and host_clk cross the whole strip. Each gets a trunk of its own: registers are split by x into
+# groups of equal size, each group hangs on a tap buffer at its centre, and the taps are joined in pairs by
+# buffers at their midpoints up to one root, so that every tap sees the same wire and the same number of
+# buffers. The tree builder then works below the taps only.
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set head_buffer BUFx4_ASAP7_75t_SL
+set max_trunk_edge 70
+set clock_taps {core_clk {8 {4 2}} host_clk {8 {4 2}}}
+
+set dbu [$block getDbUnitsPerMicron]
+set core_box [$block getCoreArea]
+set macro_boxes {}
+foreach inst [all_macros $block] {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [dbu_um [$box xMin]] [dbu_um [$box yMin]] [dbu_um [$box xMax]] [dbu_um [$box yMax]]]
+}
+
+# A cell that lands on a macro is moved sideways past its nearer edge.
+proc clear_spot {x y} {
+    global macro_boxes core_box
+    set x [expr {min(max($x, [dbu_um [$core_box xMin]] + 1), [dbu_um [$core_box xMax]] - 4)}]
+    set y [expr {min(max($y, [dbu_um [$core_box yMin]]), [dbu_um [$core_box yMax]] - 0.3)}]
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - 4 && $x < $x1 + 1.5 && $y > $y0 - 1.5 && $y < $y1 + 1.5} {
+            set x [expr {$x - $x0 < $x1 - $x ? $x0 - 4 : $x1 + 1.5}]
+        }
+    }
+    return [list $x $y]
+}
+
+proc place_cell {master name x y} {
+    global block dbu
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    lassign [clear_spot $x $y] x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc clock_net {name} {
+    global block
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc location {inst} {
+    lassign [$inst getLocation] x y
+    return [list [dbu_um $x] [dbu_um $y]]
+}
+
+proc centre_of {pins} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+        lassign [location [$pin getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+proc move_pins {pins net} {
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+}
+
+# Joins a child input to a net driven at x y, with repeaters every max_trunk_edge on a long edge.
+proc join_child {net x y child prefix} {
+    global trunk_buffer max_trunk_edge
+    lassign $child child_x child_y input
+    set length [expr {abs($child_x - $x) + abs($child_y - $y)}]
+    set segments [expr {int(ceil($length / $max_trunk_edge))}]
+    for {set step 1} {$step < $segments} {incr step} {
+        set fraction [expr {double($step) / $segments}]
+        set name ${prefix}_repeater[llength [$net getITerms]]_[$input getId]_$step
+        set repeater [place_cell $trunk_buffer $name \
+            [expr {$x + $fraction * ($child_x - $x)}] [expr {$y + $fraction * ($child_y - $y)}]]
+        [$repeater findITerm A] connect $net
+        set net [clock_net $name]
+        [$repeater findITerm Y] connect $net
+    }
+    $input connect $net
+}
+
+# A tap buffer stands halfway between its trunk buffer and the centre of its registers, where the tree builder
+# puts its first buffer, so that the tap splits that wire instead of adding a level.
+proc halfway {child x y} {
+    global dbu
+    lassign $child child_x child_y input
+    lassign [clear_spot [expr {($child_x + $x) / 2}] [expr {($child_y + $y) / 2}]] child_x child_y
+    [$input getInst] setLocation [expr {round($child_x * $dbu)}] [expr {round($child_y * $dbu)}]
+    return [list {*}[location [$input getInst]] $input]
+}
+
+# Nodes are joined in x order, fanout of them at a time (two above the listed levels), under a buffer at
+# their centre.
+proc build_trunk {prefix nodes fanouts} {
+    global trunk_buffer
+    set level 0
+    while {[llength $nodes] > 1} {
+        set fanout [expr {$level < [llength $fanouts] ? [lindex $fanouts $level] : 2}]
+        incr level
+        set parents {}
+        for {set index 0} {$index < [llength $nodes]} {incr index $fanout} {
+            set children [lrange $nodes $index [expr {$index + $fanout - 1}]]
+            if {[llength $children] == 1} {
+                lappend parents [lindex $children 0]
+                continue
+            }
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach child $children {
+                set sum_x [expr {$sum_x + [lindex $child 0]}]
+                set sum_y [expr {$sum_y + [lindex $child 1]}]
+            }
+            set name ${prefix}_trunk${level}_[expr {$index / $fanout}]
+            set buffer [place_cell $trunk_buffer $name [expr {$sum_x / [llength $children]}] \
+                [expr {$sum_y / [llength $children]}]]
+            set net [clock_net $name]
+            [$buffer findITerm Y] connect $net
+            lassign [location $buffer] x y
+            foreach child $children {
+                if {$level == 1} {
+                    set child [halfway $child $x $y]
+                }
+                join_child $net $x $y $child $prefix
+            }
+            lappend parents [list $x $y [$buffer findITerm A]]
+        }
+        set nodes $parents
+    }
+    return [lindex $nodes 0]
+}
+
+# HEADS
+# A head is the cell that drives one subtree of the tree builder: the tap buffer itself where the clock has no
+# gates, else one clone of each clock gate and one buffer for the free registers at each tap. Gated and free
+# registers then sit at the same depth, and each gate drives only the registers near its tap.
+set heads {}
+set head_of_pin {}
+set tap_nets {}
+
+proc add_head {clock input net pins} {
+    global heads head_of_pin
+    set index [llength $heads]
+    lappend heads [list $clock $input $net]
+    foreach pin $pins {
+        dict set head_of_pin $pin $index
+    }
+}
+
+proc build_clock {port taps fanouts} {
+    global block trunk_buffer head_buffer tap_nets
+    set port_net [[$block findBTerm $port] getNet]
+    set sinks {}
+    set gates {}
+    foreach pin [loads_of $port_net] {
+        set inst [$pin getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+            foreach load [loads_of [[$inst findITerm GCLK] getNet]] {
+                lappend sinks [list {*}[location [$load getInst]] $load $inst]
+            }
+        } else {
+            lappend sinks [list {*}[location $inst] $pin ""]
+        }
+    }
+    set sinks [lsort -real -index 0 $sinks]
+    set group_size [expr {double([llength $sinks]) / $taps}]
+
+    # Each gate keeps its own instance at the tap where it has the most registers.
+    set groups {}
+    set gate_home {}
+    for {set tap 0} {$tap < $taps} {incr tap} {
+        set group [lrange $sinks [expr {round($tap * $group_size)}] [expr {round(($tap + 1) * $group_size) - 1}]]
+        lappend groups $group
+        foreach gate $gates {
+            set count [llength [lsearch -all -index 3 -exact $group $gate]]
+            if {![dict exists $gate_home $gate] || $count > [lindex [dict get $gate_home $gate] 1]} {
+                dict set gate_home $gate [list $tap $count]
+            }
+        }
+    }
+
+    set nodes {}
+    for {set tap 0} {$tap < $taps} {incr tap} {
+        set group [lindex $groups $tap]
+        set pins [lmap sink $group {lindex $sink 2}]
+        lassign [centre_of $pins] x y
+        set buffer [place_cell $trunk_buffer ${port}_tap$tap $x $y]
+        set net [clock_net ${port}_tap$tap]
+        [$buffer findITerm Y] connect $net
+        lappend nodes [list {*}[location $buffer] [$buffer findITerm A]]
+        if {![llength $gates]} {
+            move_pins $pins $net
+            lappend tap_nets $net
+            add_head $port [$buffer findITerm A] $net $pins
+            continue
+        }
+        set free {}
+        foreach sink $group {
+            if {[lindex $sink 3] eq ""} {
+                lappend free [lindex $sink 2]
+            }
+        }
+        if {[llength $free]} {
+            set head [place_cell $head_buffer ${port}_tap${tap}_free {*}[centre_of $free]]
+            set head_net [clock_net ${port}_tap${tap}_free]
+            [$head findITerm A] connect $net
+            [$head findITerm Y] connect $head_net
+            move_pins $free $head_net
+            lappend tap_nets $head_net
+            add_head $port [$head findITerm A] $head_net $free
+        }
+        foreach gate $gates {
+            set gated {}
+            foreach sink $group {
+                if {[lindex $sink 3] eq $gate} {
+                    lappend gated [lindex $sink 2]
+                }
+            }
+            if {![llength $gated]} {
+                continue
+            }
+            lassign [centre_of $gated] gate_x gate_y
+            if {[lindex [dict get $gate_home $gate] 0] == $tap} {
+                set clone $gate
+                set gate_net [[$gate findITerm GCLK] getNet]
+                [$gate findITerm CLK] disconnect
+                lassign [clear_spot $gate_x $gate_y] gate_x gate_y
+                $gate setLocation [expr {round($gate_x * $::dbu)}] [expr {round($gate_y * $::dbu)}]
+            } else {
+                set clone [place_cell [[$gate getMaster] getName] [$gate getName]_tap$tap $gate_x $gate_y]
+                foreach pin [$gate getITerms] {
+                    set name [[$pin getMTerm] getName]
+                    if {[$pin isInputSignal] && $name ne "CLK" && [$pin getNet] ne "NULL"} {
+                        [$clone findITerm $name] connect [$pin getNet]
+                    }
+                }
+                set gate_net [clock_net [[[$gate findITerm GCLK] getNet] getName]_tap$tap]
+                [$clone findITerm GCLK] connect $gate_net
+                move_pins $gated $gate_net
+            }
+            [$clone findITerm CLK] connect $net
+            lappend tap_nets $gate_net
+            add_head $port [$clone findITerm CLK] $gate_net $gated
+        }
+    }
+
+    set root [build_trunk $port $nodes $fanouts]
+    set port_box [[$block findBTerm $port] getBBox]
+    set pin_x [dbu_um [$port_box xMin]]
+    set pin_y [dbu_um [$port_box yMin]]
+    set buffer [place_cell $trunk_buffer ${port}_root $pin_x $pin_y]
+    [$buffer findITerm A] connect $port_net
+    set net [clock_net ${port}_root]
+    [$buffer findITerm Y] connect $net
+    join_child $net {*}[location $buffer] $root $port
+    puts [format "%s: %d registers and %d gates on %d taps" $port [llength $sinks] [llength $gates] $taps]
+}
+
+dict for {port trunk} $clock_taps {
+    build_clock $port {*}$trunk
+}
+
 # CLOCK TREES
-# The host packer's gated branches are levelled against its free registers with -balance_levels.
-# Clock wires are estimated on M5, where the tree's trunks run, instead of the platform's average.
+# Below the taps only. The receive and APB clocks keep the tree builder's own trees from their pins.
+# Clock wires are estimated on M5, where the trunks run, instead of the platform's average.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
+    -clk_nets [join [list {*}[lmap net $tap_nets {$net getName}] rx_clk0 rx_clk1 apb_clk] " "] \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
     -sink_clustering_enable \
-    -balance_levels \
     -apply_ndr none
 repair_clock_nets
+
+# PROPAGATED CLOCKS
+# Port budgets count from the mean arrival at the port registers, which exists only once the tree is built.
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# BALANCE
+# With a net list the tree builder balances no subtree against another, so the heads are levelled here against the
+# latest head of each clock, by mean register arrival. A head that is more than 8 ps early gets the delay buffer
+# that fits its gap best, by the delays that the buffers showed in the round before. The target stays fixed over
+# the rounds, because a buffer that overshot would otherwise raise it for every other head.
+set delay_buffers {BUFx2_ASAP7_75t_SL 19.0 BUFx2_ASAP7_75t_L 22.0 BUFx2_ASAP7_75t_R 30.0}
+
+proc head_means {} {
+    global heads head_of_pin
+    set sums {}
+    set counts {}
+    foreach clock [lsort -unique [lmap head $heads {lindex $head 0}]] {
+        foreach pin [all_registers -rise_clock $clock -clock_pins] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {![dict exists $head_of_pin $iterm]} {
+                continue
+            }
+            set index [dict get $head_of_pin $iterm]
+            if {![dict exists $sums $index]} {
+                dict set sums $index 0.0
+            }
+            dict set sums $index [expr {[dict get $sums $index] + [get_property $pin arrival_max_rise]}]
+            dict incr counts $index
+        }
+    }
+    return [dict map {index sum} $sums {expr {$sum / [dict get $counts $index]}}]
+}
+
+set target {}
+for {set round 0} {$round < 6} {incr round} {
+    set means [head_means]
+    if {!$round} {
+        dict for {index mean} $means {
+            set clock [lindex $heads $index 0]
+            if {![dict exists $target $clock] || $mean > [dict get $target $clock]} {
+                dict set target $clock $mean
+            }
+        }
+    }
+    set inserted {}
+    dict for {index mean} $means {
+        lassign [lindex $heads $index] clock input
+        set early [expr {[dict get $target $clock] - $mean}]
+        set choice ""
+        set best 0.0
+        dict for {master delay} $delay_buffers {
+            if {$delay <= $early + 3 && $delay > $best} {
+                set choice $master
+                set best $delay
+            }
+        }
+        if {$early < 8 || $choice eq ""} {
+            continue
+        }
+        set parent [$input getNet]
+        set name clock_delay_[$input getId]_$round
+        set buffer [place_cell $choice $name {*}[location [$input getInst]]]
+        set net [clock_net $name]
+        $input disconnect
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+        $input connect $net
+        lappend inserted $name $choice
+    }
+    puts [format "balance round %d: %d delay buffers against %s" $round [expr {[llength $inserted] / 2}] \
+        [dict map {clock time} $target {format %.1f $time}]]
+    if {![llength $inserted]} {
+        break
+    }
+    estimate_parasitics -placement
+    set measured {}
+    foreach {name master} $inserted {
+        set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+        dict lappend measured $master $delay
+    }
+    dict for {master delays} $measured {
+        dict set delay_buffers $master [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+    }
+}
 
 # HANG MACROS ON THE REGISTER TREE
 # Each macro clock pin gets a buffer of its own beside the pin, fed from the net that feeds the leaf buffer
@@ -118,11 +475,6 @@ foreach entry $macro_clock_pins {
         [[$iterm getMTerm] getName] [$feed_net getName] [dbu_um $best_distance]]
 }
 
-# PROPAGATED CLOCKS
-# Port budgets count from the mean arrival at the port registers, which exists only once the tree is built.
-set ::clock_tree_built 1
-read_constraints
-set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # MACRO CLOCK LEVEL
