@@ -136,9 +136,15 @@ $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/detail_route.hash
 	$(call openroad_stage,detail_route)
 	@grep -E 'DRT-0199|Number of violations' $(BUILD_DIR)/detail_route.log | tail -2
 
+# The functional session first, then the shift session on its result.
 $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/eco.hash
-	$(call openroad_stage,eco)
-	@grep -A3 -E '^worst setup' $(BUILD_DIR)/eco.rpt | tail -4
+	ECO_MODE=func ECO_SOURCE=7_route ECO_TARGET=8_eco_func $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco_func.log > /dev/null
+	@! grep -E '^\[ERROR|^Error' $(BUILD_DIR)/eco_func.log
+	ECO_MODE=shift ECO_SOURCE=8_eco_func ECO_TARGET=8_eco $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	    flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco_shift.log > /dev/null
+	@! grep -E '^\[ERROR|^Error' $(BUILD_DIR)/eco_shift.log
+	@grep -h -A3 -E '^worst setup' $(BUILD_DIR)/eco_func.rpt $(BUILD_DIR)/eco_shift.rpt | tail -8
 
 $(BUILD_DIR)/final/frt.odb: $(BUILD_DIR)/finish.hash
 	FINISH_SOURCE=$(FINISH_SOURCE) $(call openroad_stage,finish)

@@ -1,7 +1,13 @@
 source [file join [file dirname [info script]] config.tcl]
 
+# One session for each mode, the functional one first, since only one mode's constraints can be loaded at a time.
+# The shift session repairs hold only: the crossings, untimed in the functional mode, are hold paths there.
+set mode $::env(ECO_MODE)
+if {$mode eq "shift"} {
+    set sdc_file $root/constraints/frt_shift.sdc
+}
 set ::clock_tree_built 1
-open_stage $build/7_route.odb
+open_stage $build/$::env(ECO_SOURCE).odb
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
@@ -26,18 +32,20 @@ proc slack_summary {title} {
     report_tns -digits 1
 }
 
-annotate_routed $build/eco_before.spef
-utl::teeFileBegin $build/eco.rpt
-slack_summary "routed layout, before the ECO:"
+annotate_routed $build/eco_${mode}_before.spef
+utl::teeFileBegin $build/eco_$mode.rpt
+slack_summary "routed layout in $mode, before the ECO:"
+report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -corner slow -group_path_count 10 -format end
 report_checks -path_delay min -corner fast -group_path_count 10 -format end
 utl::teeFileEnd
 
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-    puts "no violation on the routed layout, the database is passed on unchanged"
-    write_stage 8_eco
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$hold_slack >= 0 && ($mode eq "shift" || ($setup_slack >= 0 && !$electrical))} {
+    puts "no violation in $mode on the routed layout, the database is passed on unchanged"
+    write_stage $::env(ECO_TARGET)
     exit
 }
 
@@ -50,12 +58,16 @@ set locations {}
 foreach inst [$block getInsts] {
     dict set locations [$inst getName] [$inst getLocation]
 }
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-repair_design
-repair_timing -hold -hold_margin 2 -allow_setup_violations
-read_constraints
-repair_timing -setup -setup_margin 0 -repair_tns 100
+if {$mode eq "shift"} {
+    repair_timing -hold -hold_margin 2
+} else {
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    repair_design
+    repair_timing -hold -hold_margin 2 -allow_setup_violations
+    read_constraints
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+}
 detailed_placement
 check_placement -verbose
 
@@ -81,14 +93,14 @@ puts "wires taken off $touched nets of new or moved cells"
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.0
-global_route -congestion_iterations 3 -allow_congestion -congestion_report_file $build/eco_congestion.rpt
+global_route -congestion_iterations 3 -allow_congestion -congestion_report_file $build/eco_${mode}_congestion.rpt
 
 # DETAILED ROUTE OF THE CHANGED NETS
 # On a routed database the router can stop with DRT-1231 on a pin of an untouched net that has no access
 # point left beside the new cells. That net loses its wires too, and the route is run again.
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 4 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $build/eco_${mode}_drc.rpt -droute_end_iter 20 -verbose 1} message]
     set text [utl::teeStringEnd]
     if {!$failed} {
         break
@@ -108,12 +120,13 @@ for {set attempt 1} {1} {incr attempt} {
 global_connect
 
 # REPORTS
-annotate_routed $build/eco_after.spef
-utl::teeFileAppendBegin $build/eco.rpt
-slack_summary "after the ECO:"
+annotate_routed $build/eco_${mode}_after.spef
+utl::teeFileAppendBegin $build/eco_$mode.rpt
+slack_summary "after the ECO in $mode:"
 report_design_area
+report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -corner slow -group_path_count 10 -format end
 report_checks -path_delay min -corner fast -group_path_count 10 -format end
 utl::teeFileEnd
 
-write_stage 8_eco
+write_stage $::env(ECO_TARGET)
