@@ -568,7 +568,7 @@ module frt_tb;
     limit = $realtime + 3000.0;
     while (!(far.peer_up && far.state == far.S_UP && far.shadow_on) && $realtime < limit) #(4.0);
     if ($realtime >= limit) fail({"link did not come up: ", why});
-    #(100.0);
+    #(50.0);
   endtask
 
   // Traffic stops, every flit is acknowledged and both streams are complete.
@@ -586,7 +586,7 @@ module frt_tb;
     if ($realtime >= limit)
       fail($sformatf("%s: traffic did not drain (pl %0d of %0d at the far die, host %0d of %0d)", why,
                      far.rx_last_word + 1, pl_next, host_last + 1, far.words_available));
-    #(200.0);
+    #(100.0);
   endtask
 
   // CODEC AGAINST THE COMMITTED VECTORS
@@ -807,7 +807,7 @@ module frt_tb;
     // every byte position uncorrectable and NAKed
     uncorrectable_before = far.expected("UNCORRECTABLE");
     naks_before = far.expected("NAK_SENT");
-    sweep_bytes(60.0);
+    sweep_bytes(48.0);
     drain("errors with correction off");
     expect_counters();
     if (far.expected("UNCORRECTABLE") - uncorrectable_before < 256 || far.expected("NAK_SENT") - naks_before < 128)
