@@ -20,7 +20,7 @@ $(LOOP_BUILD)/obj/loop: $(LOOP_SOURCES) tb/loop.mk
 loop: $(LOOP_BUILD)/obj/loop
 	@failed=0; \
 	for test in $(LOOP_TESTS); do \
-	    timeout $(LOOP_TIMEOUT) $(LOOP_BUILD)/obj/loop +test=$$test $(LOOP_ARGS) > $(LOOP_BUILD)/$$test.log 2>&1; \
+	    timeout $(LOOP_TIMEOUT) $(LOOP_BUILD)/obj/loop +test=$$test $(LOOP_ARGS) > $(LOOP_BUILD)/$$test.log 2>&1 || true; \
 	    if grep -q "^LOOP PASS $$test" $(LOOP_BUILD)/$$test.log && ! grep -q "BENCH FAIL" $(LOOP_BUILD)/$$test.log; then \
 	        echo "PASS $$test"; \
 	    else \
