@@ -768,6 +768,87 @@ Changes after the freeze:
        netlist register ``assembly_dword[1][k]`` held element 32 + k/32. The sign-off check of the final netlist
        against the RTL pairs registers by name and reported 96 of them as different (run SO1). Equivalence with
        the synthesised netlist was not affected.
+   * - The link reset is carried by request and answer flits (types 2 and 3) instead of runs of empty slots.
+     - The run-based rules livelocked in the loop bench for a loop of about 12 slots or more with a loss of about
+       30 slots, and a reset longer than the round trip could hide the only answer, while the replay window allows
+       a loop of 63 slots.
+   * - The checks in the flit builder, the replay buffer and the replay controller start after two edges in reset.
+     - With random reset values (``+verilator+rand+reset+2``) they fired at 1 ns, before reset had acted, on 6 of
+       12 seeds.
+
+Verification
+------------
+
+The testbench plays the far die and the fabric. The far die follows the link rules itself and checks every flit of
+the block at its fixed latency against a model of the block's sequence state, and every request and answer against
+the link-reset rules. A loop bench connects two far-die models through delay lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - checks
+   * - sustained traffic both ways
+     - ``workload``
+     - one flit every four cycles each way over 1,100 flits, streams in order, ACK/NAK at cycle 10
+   * - correctable, uncorrectable, CRC and field errors, every byte position with correction on and off
+     - ``errors``
+     - counters exact, each uncorrectable flit NAKed, data in order
+   * - clock compensation at the exact latency
+     - ``errors``
+     - an empty slot only where the paired receive slot was empty and 4,095 slots have passed
+   * - lost flits, NAK during a replay, lost NAK and ACK, window of 64, replay timer
+     - ``replay``
+     - go-back-N from the NAKed flit, a replay restarted by a new generation, the timer recovering lost replays
+   * - host back-pressure, host reset on a full queue in each of eight core cycles
+     - ``backpressure``
+     - queue-full drops only with 28 or more flits waiting, none during a host reset
+   * - forwarded clocks at +240 and -240 ppm
+     - ``ppm`` (two runs)
+     - two compensation slots from the faster side, far elastic buffer bounded, data in order
+   * - register map, snapshots, configuration copy, core reset during a read, APB reset, test mode
+     - ``apb``
+     - PSLVERR and read data 0 for core registers during a core reset, defaults after an APB reset
+   * - each reset alone in mid-traffic, all three together, a long core reset, a partial host word, a far reset
+       cutting the modules on different beats, a core reset during a configuration copy or on a flit boundary
+     - ``resets`` (two seeds, one from a random start)
+     - ports closed from the first edge after the pin falls until the second edge after it rises, no word spliced
+   * - each reset at its minimum length (8, 8 and 40 ns) alone and together, power-up from a random start, an
+       access in the first cycle after each reset ends
+     - ``minresets``
+     - STATUS read after a core reset ends with PSLVERR or a state other than up, ID read with at most two wait
+       states after an APB reset, ``host_valid`` low until the host domain leaves reset
+   * - a reset in each cycle of a clock crossing: APB reset on a configuration copy, core or APB reset on a counter
+       read, host or core reset while flits cross the delivery queue, core reset while a flit arrives
+     - ``minresets``
+     - configuration defaults reach the core, reads complete, ``LINK_RESET`` exact
+   * - core reset with both receive clocks stopped, and with ``rx_clk1`` alone stopped
+     - ``stopclock``
+     - link up after the clocks restart, data in order; the case with ``rx_clk1`` alone fails (see below)
+   * - link reset by the far end in traffic and during a replay
+     - ``linkreset``
+     - the block answers, four empty slots every 64, up on the far end's first flit
+   * - requests and answers of either end lost
+     - ``linkreset``
+     - the requester keeps requesting and the answerer keeps answering until the link is up
+   * - core reset and far reset longer than the loop, both ends together, far end released later
+     - ``linkreset``
+     - identifier inverted by each core reset, no NOP or payload within 65 slots of the first request
+   * - stale answers (other identifier), two core resets while the far end answers
+     - ``linkreset``
+     - ignored, and up only on an answer with the block's own identifier after its ignoring slots
+   * - loops of 8, 32 and 63 slots with loss bursts longer than the loop and core resets of either end and both,
+       and the three cases that livelocked the run-based rules
+     - ``make loop``
+     - link up and data in order with no gap or duplicate after every fault
+
+One case fails. With ``rx_clk1`` alone stopped during a core reset, module 0 keeps receiving, and ``rx_align``
+discards a lone flit only at every third slot start while one arrives in every slot, so elastic buffer 0 fills.
+When the clock restarts the two modules are paired up to 16 flits apart. Answer flits are all alike and pass FEC and
+CRC in any pairing, so the block goes up and then takes none of the far die's NOP and payload flits. A scratch change
+that keeps ``rx_align`` discarding at every slot start while one buffer stays alone brought the link up. It is not in
+the RTL, because the closing layout is built from the frozen RTL, and it stands as an open item.
 
 Model checking
 --------------
