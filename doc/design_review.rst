@@ -9,7 +9,7 @@ the first full pass (runs P7 to SO1). Rows R25 to R29 come from a review of the 
 rules by a reviewer with no part in them, who worked pin pitches, macro gaps, cut counts, the paths that still
 cross the strip, and slot-by-slot timelines of the link reset at loops of 8, 32 and 63 slots with loss bursts,
 lost requests and answers, and single, double and simultaneous resets. That review found no fault in the link
-reset.
+reset. Row R30 comes from the new bench run ``stopclock``.
 
 .. list-table::
    :header-rows: 1
@@ -169,6 +169,20 @@ reset.
      - medium
      - The arrays are declared packed.
      - the sign-off command's ``rtl`` check, with equivalence still passing
+   * - R23
+     - Checks in the flit builder and the replay buffer fired at 1 ns, before reset had acted, on 6 of 12 seeds with
+       random reset values; once held off, the latency checks of the replay controller fired on 3 of 40.
+     - low
+     - Each check starts after two edges in reset, counted by a register that only the checks read.
+     - 60 seeds with one end and 30 with two ends from a random start stay quiet; a planted phase fault and a
+       replay-buffer write during a replay still fire
+   * - R24
+     - The bench runs took 38.0 s together against the 40 s that sign-off allows, so a slower machine would time
+       out.
+     - low
+     - Each run stops once its own measurement or check is complete; the ppm runs stop at their second compensation
+       slot.
+     - bench runs, 24.8 s in total
    * - R25
      - The revised floorplan's worst cut is 65.3% at x = 316 um (2,651 nets on 4,060 tracks), where the receive
        traffic peaks at delivery queue macros 2 and 3, over the 60% that the floorplan aims at.
@@ -201,3 +215,11 @@ reset.
      - low
      - The clocking table follows the floorplan.
      - ``make targets`` for host_clk
+   * - R30
+     - With ``rx_clk1`` alone stopped during a core reset, module 0's elastic buffer fills with lone flits, since
+       ``rx_align`` discards one only every third slot start, and after the restart the modules are paired up to 16
+       flits apart. Answer flits are all alike, so the block goes up mispaired and takes no flit after them.
+     - high
+     - Open: ``rx_align`` to discard at every slot start while one buffer stays alone (a scratch run brought the
+       link up), after the closing layout, which is built from the frozen RTL.
+     - bench run ``stopclock`` (fails, listed in the pending list)
