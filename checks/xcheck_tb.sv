@@ -167,7 +167,9 @@ module xcheck_tb;
   localparam realtime CORE_RESET = 8.0;
   localparam realtime HOST_RESET = 8.0;
   localparam realtime APB_RESET = 40.0;
-  localparam realtime IDLE = 400.0;
+  // The second reset falls between clock edges: a pin that falls on an edge of its clock races that edge in a
+  // zero-delay simulation, and the port register may load once more before the synchroniser asserts.
+  localparam realtime IDLE = 400.25;
 
   task automatic pulse_resets(input realtime start);
     fork
