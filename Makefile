@@ -205,7 +205,7 @@ SIGNOFF ?= signoff
 CI_THREADS ?= 4
 CI_LOGS := build/ci
 CI_CHECK_DIR := $(BUILD_DIR)/ci_check
-ci_check_step = $(MAKE) --no-print-directory -o $(CI_CHECK_DIR)/4_place.odb BUILD_DIR=$(CI_CHECK_DIR) THREADS=$(CI_THREADS) $(1)
+ci_check_step = CHECK_STAGE=global $(MAKE) --no-print-directory -o $(CI_CHECK_DIR)/4_place.odb BUILD_DIR=$(CI_CHECK_DIR) THREADS=$(CI_THREADS) $(1)
 CI_STEPS := \
 	"$(PYTHON) model/test_model.py" \
 	"$(PYTHON) model/gen_vectors.py --check" \

@@ -26,6 +26,11 @@ proc overlaps {a b} {
     return [expr {$ax0 < $bx1 - 1e-4 && $bx0 < $ax1 - 1e-4 && $ay0 < $by1 - 1e-4 && $by0 < $ay1 - 1e-4}]
 }
 
+# CI stops at global placement, whose cells are not yet on rows, so the check legalises them in memory first.
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "global"} {
+    detailed_placement
+}
+
 # A planted case may edit the loaded design before the checks.
 if {[info exists ::env(CHECK_CASE)]} {
     source $::env(CHECK_CASE)
@@ -92,6 +97,12 @@ foreach {master count} $expected {
     verdict macro_count [expr {$found == $count}] "$master $found of $count"
 }
 
+set queue_partner {}
+set queue_names [lmap inst [macros_by_pattern $block fakeregfile_128x64 u_delivery_queue] {$inst getName}]
+foreach {west east} $queue_names {
+    dict set queue_partner $west $east
+    dict set queue_partner $east $west
+}
 set macro_boxes {}
 set legal 1
 foreach inst $macros {
@@ -112,12 +123,15 @@ foreach inst $macros {
         verdict macro_legal 0 "$name at ($x0, $y0) is off the macro grid"
         set legal 0
     }
+    # Two macros stand two halos apart, except a delivery queue pair, which stands back to back with no pins
+    # on its facing sides and needs one halo between them.
     foreach {other other_box} $macro_boxes {
         lassign $other_box a0 b0 a1 b1
-        set halo_box [list [expr {$a0 - 2 * $macro_halo}] [expr {$b0 - 2 * $macro_halo}] \
-            [expr {$a1 + 2 * $macro_halo}] [expr {$b1 + 2 * $macro_halo}]]
+        set gap [expr {[dict exists $queue_partner $name] && [dict get $queue_partner $name] eq $other ? 1 : 2}]
+        set halo_box [list [expr {$a0 - $gap * $macro_halo}] [expr {$b0 - $gap * $macro_halo}] \
+            [expr {$a1 + $gap * $macro_halo}] [expr {$b1 + $gap * $macro_halo}]]
         if {[overlaps $box $halo_box]} {
-            verdict macro_legal 0 "$name is within two halos of $other"
+            verdict macro_legal 0 "$name is closer to $other than their halos allow"
             set legal 0
         }
     }

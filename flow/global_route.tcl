@@ -7,16 +7,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 
 # ROUTING RESOURCES
 # M2 and M3 lose capacity to pin access and the rails' vias, so the router sees less of them than it will get.
-# Above M3 every track is offered: the strip is limited by the horizontal tracks that cross the TX datapath,
-# and a reserve of 0.15 on M4 to M7 left about 20,000 of overflow there.
+# Above M3 every track is offered.
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.0
 
 # GLOBAL ROUTE
-# Rip-up iterations detour long nets around the TX datapath. Three of them took overflow from 18,600 to 3,900 and
-# setup from -17 ps to -74 ps; thirty took it to 2,000 in an hour, with setup at -441 ps.
-set congestion_iterations 3
+# With the transmit and receive halves apart, three rip-up passes left 116 of overflow, most of it on short
+# horizontal stretches under a module 1 elastic buffer column in the south band (run G4), where more passes detour.
+set congestion_iterations 30
 global_route \
     -congestion_iterations $congestion_iterations \
     -congestion_report_file $build/global_route_congestion.rpt \
