@@ -547,9 +547,9 @@ repair_design
 read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 
 detailed_placement
 optimize_mirroring
