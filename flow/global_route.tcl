@@ -13,9 +13,9 @@ set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.0
 
 # GLOBAL ROUTE
-# With the transmit and receive halves apart, three rip-up passes left 116 of overflow, most of it on short
-# horizontal stretches under a module 1 elastic buffer column in the south band (run G4), where more passes detour.
-set congestion_iterations 30
+# With the transmit and receive halves apart, three rip-up passes leave 116 of overflow, most of it on M4 and M6
+# over a module 1 elastic buffer column in the south band, and thirty passes leave the same (runs G4, G5).
+set congestion_iterations 3
 global_route \
     -congestion_iterations $congestion_iterations \
     -congestion_report_file $build/global_route_congestion.rpt \
