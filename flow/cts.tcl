@@ -32,10 +32,9 @@ puts "macro clock pins taken off the tree: [llength $macro_clock_pins]"
 
 # TRUNKS
 # core_clk and host_clk cross the whole strip. Each gets a trunk of its own: registers are split by x into
-# groups of equal width, each group hangs on a tap buffer at its centre, and the taps are joined under trunk
-# buffers at the centre of their children, four and then two at a time, up to a buffer at the pin. Every tap
-# then has the same number of buffers above it, and the wire differences are levelled after the tree. The
-# tree builder works below the taps only.
+# groups of equal size, each group hangs on a tap buffer at its centre, and the taps are joined in pairs by
+# buffers at their midpoints up to one root, so that every tap sees the same wire and the same number of
+# buffers. The tree builder then works below the taps only.
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 set head_buffer BUFx4_ASAP7_75t_SL
 set max_trunk_edge 70
@@ -120,6 +119,16 @@ proc join_child {net x y child prefix} {
     $input connect $net
 }
 
+# A tap buffer stands halfway between its trunk buffer and the centre of its registers, where the tree builder
+# puts its first buffer, so that the tap splits that wire instead of adding a level.
+proc halfway {child x y} {
+    global dbu
+    lassign $child child_x child_y input
+    lassign [clear_spot [expr {($child_x + $x) / 2}] [expr {($child_y + $y) / 2}]] child_x child_y
+    [$input getInst] setLocation [expr {round($child_x * $dbu)}] [expr {round($child_y * $dbu)}]
+    return [list {*}[location [$input getInst]] $input]
+}
+
 # Nodes are joined in x order, fanout of them at a time (two above the listed levels), under a buffer at
 # their centre.
 proc build_trunk {prefix nodes fanouts} {
@@ -148,6 +157,9 @@ proc build_trunk {prefix nodes fanouts} {
             [$buffer findITerm Y] connect $net
             lassign [location $buffer] x y
             foreach child $children {
+                if {$level == 1} {
+                    set child [halfway $child $x $y]
+                }
                 join_child $net $x $y $child $prefix
             }
             lappend parents [list $x $y [$buffer findITerm A]]
@@ -164,7 +176,6 @@ proc build_trunk {prefix nodes fanouts} {
 set heads {}
 set head_of_pin {}
 set tap_nets {}
-set tap_buffers {}
 
 proc add_head {clock input net pins} {
     global heads head_of_pin
@@ -176,7 +187,7 @@ proc add_head {clock input net pins} {
 }
 
 proc build_clock {port taps fanouts} {
-    global block trunk_buffer head_buffer tap_nets tap_buffers
+    global block trunk_buffer head_buffer tap_nets
     set port_net [[$block findBTerm $port] getNet]
     set sinks {}
     set gates {}
@@ -192,19 +203,14 @@ proc build_clock {port taps fanouts} {
         }
     }
     set sinks [lsort -real -index 0 $sinks]
-    set x0 [lindex $sinks 0 0]
-    set width [expr {([lindex $sinks end 0] - $x0) / $taps + 1e-6}]
-    set groups [lrepeat $taps {}]
-    foreach sink $sinks {
-        lset groups [expr {min($taps - 1, int(([lindex $sink 0] - $x0) / $width))}] end+1 $sink
-    }
-    set groups [lsearch -all -inline -not -exact $groups {}]
-    set taps [llength $groups]
+    set group_size [expr {double([llength $sinks]) / $taps}]
 
     # Each gate keeps its own instance at the tap where it has the most registers.
+    set groups {}
     set gate_home {}
     for {set tap 0} {$tap < $taps} {incr tap} {
-        set group [lindex $groups $tap]
+        set group [lrange $sinks [expr {round($tap * $group_size)}] [expr {round(($tap + 1) * $group_size) - 1}]]
+        lappend groups $group
         foreach gate $gates {
             set count [llength [lsearch -all -index 3 -exact $group $gate]]
             if {![dict exists $gate_home $gate] || $count > [lindex [dict get $gate_home $gate] 1]} {
@@ -219,7 +225,6 @@ proc build_clock {port taps fanouts} {
         set pins [lmap sink $group {lindex $sink 2}]
         lassign [centre_of $pins] x y
         set buffer [place_cell $trunk_buffer ${port}_tap$tap $x $y]
-        lappend tap_buffers $buffer
         set net [clock_net ${port}_tap$tap]
         [$buffer findITerm Y] connect $net
         lappend nodes [list {*}[location $buffer] [$buffer findITerm A]]
@@ -298,8 +303,6 @@ dict for {port trunk} $clock_taps {
 # CLOCK TREES
 # Below the taps only. The receive and APB clocks keep the tree builder's own trees from their pins.
 # Clock wires are estimated on M5, where the trunks run, instead of the platform's average.
-# The net list goes over as one plain string of the names as the database holds them, since the gate nets'
-# names carry escapes that a Tcl list would wrap in braces.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
     -clk_nets [join [list {*}[lmap net $tap_nets {$net getName}] rx_clk0 rx_clk1 apb_clk] " "] \
@@ -308,18 +311,6 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -apply_ndr none
 repair_clock_nets
-
-# TAP PLACEMENT
-# The tree builder moves each tap buffer onto the first buffer of its subtree, which leaves up to 100 um of wire
-# from the trunk to the far taps and broke the clock slew limit there. Each tap goes back halfway between its
-# trunk buffer and its loads, so that it splits that wire.
-foreach buffer $tap_buffers {
-    set parent [driver_of [[$buffer findITerm A] getNet]]
-    lassign [location [$parent getInst]] parent_x parent_y
-    lassign [centre_of [loads_of [[$buffer findITerm Y] getNet]]] load_x load_y
-    lassign [clear_spot [expr {($parent_x + $load_x) / 2}] [expr {($parent_y + $load_y) / 2}]] x y
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-}
 
 # PROPAGATED CLOCKS
 # Port budgets count from the mean arrival at the port registers, which exists only once the tree is built.
