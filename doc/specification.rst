@@ -707,12 +707,14 @@ Clocking
      - at most 350 ps, about 250 ps planned
      - at most 30 ps within each lane's 16 capture flops, 80 ps across a module
    * - ``core_clk``
-     - from the centre channel over the whole strip; each macro clock pin gets a buffer of its own after CTS, fed
-       from the level above the nearest register's leaf buffer
+     - trunk built by script from the south centre pin over the whole strip, eight taps, the tree builder below
+       each tap; each macro clock pin gets a buffer of its own after the tree, fed from the level above the
+       nearest register's leaf buffer
      - at most 350 ps
      - at most 80 ps
    * - ``host_clk``
-     - from the centre of the north edge over the north rows
+     - trunk built by script from the pin in the middle of the host pins, eight taps, a clone of each clock gate
+       and a buffer for the free registers at every tap
      - at most 350 ps
      - at most 80 ps
    * - ``apb_clk``
@@ -720,12 +722,20 @@ Clocking
      - not limited
      - not limited
 
-The trees are built by TritonCTS from LVT buffers (BUFx12 at the root, BUFx4 to BUFx12 below), with clock wires
-estimated on M5. The tree builder would give the macros a tree of their own, clocked well ahead of their registers,
-so their clock pins are taken off before the tree is built and hung on it afterwards. The host packer's registers sit
-behind seven clock gates, whose branches the builder balances against the free registers. The project's clock
-script measures insertion at every register and macro clock pin of each clock, and spread over each lane's capture
-flops, at the slow and fast corners (``make targets``).
+The tree builder alone gave core_clk nine to ten buffer levels over the 505 um strip and put host_clk's seven clock
+gates beside the pin, each with a tree over most of the strip, deeper than the free registers' tree (run T4). The
+trunks are therefore built by script. The registers of each clock are split by x into eight groups of equal count,
+each group hangs on a tap buffer (BUFx16f, SLVT) at its centre, and the taps are joined in pairs by buffers at their
+midpoints up to one root at the pin, with repeaters on edges longer than 70 um. On host_clk every tap drives one
+clone of each clock gate that has registers in its group and a buffer for the free registers, so gated and free
+registers sit at the same depth. The tree builder then works below the taps only, and each subtree head is levelled
+against the latest head of its clock with delay buffers. Clock wires are estimated on M5. The forwarded clocks and
+``apb_clk`` are built by the tree builder from their pins.
+
+The tree builder would give the macros a tree of their own, clocked well ahead of their registers, so their clock
+pins are taken off before the tree is built and hung on it afterwards. The project's clock script measures insertion
+at every register and macro clock pin of each clock, and spread over each lane's capture flops, at the slow and
+fast corners (``make targets``).
 
 The receive data are captured on the falling edge of the forwarded clock. The data at the pins are stable from
 0.4 ns after a rising edge to 0.1 ns after the next, so the centre of the eye lies 0.75 ns after the edge. A falling
