@@ -22,14 +22,16 @@ The stage now builds a trunk for each of the two clocks by script, and runs the 
 (``clock_tree_synthesis -clk_nets``). Everything is found by query: the clock port, the registers on it, and the
 clock gates on it with their registers.
 
-- The registers are split by x into eight groups of equal width. Each group gets a tap buffer (BUFx16f, SLVT) at
-  its centre. Taps are joined four at a time under a trunk buffer, and those two under one buffer at their
-  centre, which the root buffer at the pin drives. A trunk edge longer than 70 um gets repeaters.
+- The registers are split by x into eight groups of equal count (T8, and the committed stage) or of equal width
+  (T10). Each group gets a tap buffer (BUFx16f, SLVT) at its centre. T8 joins the taps in pairs by buffers at
+  their midpoints up to one root at the pin; T10 joins them four at a time under a trunk buffer and those two
+  under one buffer at their centre. A trunk edge longer than 70 um gets repeaters.
 - On host_clk each tap drives one clone of each clock gate that has registers in its group, and a BUFx4 for the
   free registers. Every gate keeps its own instance at the tap where it has the most registers. Gated and free
   registers then sit at the same depth, and each clone drives only the registers of its own group.
-- The tree builder moves each tap buffer onto the first buffer of its subtree, so the tap is moved back halfway
-  towards its trunk buffer after the tree. That splits up to 100 um of wire that broke the clock slew limit.
+- The tree builder moves each tap buffer onto the first buffer of its subtree. T8 places each tap halfway between
+  its trunk buffer and the centre of its registers beforehand; T10 moves it back halfway towards its trunk buffer
+  after the tree, which split up to 100 um of wire that broke the clock slew limit.
 - The tree builder does not balance listed nets against each other. Each subtree head is levelled against the
   latest head of its clock by mean register arrival, with BUFx2 delay buffers (SLVT, LVT or RVT by the gap)
   placed in front of it. The target stays fixed across the rounds.
@@ -65,7 +67,10 @@ run, with repeaters every 70 um, is the one committed. T9 and T10 ran on the new
 the delivery queue and the host packer stand in the east half. T9 (groups of equal count, taps moved after the
 tree) was stopped after the tree: the east group spanned x 367 to 489 um, and its subtree clocked
 ``u_tx_packer/tx_head_payload[1209]_reg`` at 355 ps. T10 splits the registers into groups of equal width, which
-brought the latest core_clk head from 340.9 ps to 320.1 ps, and is the one committed.
+brought the latest core_clk head from 340.9 ps to 320.1 ps. T10 was committed, but the closing layout had already
+been routed from T11, which is T8's script with the setup repair skipping buffer removal on the same placement (see
+the routing record), so the stage was set back to that script. T10's equal-width groups and tap placement are the
+next step for the trees.
 
 Figures at the slow and fast corners are from the project's clock script with placement parasitics (``insertion``,
 ``skew``), which estimates clock wire at the platform's 51 ohm/um. Slew is at TT, from the stage's M5 estimate,
