@@ -299,9 +299,120 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      - 16,962
      - 53.67%
      - Sign-off run SO1
+   * - P10
+     - global placement on the data-flow floorplan, previous netlist; repair stopped
+     - -279.6 before repair
+     - -22,044
+     - not run
+     - not run
+     - not run
+     -
+     -
+     - Floorplan from the data flow
+   * - P11
+     - detailed placement on the data-flow floorplan
+     - -39.4
+     - -2,623
+     - not run
+     - not run
+     - not run
+     - 15,968
+     - 51.2%
+     - Floorplan from the data flow
+   * - P12
+     - global placement with a fence for the flit builder (rejected)
+     -
+     -
+     - not run
+     - not run
+     - not run
+     -
+     -
+     - Floorplan from the data flow
+   * - T7
+     - clock trunks, stopped after the tree
+     -
+     -
+     - not run
+     -
+     - not run
+     -
+     -
+     - Clock trunks
+   * - T8
+     - clock trunks and repair on P7's floorplan
+     - +9.5
+     - 0
+     - +0.1
+     -
+     - not run
+     - 17,163
+     - 53.6%
+     - Clock trunks
+   * - T9
+     - clock trunks on P11, stopped after the tree
+     -
+     -
+     - not run
+     -
+     - not run
+     -
+     -
+     - Clock trunks
+   * - T10
+     - clock trunks of equal-width groups and repair on P11 (not used)
+     - +8.6
+     - 0
+     - -13.1
+     -
+     - not run
+     - 17,062
+     - 53.4%
+     - Clock trunks
+   * - T11
+     - T8's trunks and repair on P11, then shift-mode hold repair
+     - +9.0
+     - 0
+     - -8.5
+     -
+     - not run
+     -
+     -
+     - Routing the data-flow floorplan
+   * - G4
+     - global route, 3 rip-up passes
+     - -84.5
+     - -2,636
+     - -27.8
+     - 116
+     - not run
+     -
+     -
+     - Routing the data-flow floorplan
+   * - G5
+     - global route, 30 rip-up passes
+     - -84.5
+     - -2,636
+     - -27.8
+     - 116
+     - not run
+     -
+     -
+     - Routing the data-flow floorplan
+   * - G6
+     - global route, 3 rip-up passes again, the input of D3
+     - -92.6
+     - -3,863
+     - -28.7
+     - 116
+     - not run
+     -
+     -
+     - Routing the data-flow floorplan
 
 Records: ``trial-synthesis.rst``, ``placement-p1-p2.rst``, ``placement-p3.rst``, ``placement-p4.rst``,
 ``function-f1.rst``, ``model-m1.rst``, ``clock-tree-t1-t3.rst`` (P5, T1 to T4), ``global-route-g1.rst`` (G1, P6 to
-P9), ``route-g2-d1.rst`` (G2, G3, D1, D2), ``signoff-so1.rst`` (SO1). The picture ``place.png`` is placement P7, and ``layout.png`` the routed layout of D2.
+P9), ``route-g2-d1.rst`` (G2, G3, D1, D2), ``signoff-so1.rst`` (SO1), ``placement-p10-p11.rst`` (P10 to P12),
+``clock-tree-t7.rst`` (T7 to T10), ``route-g4-d3.rst`` (T11, G4 to G6, D3), ``views-v1.rst`` (V1). The picture ``place.png`` is placement P7, and ``layout.png`` the routed layout of D2.
 ``signoff.csv`` holds the main figures of SO1, written by ``signoff run --record`` through
 ``make signoff SIGNOFF_ARGS=--record``.

@@ -1,0 +1,71 @@
+Routing the data-flow floorplan (T11, G4 to G6, D3)
+===================================================
+
+The closing layout is built from placement P11 (transmit and receive halves apart, worst cut 65.3%), with the
+clock trunks of T8 and a setup repair that skips buffer removal.
+
+Clock trees (T11)
+-----------------
+
+T11 is the clock-tree stage of commit 5614779 on P11: T8's trunk script, unchanged but for
+``-skip_buffer_removal`` on the two setup repairs. Without that flag the resizer stood still for more than ten
+minutes on its first endpoint, the encoder's CRC register, as placement had done in P10::
+
+   Iter | ... |   WNS   | ... | Viol Endpts | Worst
+     0* | ... | -51.067 | ... |          84 | u_replay_ctrl/builder/encoder/crc_q...
+
+With it, setup reached +9.0 ps and hold -8.5 ps with placement parasitics. The shift-mode hold repair that follows
+the tree found 514 endpoints under hold in shift, worst -182.3 ps at the fast corner, and inserted 1,144 buffers,
+which left +3.5 ps. T10, run ahead of it on the same
+placement with groups of equal width and the taps moved after the tree, is in the clock-tree record; it was not
+used, since routing had already started from T11.
+
+Global route (G4 to G6)
+-----------------------
+
+.. code-block:: text
+
+   Layer  Resource   Demand   Usage (%)  Max H / Max V / Total Overflow
+   M2       970730   407848     42.01%       2 /  0 /  10
+   M4      1496213   565103     37.77%       2 /  0 /  55
+   M6      1233190   418542     33.94%       4 /  0 /  45
+   Total   7961888  2252209     28.29%       8 /  4 / 116
+
+Three rip-up passes (G4) left 116 of overflow against 3,928 on the previous floorplan (G3). Of the 89 congested
+GCells in the report, 73 lie at x 340 to 360 um, y 0 to 20 um, over and beside the second module 1 elastic buffer
+column (x 341 to 350 um), where that buffer's read data and the syndrome nets of the FEC decoder run east and west
+on M4 and M6 over the macro. Thirty passes (G5) left exactly the same 116 in the same place, so the stage went back
+to three (G6) and the bound on the overflow that detailed routing may start from is 150, not 0. Setup with
+global-route parasitics was -84.5 ps in G4 and G5 and -92.6 ps in G6 (TNS -3,863 ps), hold -27.8 and -28.7 ps. G4
+and G6 ran the same inputs on the same ten threads and still differ by 8 ps, so this stage does not repeat exactly.
+Global routing took under three minutes.
+
+Detailed route (D3)
+-------------------
+
+Detailed routing ran on 14 threads, with at most 20 iterations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations, D3
+     - violations, D1 (previous floorplan)
+   * - 0
+     - 41,083
+     - 54,803
+   * - 1
+     - 11,638
+     - 23,192
+   * - 2
+     - 9,850
+     - 23,355
+   * - 3
+     - 1,803
+     - 14,619
+   * - 4
+     - 923
+     - 13,933
+   * - 5
+     - 683
+     - 13,396
