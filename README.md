@@ -2,127 +2,143 @@
 
 Savaiite-FRT is the flit adapter between one UCIe die-to-die link and the chiplet fabric of a memory-expansion
 chiplet: FEC, CRC-64 and go-back-N replay for 256-byte flits over two x16 modules, with a 512-bit datapath at
-1.0 GHz. It is one flat block, `frt`, in ASAP7, taken from SystemVerilog to layout with our own Yosys and
-OpenROAD Tcl flow driven by make.
+1.0 GHz. It is one flat block, `frt`, in ASAP7, taken from SystemVerilog to GDS with our own Yosys and OpenROAD Tcl
+flow driven by make.
 
-![routed layout](runs/layout.png)
+![placed layout, cells coloured by unit](runs/place.png)
 
-The picture is the routed layout of run D2, the one that this commit builds with `make signoff`: replay macros at
-both ends, elastic-buffer macros in the south band and delivery-queue macros along the north edge, under the M7
-supply straps.
+The picture is placement P11, from which the closing layout is being routed, with cells coloured by unit.
+Transmit units stand in the west half (TX packer orange, replay controller with the flit builder red, `tx_merge` magenta) and receive units in the east half (FEC
+decoder green, CRC check olive, host packer purple, delivery queue blue). Macros are grey: replay pairs at both ends,
+elastic buffers over their lanes in the south band, delivery queue pairs along the north edge of the east half.
 
-**Status: not signed off.** The full design is synthesised, scan-stitched, placed, clock-tree built, routed (runs G3
-and D2) and streamed to GDS, and `make signoff` has run to its verdict in both modes (run SO1: SIGNOFF FAIL, with 21
-checks passed and rtl, routing, drc, lvs, slack, clocks and electrical failed). The layout is not clean. Global
-routing leaves 3,928 of overflow at the TX datapath, where the flit builder's CRC and syndrome trees and the TX
-packer cross the strip, and detailed routing leaves 13,933 violations there after five iterations. Setup misses by
-219 ps and hold by 107 ps on the extracted layout. Every miss of SO1 now stands in `signoff/pending`, written after
-the run, so SO1's verdict is FAIL rather than OPEN. RTL freeze is declared (see below).
+**Status: not signed off.** The last sign-off run is SO1 (SIGNOFF FAIL, on the routed layout of D2 from the
+first full pass). Since then the floorplan follows the data flow, the clock trees of core_clk and host_clk are
+built as trunks, the link reset comes up in the Murphi model and the loop bench at every loop up to the 63 slots
+that the replay window allows, and the ECO stage runs by default. The closing layout of these changes (P11, T11,
+G6, D3) was still in detailed routing at this commit, 480 violations after nine iterations against 13,396 for the first pass, so no sign-off run has judged it.
+Every open item stands in `signoff/pending` with its best figure and cause. Release 1.0 is not made.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV | setup -219.1 ps (miss) on the routed, extracted layout, at the flit encoder's CRC registers | D2 |
-| hold at SS and FF | no violation | -107.4 ps at FF (miss); no repair after the tree | D2 |
-| throughput, TX | at most 4.0 core cycles per flit | 4.00 | F1 |
-| throughput, RX | at most 4.0 core cycles per flit | 4.00 | F1 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV | setup -219.1 ps on the routed, extracted layout of the first pass (miss); -92.6 ps with global-route parasitics on the closing layout, before the ECO | SO1, G6 |
+| hold at SS and FF | no violation | -107.4 ps at FF (miss); -28.7 ps with global-route parasitics on the closing layout, before the ECO | SO1, G6 |
+| throughput, TX and RX | at most 4.0 core cycles per flit | 4.00 and 4.00, each over 1,100 flits | bench run `workload` |
 | ACK/NAK and replay latency | at most 10 core cycles | 10 by construction; RTL assertion and bench check at a fixed offset | F1 |
-| cells | about 50,000 in the plan; at most 100,000 planned cells by the sign-off limits | 97,753 at synthesis, 114,434 routed, without fill | SO1 |
-| standard-cell area | | 16,962.0 um2 without fill and decap, with 253.3 um2 of taps on top | SO1 |
-| macro area | | 9,737.7 um2 (20 macros) | SO1 |
-| SLVT share | at most 25% of cells | 20.9% | SO1 |
-| outline | 5:1 | die 507.6 x 101.52 um (5.000:1), core 505.44 x 99.36 um | SO1 |
-| utilisation | 53% on the final layout | 53.67% | SO1 |
-| routing | M1 to M7, no violation | M2 to M7; 13,933 detailed-routing violations left (miss) | D2 |
-| static IR drop | at most 3% per rail | VDD 1.49%, VSS 1.47% (estimate: macro power from the specification) | SO1 |
-| core_clk insertion, skew | 350 ps, 80 ps | 386.1 ps (miss), 57.8 ps at SS | SO1 |
-| host_clk insertion, skew | 350 ps, 80 ps | 480.0 ps (miss), 191.9 ps (miss) at SS | SO1 |
-| forwarded clocks | 350 ps insertion; 30 ps per lane, 80 ps per module | 179.3 ps; worst lane 20.3 ps; 31.1 ps, at SS | SO1 |
-| per-lane interface slack | met at SS and FF | 32 of 32 lanes met, receive and transmit, and within 30 ps of spread, at SS and FF | SO1 |
-| coverage | 90% of lines and branches | passes in SO1; 99.3% of lines and 98.1% of branches in F1 | SO1, F1 |
-| mutants | 85% of 30, 70% of 20 in control | 100% (30 of 30), 95% (19 of 20) | F3 |
+| cells | about 50,000 in the plan; at most 100,000 planned cells by the sign-off limits | 98,629 at synthesis, 111,173 placed (taps and ties included) | P11 |
+| standard-cell area | | 15,968.1 um2 placed; 16,962.0 um2 routed in the first pass | P11, SO1 |
+| macro area | | 9,737.7 um2 (20 macros) | P11 |
+| SLVT share | at most 25% of cells | 18.7% placed; 20.9% routed in the first pass | P11, SO1 |
+| outline | 5:1, die at most 52,174 um2 | die 507.6 x 101.52 um (5.000:1, 51,532 um2), core 505.44 x 99.36 um | P11 |
+| utilisation | 53% on the final layout | 51.2% placed; 53.67% routed in the first pass | P11, SO1 |
+| routing | M1 to M7, no violation | M2 to M7; 480 violations after nine iterations, still routing (miss); global route overflow 116 | D3, G6 |
+| static IR drop | at most 3% per rail | VDD 1.49%, VSS 1.47% in the first pass (estimate: macro power from the specification) | SO1 |
+| core_clk insertion, skew | 350 ps, 80 ps | 386.1 ps (miss), 57.8 ps in the first pass; the scripted trunk not yet measured on a routed layout | SO1 |
+| host_clk insertion, skew | 350 ps, 80 ps | 480.0 ps (miss), 191.9 ps (miss) in the first pass; 327.2 ps, 76.8 ps for the trunk of T10 with placement parasitics | SO1, T10 |
+| forwarded clocks | 350 ps insertion; 30 ps per lane, 80 ps per module | 179.3 ps, worst lane 20.3 ps, module 31.1 ps in the first pass; on the new placement rx_clk1 read 38.0 ps in lane 0 and 88.7 ps over its module with placement parasitics (miss) | SO1, T10 |
+| per-lane interface slack | met at SS and FF | 32 of 32 lanes met at SS and FF in the first pass | SO1, V1 |
+| coverage | 90% of lines and branches | 99.31% of lines, 98.47% of branches with the failing `stopclock` run left out; not judged with it in | bench at 81d8446 |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 with `stopclock` left out; not judged with it in | bench at 81d8446 |
+| bench time | 40 s for all runs | 24.8 s | bench at 81d8446 |
 
-Runs are recorded in [runs/](runs/runs.rst). The figures of SO1 come from `make signoff` on this commit
-(`make -j4 signoff ECO=0 SIGNOFF_ARGS=--record`), with the project's target scripts on parasitics extracted from the
-routed layout. Figures that rest on the macros' typical-only timing views are estimates.
+Runs are recorded in [runs/](runs/runs.rst). Figures that rest on the macros' typical-only timing views are
+estimates.
+
+## What is closed and what is open
+
+Closed since the first full pass, each with its run:
+
+- The floorplan follows the data flow: transmit units and the protocol pins in the west half, receive units, the
+  delivery queue and the host pins in the east half. The worst cut fell from 82.3% to 65.3% of its horizontal
+  tracks and the centre line from about 2,300 nets to 1,000 (P7, P11); global routing overflow fell from 3,928 to 116
+  (G3, G6), and detailed routing from 13,396 violations after six iterations to 480 after nine (D1, D3).
+- core_clk and host_clk are built as scripted trunks with the tree builder below the taps, and host_clk's clock gates
+  are cloned per tap (T8, T10, T11).
+- The link reset uses request and answer flits. The Murphi message model passes (9,967,480 states) and fails on each
+  rule taken out; the loop bench passes at loops of 8, 32 and 63 slots with the three cases that livelocked the old
+  rules; the bench run `linkreset` passes.
+- In shift mode the resets are held inactive, which removes the apb_rst_n to apb_pready miss at its cause, and a
+  shift-mode hold repair after the tree covers the crossings (T11).
+- The ECO stage repairs slew, hold and setup in the functional mode and hold in shift, on the extracted routed
+  layout, and retries the route on DRT-1231; it is on by default but has not yet run on a routed database.
+- The TX packer's arrays are packed, so the `rtl` check can pair its registers; the RTL checks wait for two edges in
+  reset; the bench runs take 24.8 s.
+- Hand-off views stand alone and are checked against the block's own port timing (V1); the integration notes and
+  the per-lane report exist (`doc/integration.rst`, `doc/lane_report.rst`, from V1 on the first pass's layout).
+
+Open: everything in `signoff/pending` and the items below.
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `frt` |
-| `tb/` | self-checking top-level testbench with a far-die model; `tb/models/` holds the macro models |
+| `tb/` | self-checking top-level testbench with a far-die model, and a loop bench of two far-die models; `tb/models/` holds the macro models |
 | `model/` | Python reference model of the codecs, its vector generator and self-checks; Murphi models of the link rules |
-| `tests/cases/` | vectors generated by `model/gen_vectors.py`, and the bad-input case of the floorplan check |
+| `tests/cases/` | vectors generated by `model/gen_vectors.py`, and the bad-input cases of the project's checks |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | one Tcl script per stage, with its settings in `flow/config.tcl` |
-| `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, design review |
-| `runs/` | run table, run records and the layout picture |
+| `flow/` | one Tcl script per stage, with its settings in `flow/config.tcl`, and the hand-off view scripts |
+| `checks/` | the project's own sign-off scripts (scan shift, four-state, clock and lane targets) |
+| `signoff/` | sign-off configuration, the locked limits and the list of open items |
+| `doc/` | specification, interface, design review, integration notes, per-lane report |
+| `runs/` | run table, run records and the layout pictures |
 
 ## Using it
 
 Tools: Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, Python 3, KLayout's Python module, and the ASAP7
-platform under `$FLOW_HOME/platforms/asap7`. The project needs the `signoff` command, which is its sign-off.
+platform under `$FLOW_HOME/platforms/asap7`. The project needs the installed `signoff` command, which is its
+sign-off: only its verdict SIGNOFF PASS counts as signed off.
 
-- `make place`, `make cts`, `make global_route`, `make detail_route` and `make finish` run the flow stage by stage
-  into `build/frt/` (synthesis, floorplan, power grid, scan, placement, clock trees, routing, fill). A stage reruns
-  only when the content of its inputs changes. The global route stage fails when its overflow exceeds
-  `GRT_MAX_OVERFLOW`, which should be 0 and is 5,000 until the TX datapath's cut is fixed. `make eco` is the ECO
-  stage on the routed database (extracted parasitics, hold and setup repair, routing of the changed nets); it is
-  off in `make finish` unless `ECO=1`, since it has not yet run on a routed database.
-- `make gds` streams `build/frt/final/frt.gds`, and `make views` writes the hand-off views (abstract LEF, netlists,
-  SPEF, a timing model per corner, the SDC of both modes) into `build/frt/views/`.
+- `make place`, `make cts`, `make global_route`, `make detail_route`, `make eco` and `make finish` run the flow stage
+  by stage into `build/frt/` (synthesis, floorplan, power grid, scan, global and detailed placement, clock trees,
+  shift-mode hold repair, global and detailed routing, the ECO, fill). A stage reruns only when the content of its
+  inputs changes. Global and detailed placement write a cut count (`global_place_cuts.rpt`, `place_cuts.rpt`).
+  The ECO stage repairs slew, hold and setup on the extracted routed layout in the functional mode and hold in
+  shift, and routes the changes; `ECO=0` finishes the routed database without it.
+- `make gds` streams `build/frt/final/frt.gds`. `make views` writes the hand-off views (abstract LEF, netlists, SPEF
+  and a Liberty model for each corner, stand-alone SDC for each mode and corner) into `build/frt/views/`, and
+  `make views_check` compares the models' port timing with the block's own.
 - `make signoff` builds to GDS, runs `signoff run signoff/frt.toml` and the project's own scripts side by side, each
-  into `build/signoff/steps/`: the scan shift
-  simulation through every chain (`make scan_shift`), the four-state simulation with no unknown control output after
-  reset (`make xcheck`, `make xcheck_gates`), and the targets that the command does not measure (`make targets`:
-  clock insertion and skew, forwarded-clock spread, SLVT share, utilisation, outline, and the per-lane report at the
-  slow and fast corners). Each script has a `*_bad_input` target that shows it failing on a planted fault.
+  into `build/signoff/steps/`: the scan shift simulation through every chain (`make scan_shift`), the four-state
+  simulation with no unknown control output after reset (`make xcheck`, `make xcheck_gates`), the targets that the
+  command does not measure (`make targets`: clock insertion and skew, forwarded-clock spread, SLVT share,
+  utilisation, outline, and the per-lane report at the slow and fast corners) and the views check. Each script has a
+  `*_bad_input` target that shows it failing on a planted fault. `make lane_document LANE_RUN=NAME` writes the
+  per-lane hand-off report.
 - `make check` holds the placed design to the floorplan and scan targets; `make check_bad_input` shows that the
   check fails on planted misses.
-- `make model` runs the Murphi models (needs Debian's `rumur`); it is not part of CI.
-- The test command is `make ci` (`.ci/run`). It runs the reference-model checks,
-  `signoff run signoff/frt.toml --only lock,design,bench,mutants,coverage`, the unknown-output simulation and its bad
-  input, the flow through placement with both floorplan checks, and `signoff run --early` on the placed database.
-  It takes about 50 minutes on 8 threads, well above the 20 minutes aimed at, because synthesis and placement of the
-  full design take most of it.
-
-## RTL freeze
-
-The RTL is frozen from this commit, the first that takes the design through detailed routing. A later RTL change
-needs a reason from a report, a review or a failing test, named in its commit. One is already known: the TX
-packer's assembly and carry dwords are to be declared as packed arrays, since synthesis widens the unpacked arrays
-into memories whose register names the sign-off `rtl` check pairs with the wrong elements.
+- `make model` runs the Murphi models (needs Debian's `rumur`) and `make loop` the loop bench; neither is part of CI.
+- The test command is `make ci` (`.ci/run`). It runs, side by side on pinned threads, the reference-model checks,
+  `signoff run signoff/frt.toml --only lock,design,bench,mutants,coverage`, the four-state simulation and its bad
+  input, the flow through global placement, `signoff run --early` on the global placement, and the floorplan check,
+  which legalises the global placement in memory, with its bad input. It took 40 min 52 s on 4 threads on a shared
+  machine before the check's legalisation was added, against the 20 minutes aimed at; synthesis and timing-driven
+  global placement take most of it.
 
 ## Open items
 
-Every miss of SO1 stands in `signoff/pending`, the sign-off command's under its own keys and the project's target
-scripts under keys without a colon.
+Every miss of the last sign-off run and every figure not yet measured on the closing layout stands in
+`signoff/pending`, the sign-off command's under its own keys and the project's target scripts under keys without a
+colon.
 
-- The cut through the TX datapath at x 175 to 200 um carries more nets than horizontal tracks. Global routing
-  leaves 3,928 of overflow there after three rip-up passes (thirty passes left 1,977 but cost 440 ps of setup), and
-  `GRT_MAX_OVERFLOW` is raised to 5,000 so that detailed routing can start. Detailed routing stops after five
-  iterations with 13,933 violations, most of them shorts and end-of-line keep-outs on M2, M4 and M6 in that column.
-  DRC and LVS fail there (157 shorts, VDD to VSS among them).
-- Setup misses by 219 ps at the encoder's CRC registers, hold by 107 ps at the host packer's scan inputs, and 429
-  pins exceed the 320 ps slew limit. No repair has run since the tree: repair during global routing made no
-  progress, and the ECO stage has not yet run on a routed database.
-- In shift mode, `apb_rst_n` reaches `apb_pready` 1.2 ns late, and hold misses by 214 ps into a synchroniser.
-- The clock trees miss insertion at the slow corner (core_clk 386.1 ps, host_clk 480.0 ps) and host_clk skew
-  (191.9 ps). Cloned host clock gates (run T6) gained 33 ps only. The forwarded clocks are built by the tree
-  builder, not as the hand-built trunks of the plan; they meet their insertion and spread limits.
-- The sign-off `rtl` check pairs 96 registers of the TX packer with the wrong RTL elements (see RTL freeze).
-- The hand-off SDC files are the committed constraints, which source the sign-off command's `sdc.tcl` for the mean
-  clock arrival at port registers.
-- One control mutant survives (an elastic buffer slot freed up to three cycles early), which no input within the
-  specification can show; the bench adds checks that caught the other four of the last draw.
-- With some Verilator seeds and random reset values, two RTL assertions (in the flit builder and the replay buffer)
-  fire at 1 ns, before reset has acted.
-- The bench runs take about 39 s together against the 40 s that the sign-off command asks for.
+
+- The closing layout has not finished detailed routing, so no sign-off run, target script or view has judged the
+  new floorplan, the trunks or the ECO stage on a routed database.
+- Global routing leaves 116 of overflow over the second module 1 elastic buffer column (x 341 to 350 um), and
+  detailed routing may start from at most 150. The review of the revised floorplan proposes moving delivery queue
+  pair 2 and 3 out of x 305 to 355 um, where the worst cut (65.3%) lies.
+- Detailed routing slows to about 10% fewer violations an iteration after the fourth (923, 683, 590, 538, 480), at
+  5 to 11 minutes each.
+- The bench run `stopclock` fails: a core reset with `rx_clk1` alone stopped leaves the two modules paired on
+  different flits. The fix in `rx_align` is known from a scratch run and waits for the next RTL change.
+- The CRC path of the flit encoder limits setup: the payload select fans out over the TX packer's head registers
+  (P10, P11).
+- Two mutants survive without a new test: an elastic buffer slot freed before its beat 3 is read, which only the
+  failing `stopclock` case could show, and a reset value of the lone-flit counter in `rx_align`, which no input
+  within the specification reaches, by reasoning rather than proof.
+- The cycle-8 replay decision still spans the strip (about 800 um, 18 ps of slack on D2).
+- Global routing does not repeat exactly at a fixed thread count (G4 and G6 differ by 8 ps).
 - The design is about twice the planned cell count; the two packers hold most of the excess.
-- A core reset with a receive clock stopped is not in the top-level testbench.
-- The link rules livelock for a round trip of about 12 slots or more with a loss of about 30 slots; the
-  specification states a round trip below 8 slots.
 - The macros are streamed as their LEF outlines and pins, since the platform has no layout for them.
