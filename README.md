@@ -113,9 +113,9 @@ sign-off: only its verdict SIGNOFF PASS counts as signed off.
 - The test command is `make ci` (`.ci/run`). It runs, side by side on pinned threads, the reference-model checks,
   `signoff run signoff/frt.toml --only lock,design,bench,mutants,coverage`, the four-state simulation and its bad
   input, the flow through global placement, `signoff run --early` on the global placement, and the floorplan check,
-  which legalises the global placement in memory, with its bad input. It took 40 min 52 s on 4 threads on a shared
-  machine before the check's legalisation was added, against the 20 minutes aimed at; synthesis and timing-driven
-  global placement take most of it.
+  which legalises the global placement in memory, with its bad input. The last local run of `.ci/run` from a clean clone with
+  an empty HOME passed its 9 steps in 33 min 12 s on 4 threads, beside a detailed-routing run on the same machine,
+  against the 20 minutes aimed at; synthesis and timing-driven global placement take 28 minutes of it.
 
 ## Open items
 
