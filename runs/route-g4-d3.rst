@@ -14,7 +14,29 @@ minutes on its first endpoint, the encoder's CRC register, as placement had done
    Iter | ... |   WNS   | ... | Viol Endpts | Worst
      0* | ... | -51.067 | ... |          84 | u_replay_ctrl/builder/encoder/crc_q...
 
-With it, setup reached +9.0 ps and hold -8.5 ps with placement parasitics. The shift-mode hold repair that follows
+With it, setup reached +9.0 ps and hold -8.5 ps with placement parasitics. The project's target scripts on the
+tree's database, with placement parasitics and clock wire on M5, read at SS (FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion (ps)
+     - skew or spread (ps)
+   * - core_clk
+     - 376.2 (257.2), over 350 at SS, latest at the delivery queue's write side
+     - 75.0 (51.0)
+   * - host_clk
+     - 264.9 (164.2)
+     - 58.7 (32.5)
+   * - rx_clk0
+     - 153.0 (100.1)
+     - worst lane 12.3 (8.3), module 15.1 (13.3)
+   * - rx_clk1
+     - 190.2 (124.8)
+     - worst lane 38.4 (24.5) in lane 0, over 30 at SS; module 58.3 (42.1)
+
+SLVT was 22.9% of the cells and utilisation 53.50% after the tree and its repairs. The shift-mode hold repair that follows
 the tree found 514 endpoints under hold in shift, worst -182.3 ps at the fast corner, and inserted 1,144 buffers,
 which left +3.5 ps. T10, run ahead of it on the same
 placement with groups of equal width and the taps moved after the tree, is in the clock-tree record; it was not

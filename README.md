@@ -35,9 +35,9 @@ Every open item stands in `signoff/pending` with its best figure and cause. Rele
 | utilisation | 53% on the final layout | 51.2% placed; 53.67% routed in the first pass | P11, SO1 |
 | routing | M1 to M7, no violation | M2 to M7; 480 violations after nine iterations, still routing (miss); global route overflow 116 | D3, G6 |
 | static IR drop | at most 3% per rail | VDD 1.49%, VSS 1.47% in the first pass (estimate: macro power from the specification) | SO1 |
-| core_clk insertion, skew | 350 ps, 80 ps | 386.1 ps (miss), 57.8 ps in the first pass; the scripted trunk not yet measured on a routed layout | SO1 |
-| host_clk insertion, skew | 350 ps, 80 ps | 480.0 ps (miss), 191.9 ps (miss) in the first pass; 327.2 ps, 76.8 ps for the trunk of T10 with placement parasitics | SO1, T10 |
-| forwarded clocks | 350 ps insertion; 30 ps per lane, 80 ps per module | 179.3 ps, worst lane 20.3 ps, module 31.1 ps in the first pass; on the new placement rx_clk1 read 38.0 ps in lane 0 and 88.7 ps over its module with placement parasitics (miss) | SO1, T10 |
+| core_clk insertion, skew | 350 ps, 80 ps | 386.1 ps (miss), 57.8 ps in the first pass; 376.2 ps (miss), 75.0 ps for the closing trunk with placement parasitics | SO1, T11 |
+| host_clk insertion, skew | 350 ps, 80 ps | 480.0 ps (miss), 191.9 ps (miss) in the first pass; 264.9 ps, 58.7 ps for the closing trunk with placement parasitics | SO1, T11 |
+| forwarded clocks | 350 ps insertion; 30 ps per lane, 80 ps per module | 179.3 ps, worst lane 20.3 ps, module 31.1 ps in the first pass; on the closing placement rx_clk1 reads 190.2 ps, 38.4 ps in lane 0 (miss) and 58.3 ps over its module with placement parasitics | SO1, T11 |
 | per-lane interface slack | met at SS and FF | 32 of 32 lanes met at SS and FF in the first pass | SO1, V1 |
 | coverage | 90% of lines and branches | 99.31% of lines, 98.47% of branches with the failing `stopclock` run left out; not judged with it in | bench at 81d8446 |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 with `stopclock` left out; not judged with it in | bench at 81d8446 |
