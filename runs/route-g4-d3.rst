@@ -1,5 +1,5 @@
-Routing the data-flow floorplan (T11, G4 to G6, D3)
-===================================================
+Routing the data-flow floorplan (T11, G4 to G6, D3, D4)
+=======================================================
 
 The closing layout is built from placement P11 (transmit and receive halves apart, worst cut 65.3%), with the
 clock trunks of T8 and a setup repair that skips buffer removal.
@@ -62,10 +62,10 @@ global-route parasitics was -84.5 ps in G4 and G5 and -92.6 ps in G6 (TNS -3,863
 and G6 ran the same inputs on the same ten threads and still differ by 8 ps, so this stage does not repeat exactly.
 Global routing took under three minutes.
 
-Detailed route (D3)
--------------------
+Detailed route (D3, D4)
+-----------------------
 
-Detailed routing ran on 14 threads, with at most 20 iterations.
+D3 ran on 14 threads with at most 20 iterations.
 
 .. list-table::
    :header-rows: 1
@@ -91,3 +91,30 @@ Detailed routing ran on 14 threads, with at most 20 iterations.
    * - 5
      - 683
      - 13,396
+   * - 6
+     - 590
+     -
+   * - 7
+     - 538
+     -
+   * - 8
+     - 480
+     -
+   * - 9
+     - 418
+     -
+   * - 10
+     - 291
+     -
+   * - 11
+     - 235
+     -
+
+The first iterations took 17 and 20 minutes, the third to eighth 3 to 11 minutes each. From the ninth on, the
+violations left sat in few regions, so the router ran on one or two threads (iteration 11: 35 minutes of CPU in 23
+minutes) and an iteration took 10 to 40 minutes. At iteration 11 the 538 violations of iteration 7 had become 235
+(shorts, end-of-line keep-outs and metal spacing on M2 to M6), and nine more iterations at that pace would have
+taken about three hours. D3 was stopped in its twelfth iteration, and the stage now stops after eight (D4), from
+which the ECO stage's own route goes on.
+
+Not run here: DRC, LVS and the sign-off command on this layout; the ECO stage.
