@@ -112,7 +112,7 @@ D3 ran on 14 threads with at most 20 iterations.
 
 The first iterations took 17 and 20 minutes, the third to eighth 3 to 11 minutes each. From the ninth on, the
 violations left sat in few regions, so the router ran on one or two threads (iteration 11: 35 minutes of CPU in 23
-minutes) and an iteration took 10 to 40 minutes. At iteration 11 the 538 violations of iteration 7 had become 235
+minutes) and an iteration took 10 to 23 minutes. At iteration 11 the 538 violations of iteration 7 had become 235
 (shorts, end-of-line keep-outs and metal spacing on M2 to M6), and nine more iterations at that pace would have
 taken about three hours. D3 was stopped in its twelfth iteration, and the stage now stops after eight (D4), from
 which the ECO stage's own route goes on.
