@@ -117,4 +117,25 @@ minutes) and an iteration took 10 to 23 minutes. At iteration 11 the 538 violati
 taken about three hours. D3 was stopped in its twelfth iteration, and the stage now stops after eight (D4), from
 which the ECO stage's own route goes on.
 
-Not run here: DRC, LVS and the sign-off command on this layout; the ECO stage.
+D4 is the same route with eight iterations, on the same inputs and 14 threads. It did not repeat D3 exactly:
+
+.. code-block:: text
+
+   iteration   0       1       2      3      4      5     6     7
+   D3       41,083  11,638  9,850  1,803    923    683   590   538
+   D4       42,665  12,923 11,908  2,349  1,372  1,041   855   663
+
+D4 took 90 minutes and left 663 violations, most of them end-of-line keep-outs, shorts and metal spacing on M2 to M6,
+and cut spacing on V3 to V6::
+
+   Viol/Layer     M2   V2   M3   V3   M4   V4   M5   V5   M6   V6
+   CutSpcTbl       0    0    0   26    0   13    0    9    0    2
+   EOL            16    0   15    0   15    0    4    0    7    0
+   Metal Spacing  21    0   40    0   11    0    4    0    6    0
+   Short          72   12   54    0   34    0   15    0   34    0
+   eolKeepOut     66    0   58    0   78    0   24    0   27    0
+
+The closing layout was finished from D4 without the ECO (``make finish ECO=0``), for its picture.
+
+Not run here: DRC, LVS and the sign-off command on this layout; the ECO stage; a routed figure of timing, clocks or
+slew.

@@ -419,6 +419,16 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      -
      -
      - Routing the data-flow floorplan
+   * - D4
+     - detailed route, 8 iterations
+     -
+     -
+     -
+     - 116
+     - 663
+     -
+     -
+     - Routing the data-flow floorplan
 
 Records: ``trial-synthesis.rst``, ``placement-p1-p2.rst``, ``placement-p3.rst``, ``placement-p4.rst``,
 ``function-f1.rst``, ``model-m1.rst``, ``clock-tree-t1-t3.rst`` (P5, T1 to T4), ``global-route-g1.rst`` (G1, P6 to

@@ -16,7 +16,7 @@ elastic buffers over their lanes in the south band, delivery queue pairs along t
 first full pass). Since then the floorplan follows the data flow, the clock trees of core_clk and host_clk are
 built as trunks, the link reset comes up in the Murphi model and the loop bench at every loop up to the 63 slots
 that the replay window allows, and the ECO stage runs by default. The closing layout of these changes (P11, T11,
-G6, D3) was still in detailed routing at this commit, 480 violations after nine iterations against 13,396 for the first pass, so no sign-off run has judged it.
+G6, D3) was routed in eight detailed-routing iterations to 663 violations (run D4), against 13,396 after six in the first pass, and no sign-off run has judged it.
 Every open item stands in `signoff/pending` with its best figure and cause. Release 1.0 is not made.
 
 ## Targets and measured results
@@ -33,7 +33,7 @@ Every open item stands in `signoff/pending` with its best figure and cause. Rele
 | SLVT share | at most 25% of cells | 18.7% placed; 20.9% routed in the first pass | P11, SO1 |
 | outline | 5:1, die at most 52,174 um2 | die 507.6 x 101.52 um (5.000:1, 51,532 um2), core 505.44 x 99.36 um | P11 |
 | utilisation | 53% on the final layout | 51.2% placed; 53.67% routed in the first pass | P11, SO1 |
-| routing | M1 to M7, no violation | M2 to M7; 480 violations after nine iterations, still routing (miss); global route overflow 116 | D3, G6 |
+| routing | M1 to M7, no violation | M2 to M7; 663 violations after eight iterations (miss); global route overflow 116 | D4, G6 |
 | static IR drop | at most 3% per rail | VDD 1.49%, VSS 1.47% in the first pass (estimate: macro power from the specification) | SO1 |
 | core_clk insertion, skew | 350 ps, 80 ps | 386.1 ps (miss), 57.8 ps in the first pass; 376.2 ps (miss), 75.0 ps for the closing trunk with placement parasitics | SO1, T11 |
 | host_clk insertion, skew | 350 ps, 80 ps | 480.0 ps (miss), 191.9 ps (miss) in the first pass; 264.9 ps, 58.7 ps for the closing trunk with placement parasitics | SO1, T11 |
@@ -53,7 +53,7 @@ Closed since the first full pass, each with its run:
 - The floorplan follows the data flow: transmit units and the protocol pins in the west half, receive units, the
   delivery queue and the host pins in the east half. The worst cut fell from 82.3% to 65.3% of its horizontal
   tracks and the centre line from about 2,300 nets to 1,000 (P7, P11); global routing overflow fell from 3,928 to 116
-  (G3, G6), and detailed routing from 13,396 violations after six iterations to 480 after nine (D1, D3).
+  (G3, G6), and detailed routing from 13,396 violations after six iterations to 663 after eight (D1, D4).
 - core_clk and host_clk are built as scripted trunks with the tree builder below the taps, and host_clk's clock gates
   are cloned per tap (T8, T10, T11).
 - The link reset uses request and answer flits. The Murphi message model passes (9,967,480 states) and fails on each
@@ -124,13 +124,13 @@ Every miss of the last sign-off run and every figure not yet measured on the clo
 colon.
 
 
-- The closing layout has not finished detailed routing, so no sign-off run, target script or view has judged the
-  new floorplan, the trunks or the ECO stage on a routed database.
+- The closing layout stops at 663 detailed-routing violations (D4), and no sign-off run, routed target script or
+  view has judged the new floorplan, the trunks or the ECO stage on a routed database.
 - Global routing leaves 116 of overflow over the second module 1 elastic buffer column (x 341 to 350 um), and
   detailed routing may start from at most 150. The review of the revised floorplan proposes moving delivery queue
   pair 2 and 3 out of x 305 to 355 um, where the worst cut (65.3%) lies.
-- Detailed routing slows to about 10% fewer violations an iteration after the fourth (923, 683, 590, 538, 480), at
-  5 to 11 minutes each.
+- Detailed routing slows to about 10% fewer violations an iteration after the fifth, and from the ninth on runs on
+  one or two threads at 10 to 23 minutes an iteration (D3: 538, 480, 418, 291, 235).
 - The bench run `stopclock` fails: a core reset with `rx_clk1` alone stopped leaves the two modules paired on
   different flits. The fix in `rx_align` is known from a scratch run and waits for the next RTL change.
 - The CRC path of the flit encoder limits setup: the payload select fans out over the TX packer's head registers
