@@ -16,7 +16,7 @@ elastic buffers over their lanes in the south band, delivery queue pairs along t
 first full pass). Since then the floorplan follows the data flow, the clock trees of core_clk and host_clk are
 built as trunks, the link reset comes up in the Murphi model and the loop bench at every loop up to the 63 slots
 that the replay window allows, and the ECO stage runs by default. The closing layout of these changes (P11, T11,
-G6, D3) was routed in eight detailed-routing iterations to 663 violations (run D4), against 13,396 after six in the first pass, and no sign-off run has judged it.
+G6, D4) was routed in eight detailed-routing iterations to 663 violations (run D4), against 13,396 after six in the first pass, and no sign-off run has judged it.
 Every open item stands in `signoff/pending` with its best figure and cause. Release 1.0 is not made.
 
 ## Targets and measured results
