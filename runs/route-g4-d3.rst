@@ -135,7 +135,9 @@ and cut spacing on V3 to V6::
    Short          72   12   54    0   34    0   15    0   34    0
    eolKeepOut     66    0   58    0   78    0   24    0   27    0
 
-The closing layout was finished from D4 without the ECO (``make finish ECO=0``), for its picture.
+The closing layout was finished from D4 without the ECO (``make finish ECO=0``). On its extracted parasitics the
+finishing stage reports setup -182.5 ps (TNS -7,731 ps) at the slow corner and hold -25.7 ps at the fast corner,
+against -92.6 and -28.7 ps with global-route parasitics (G6).
 
-Not run here: DRC, LVS and the sign-off command on this layout; the ECO stage; a routed figure of timing, clocks or
+Not run here: DRC, LVS and the sign-off command on this layout; the ECO stage; routed figures of the clocks and of
 slew.

@@ -420,10 +420,10 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      -
      - Routing the data-flow floorplan
    * - D4
-     - detailed route, 8 iterations
-     -
-     -
-     -
+     - detailed route, 8 iterations, finished without the ECO
+     - -182.5
+     - -7,731
+     - -25.7
      - 116
      - 663
      -
@@ -433,6 +433,7 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
 Records: ``trial-synthesis.rst``, ``placement-p1-p2.rst``, ``placement-p3.rst``, ``placement-p4.rst``,
 ``function-f1.rst``, ``model-m1.rst``, ``clock-tree-t1-t3.rst`` (P5, T1 to T4), ``global-route-g1.rst`` (G1, P6 to
 P9), ``route-g2-d1.rst`` (G2, G3, D1, D2), ``signoff-so1.rst`` (SO1), ``placement-p10-p11.rst`` (P10 to P12),
-``clock-tree-t7.rst`` (T7 to T10), ``route-g4-d3.rst`` (T11, G4 to G6, D3, D4), ``views-v1.rst`` (V1). The picture ``place.png`` is placement P11 with cells coloured by unit, and ``layout.png`` the routed layout of D2.
+``clock-tree-t7.rst`` (T7 to T10), ``route-g4-d3.rst`` (T11, G4 to G6, D3, D4), ``views-v1.rst`` (V1). The pictures ``place.png`` and ``layout.png`` are placement P11 and the routed layout of D4, with cells coloured by
+unit.
 ``signoff.csv`` holds the main figures of SO1, written by ``signoff run --record`` through
 ``make signoff SIGNOFF_ARGS=--record``.

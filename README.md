@@ -5,9 +5,9 @@ chiplet: FEC, CRC-64 and go-back-N replay for 256-byte flits over two x16 module
 1.0 GHz. It is one flat block, `frt`, in ASAP7, taken from SystemVerilog to GDS with our own Yosys and OpenROAD Tcl
 flow driven by make.
 
-![placed layout, cells coloured by unit](runs/place.png)
+![routed layout, cells coloured by unit](runs/layout.png)
 
-The picture is placement P11, from which the closing layout is being routed, with cells coloured by unit.
+The picture is the closing layout, routed in run D4 and finished without the ECO, with cells coloured by unit.
 Transmit units stand in the west half (TX packer orange, replay controller with the flit builder red, `tx_merge` magenta) and receive units in the east half (FEC
 decoder green, CRC check olive, host packer purple, delivery queue blue). Macros are grey: replay pairs at both ends,
 elastic buffers over their lanes in the south band, delivery queue pairs along the north edge of the east half.
@@ -23,8 +23,8 @@ Every open item stands in `signoff/pending` with its best figure and cause. Rele
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV | setup -219.1 ps on the routed, extracted layout of the first pass (miss); -92.6 ps with global-route parasitics on the closing layout, before the ECO | SO1, G6 |
-| hold at SS and FF | no violation | -107.4 ps at FF (miss); -28.7 ps with global-route parasitics on the closing layout, before the ECO | SO1, G6 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV | setup -219.1 ps on the routed, extracted layout of the first pass (miss); -182.5 ps (TNS -7,731 ps) on the extracted closing layout before any ECO (miss) | SO1, D4 |
+| hold at SS and FF | no violation | -107.4 ps at FF (miss); -25.7 ps on the extracted closing layout before any ECO (miss) | SO1, D4 |
 | throughput, TX and RX | at most 4.0 core cycles per flit | 4.00 and 4.00, each over 1,100 flits | bench run `workload` |
 | ACK/NAK and replay latency | at most 10 core cycles | 10 by construction; RTL assertion and bench check at a fixed offset | F1 |
 | cells | about 50,000 in the plan; at most 100,000 planned cells by the sign-off limits | 98,629 at synthesis, 111,173 placed (taps and ties included) | P11 |
