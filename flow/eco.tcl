@@ -52,11 +52,28 @@ if {$hold_slack >= 0 && ($mode eq "shift" || ($setup_slack >= 0 && !$electrical)
 # REPAIR
 # Slew and capacitance come first, from the extracted wires. Hold is repaired with the test controls free, so that the shift paths into scan inputs are seen too, and setup
 # in the functional mode. The resizer works on the extracted parasitics, without the incremental global router,
-# which stopped with GRT-0703 on this design. Every cell that the repair adds or legalisation moves loses its
-# wires, and a new global route gives guides to those nets for the detailed router.
-set locations {}
-foreach inst [$block getInsts] {
-    dict set locations [$inst getName] [$inst getLocation]
+# which stopped with GRT-0703 on this design. A new global route gives guides to the nets that lose their
+# wires, for the detailed router.
+# A net keeps its wires only if its pins are the same pins of the same cells at the same places. Resizing
+# changes the pin shapes, pin swaps and clones move loads between nets, and legalisation moves cells, so a net
+# whose signature changed loses its wires. A change of threshold voltage alone keeps the cell's layout.
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        regsub {_(R|L|SL)$} [[$inst getMaster] getName] {} footprint
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/$footprint/[$inst getLocation]/[$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [join [lsort $pins] " "]
+}
+set signatures [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set signatures [$net getName] [net_signature $net]
+    }
 }
 if {$mode eq "shift"} {
     repair_timing -hold -hold_margin 2
@@ -72,24 +89,21 @@ detailed_placement
 check_placement -verbose
 
 set touched 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $locations $name] && [dict get $locations $name] eq [$inst getLocation]} {
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
         continue
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr touched
-        }
+    set name [$net getName]
+    if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr touched
     }
 }
-puts "wires taken off $touched nets of new or moved cells"
+puts "wires taken off $touched nets whose pins changed, moved or were resized"
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.0
