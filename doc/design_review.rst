@@ -220,6 +220,8 @@ reset. Row R30 comes from the new bench run ``stopclock``.
        ``rx_align`` discards one only every third slot start, and after the restart the modules are paired up to 16
        flits apart. Answer flits are all alike, so the block goes up mispaired and takes no flit after them.
      - high
-     - Open: ``rx_align`` to discard at every slot start while one buffer stays alone (a scratch run brought the
-       link up), after the closing layout, which is built from the frozen RTL.
-     - bench run ``stopclock`` (fails, listed in the pending list)
+     - ``rx_align`` discards at every slot start while one buffer stays alone. That alone still failed: a discard
+       took the partner of the flit that module 1 published just after the slot start, and the block went up one
+       flit apart. So ``rx_aligned`` falls at every discard and rises at a slot start with both buffers empty, and an
+       answer flit takes the link up only while it is set. A change after the freeze, with this run as its reason.
+     - bench run ``stopclock``, 20 seeds, which fails on every seed with the frozen RTL

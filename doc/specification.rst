@@ -411,7 +411,12 @@ of the two resets ends, and one gap period later when a module pair must be real
 
 An elastic buffer makes a flit visible to the read side only when all four of its beats are written. A beat 0 that
 arrives before beat 3 of the flit under way drops that partial flit. When one buffer has held a whole flit for two
-slots while the other held none, ``rx_align`` discards that flit. A flit whose two halves were cut by a reset on
+slots while the other held none, ``rx_align`` discards that flit, and it discards one more at every slot start while
+that buffer stays alone, so that a buffer whose partner's clock has stopped drains as fast as it fills. A discard can
+take the partner of a flit that the other buffer publishes just after the slot start, which leaves the modules
+paired one flit apart. ``rx_align`` therefore clears ``rx_aligned`` at every discard and sets it at a slot start that
+finds both buffers empty, as in the answer state's empty slots, and the request and answer states go up on an answer
+flit only while it is set. NOP and payload flits need no such guard, since a wrong pairing fails their CRC. A flit whose two halves were cut by a reset on
 different beats is therefore drained during the empty slots of the answer state, and the modules are paired again from
 the first flit after them. The skew between the modules is well under one slot, so a flit of normal traffic never
 waits alone that long.
@@ -785,6 +790,10 @@ Changes after the freeze:
    * - The checks in the flit builder, the replay buffer and the replay controller start after two edges in reset.
      - With random reset values (``+verilator+rand+reset+2``) they fired at 1 ns, before reset had acted, on 6 of
        12 seeds.
+   * - ``rx_align`` discards at every slot start while one buffer stays alone, and ``rx_aligned`` gates the answer
+       flit that takes the link up.
+     - The bench run ``stopclock`` failed on every seed: with ``rx_clk1`` alone stopped during a core reset the
+       modules were paired one to 16 flits apart after the restart, and the block went up on answer flits.
 
 Verification
 ------------
@@ -835,7 +844,8 @@ the link-reset rules. A loop bench connects two far-die models through delay lin
      - configuration defaults reach the core, reads complete, ``LINK_RESET`` exact
    * - core reset with both receive clocks stopped, and with ``rx_clk1`` alone stopped
      - ``stopclock``
-     - link up after the clocks restart, data in order; the case with ``rx_clk1`` alone fails (see below)
+     - link up after the clocks restart, data in order, errors counted only for flits sent before the first empty
+       slot after the restart; 20 seeds pass
    * - link reset by the far end in traffic and during a replay
      - ``linkreset``
      - the block answers, four empty slots every 64, up on the far end's first flit
@@ -853,12 +863,11 @@ the link-reset rules. A loop bench connects two far-die models through delay lin
      - ``make loop``
      - link up and data in order with no gap or duplicate after every fault
 
-One case fails. With ``rx_clk1`` alone stopped during a core reset, module 0 keeps receiving, and ``rx_align``
-discards a lone flit only at every third slot start while one arrives in every slot, so elastic buffer 0 fills.
-When the clock restarts the two modules are paired up to 16 flits apart. Answer flits are all alike and pass FEC and
-CRC in any pairing, so the block goes up and then takes none of the far die's NOP and payload flits. A scratch change
-that keeps ``rx_align`` discarding at every slot start while one buffer stays alone brought the link up. It is not in
-the RTL, because the closing layout is built from the frozen RTL, and it stands as an open item.
+The case with ``rx_clk1`` alone stopped failed on the frozen RTL: ``rx_align`` discarded a lone flit only at every
+third slot start while one arrived in every slot, so elastic buffer 0 filled, the modules were paired up to 16 flits
+apart after the restart, and the block went up on answer flits, which are all alike and pass FEC and CRC in any
+pairing. The change after the freeze (see the change table) discards at every slot start while one buffer stays
+alone, and takes the link up on an answer flit only while the pairing is trusted (``rx_aligned``).
 
 Model checking
 --------------

@@ -181,6 +181,7 @@ module frt #(
   // RECEIVE ALIGNMENT
   logic [511:0] rx_beat;
   logic         rx_flit;
+  logic         rx_aligned;
 
   rx_align u_rx_align (
     .clk         (core_clk),
@@ -194,7 +195,8 @@ module frt #(
     .flit_drop0  (flit_drop0),
     .flit_drop1  (flit_drop1),
     .rx_beat     (rx_beat),
-    .rx_flit     (rx_flit)
+    .rx_flit     (rx_flit),
+    .rx_aligned  (rx_aligned)
   );
 
   // FEC AND CRC
@@ -274,6 +276,7 @@ module frt #(
     .rst                (core_rst),
     .slot_phase         (slot_phase),
     .rx_flit            (rx_flit),
+    .rx_aligned         (rx_aligned),
     .fec_beat           (fec_beat),
     .fec_flit           (fec_flit),
     .fec_corrected      (fec_corrected),

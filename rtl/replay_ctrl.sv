@@ -6,6 +6,7 @@ module replay_ctrl (
 
   // receive path
   input  logic          rx_flit,
+  input  logic          rx_aligned,     // the two modules are paired, so an answer flit may take the link up
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [511:0]  fec_beat,       // only the header bits are read
   /* verilator lint_on UNUSEDSIGNAL */
@@ -313,10 +314,11 @@ module replay_ctrl (
                    & ((link_state == LINK_UP) | ((link_state == LINK_REQUEST) & listening)
                       | ((link_state == LINK_ANSWER) & (ident_held != answered)));
     answer_ready <= flit_held & ~uncorrectable_held & (type_held == FLIT_ANSWER) & (ident_held == identifier)
-                  & (((link_state == LINK_REQUEST) & listening) | (link_state == LINK_ANSWER));
+                  & rx_aligned & (((link_state == LINK_REQUEST) & listening) | (link_state == LINK_ANSWER));
     first_ready <= flit_held & ~uncorrectable_held & ~type_held[1] & (link_state == LINK_ANSWER);
     request_listening_ready <= flit_held & ~uncorrectable_held & (link_state == LINK_REQUEST) & listening
-                             & ((type_held == FLIT_REQUEST) | ((type_held == FLIT_ANSWER) & (ident_held == identifier)));
+                             & ((type_held == FLIT_REQUEST) | ((type_held == FLIT_ANSWER) & (ident_held == identifier)
+                                                                & rx_aligned));
     ahead_ready <= ~sequence_offset[9] & (sequence_offset != 10'd0);
     behind_ready <= sequence_offset[9];
     ack_ready <= ack_valid;

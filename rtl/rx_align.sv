@@ -11,10 +11,13 @@ module rx_align (
   output logic         flit_drop0,
   output logic         flit_drop1,
   output logic [511:0] rx_beat,
-  output logic         rx_flit
+  output logic         rx_flit,
+  output logic         rx_aligned
 );
 
-  // A flit seen alone at this many slot starts in a row is discarded at the last.
+  // A flit seen alone at this many slot starts in a row is discarded at the last, and while that buffer stays
+  // alone one flit is discarded at every slot start after it, so that a buffer whose partner's clock has
+  // stopped drains as fast as it fills.
   localparam logic [1:0] LONE_LIMIT = 2'd3;
 
   // SLOT START
@@ -32,16 +35,25 @@ module rx_align (
   assign flit_drop0 = slot_start && alone0 && lone_count0 == LONE_LIMIT - 2'd1;
   assign flit_drop1 = slot_start && alone1 && lone_count1 == LONE_LIMIT - 2'd1;
 
+  // A discard can take the partner of a flit that the other buffer publishes just after the slot start, which
+  // leaves the modules paired one flit apart. The pairing is trusted again only once a slot start finds both
+  // buffers empty, as in the empty slots of the answer state, and the link goes up on an answer flit only then.
   always_ff @(posedge clk) begin
     if (rst) begin
       lone_count0 <= 2'd0;
       lone_count1 <= 2'd0;
       read_in_slot <= 1'b0;
       rx_flit <= 1'b0;
+      rx_aligned <= 1'b0;
     end else begin
       if (slot_start) begin
-        lone_count0 <= (alone0 && !flit_drop0) ? lone_count0 + 2'd1 : 2'd0;
-        lone_count1 <= (alone1 && !flit_drop1) ? lone_count1 + 2'd1 : 2'd0;
+        if (flit_drop0 || flit_drop1) begin
+          rx_aligned <= 1'b0;
+        end else if (!flit_ready0 && !flit_ready1) begin
+          rx_aligned <= 1'b1;
+        end
+        lone_count0 <= !alone0 ? 2'd0 : flit_drop0 ? lone_count0 : lone_count0 + 2'd1;
+        lone_count1 <= !alone1 ? 2'd0 : flit_drop1 ? lone_count1 : lone_count1 + 2'd1;
         read_in_slot <= flit_read;
       end
       if (slot_phase == 2'd0) begin

@@ -1333,6 +1333,11 @@ module frt_tb;
     far.receive_off = 0;
     #(3.0 * rx_period);
     far.lanes_down = 0;
+    // A module whose clock restarts in mid-flit, or a pair that a discard left one flit apart, decodes every flit
+    // as garbage until the next empty slots realign it, so those flits may count as errors. So may the one flit
+    // sent while the lanes were down (three beats), which module 0 can take whole.
+    far.misframe_possible = 1;
+    far.stray_flits++;
     wait_up("after a core reset with a receive clock stopped");
   endtask
 
