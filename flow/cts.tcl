@@ -71,9 +71,11 @@ proc place_cell {master name x y} {
     return $inst
 }
 
+# A net named like a cell clashes in SPEF, whose readers take the node core_clk_tap5:10 for a pin of the cell
+# core_clk_tap5 and drop it (STA-1652 on the routed D4 layout), so the nets carry a suffix.
 proc clock_net {name} {
     global block
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     return $net
 }
