@@ -23,9 +23,35 @@ global_route \
     -verbose
 global_connect
 
-# REPORTS
-# Repair waits for the routed layout: the resizer made no progress in 20 minutes here, with each edit routed again.
+# REPAIR
+# Repair on global-route parasitics, so that detailed routing starts near timing. On the routed layout the resizer
+# has no parasitics for the nets it changes, and each change costs a detailed route (runs E1, E2). The test
+# controls are freed for slew, since their case analysis hides the clock gates' scan-enable nets, which extracted
+# at up to 600 ps (D4). The margin covers wires that come out longer than their global routes.
 set_wire_rc -clock -layer M5
+estimate_parasitics -global_routing
+utl::teeFileBegin $build/global_route_before_repair.rpt
+puts "worst setup slack, slow corner; worst hold slack, fast corner"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -violators
+utl::teeFileEnd
+
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 30 -cap_margin 20
+read_constraints
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin 2 -allow_setup_violations
+global_route -start_incremental -allow_congestion
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion
+global_connect
+
+# REPORTS
 estimate_parasitics -global_routing
 require_constrained $build/global_route_check_setup.rpt
 utl::teeFileBegin $build/global_route.rpt
