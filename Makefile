@@ -41,7 +41,7 @@ ECO_INPUTS := $(BUILD_DIR)/7_route.odb flow/eco.tcl $(FLOW_COMMON)
 # the routed database as it is.
 ECO ?= 1
 FINISH_SOURCE := $(if $(filter 1,$(ECO)),$(BUILD_DIR)/8_eco.odb,$(BUILD_DIR)/7_route.odb)
-FINISH_INPUTS := $(FINISH_SOURCE) flow/finish.tcl $(FLOW_COMMON)
+FINISH_INPUTS := $(FINISH_SOURCE) flow/finish.tcl flow/check_names.tcl $(FLOW_COMMON)
 IMAGE_INPUTS := $(BUILD_DIR)/4_place.odb flow/unit_map.tcl flow/unit_image.py
 
 define content_hash

@@ -14,6 +14,8 @@ foreach vt {R L SL} {
 filler_placement $fillers
 global_connect
 check_placement -verbose
+source $flow_dir/check_names.tcl
+check_names $block
 
 # FINAL VIEWS
 # The database and DEF are written before extraction, which drops the router's patches.
