@@ -25,7 +25,9 @@ all: place check image
 
 # STAGE INPUTS
 # A stage reruns when the content of its inputs changes, never for a date alone: each .hash file is
-# rewritten only when the checksum of its inputs differs, and the stage result depends on it.
+# rewritten only when the checksum of its inputs differs, and the stage result depends on it. The sign-off steps
+# run make side by side in one folder, so each writes its checksum to a file of its own first (SO2 lost the views
+# check to two steps sharing one).
 SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl
 FLOORPLAN_INPUTS := $(BUILD_DIR)/synth.v flow/floorplan.tcl $(FLOW_COMMON)
 PDN_INPUTS := $(BUILD_DIR)/1_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
@@ -46,8 +48,8 @@ IMAGE_INPUTS := $(BUILD_DIR)/4_place.odb flow/unit_map.tcl flow/unit_image.py
 
 define content_hash
 	@mkdir -p $(@D)
-	@sha256sum $(1) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+	@new=$@.new.$$$$; sha256sum $(1) | sha256sum > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F) changed"; fi
 endef
 
 # Synthesis reads only the top, the file list and the include folders of the design file, so its bench entry
@@ -55,8 +57,8 @@ endef
 $(BUILD_DIR)/synth.hash: $(SYNTH_INPUTS) $(DESIGN_JSON) FORCE
 	@mkdir -p $(@D)
 	@{ $(PYTHON) -c 'import json,sys; d=json.load(open(sys.argv[1])); print(d["top"], d["files"], d["inc"])' $(DESIGN_JSON); \
-	    sha256sum $(SYNTH_INPUTS); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+	    sha256sum $(SYNTH_INPUTS); } | sha256sum > $@.new.$$$$; \
+	    if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "$(@F) changed"; fi
 $(BUILD_DIR)/floorplan.hash: $(FLOORPLAN_INPUTS) FORCE
 	$(call content_hash,$(FLOORPLAN_INPUTS))
 $(BUILD_DIR)/pdn.hash: $(PDN_INPUTS) FORCE
