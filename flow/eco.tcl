@@ -85,10 +85,19 @@ if {$mode eq "shift"} {
     read_constraints
     repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 }
+
+# GUIDES FOR THE CHANGED NETS
+# Only the changed nets get new guides, from the incremental global router, which hears of a net when one of its
+# pins is connected again. A full global route gave every net new guides, and the detailed router then routed
+# all of them again over their old wires (two million violations at 30% of its first pass, run E1).
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.0
+global_route -start_incremental -allow_congestion
 detailed_placement
 check_placement -verbose
 
-set touched 0
+set changed {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
@@ -97,17 +106,24 @@ foreach net [$block getNets] {
     if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
         continue
     }
+    lappend changed $net
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $build/eco_${mode}_congestion.rpt
+
+set touched 0
+foreach net $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr touched
     }
 }
-puts "wires taken off $touched nets whose pins changed, moved or were resized"
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.0
-global_route -congestion_iterations 3 -allow_congestion -congestion_report_file $build/eco_${mode}_congestion.rpt
+puts "wires taken off $touched of [llength $changed] nets whose pins changed, moved or were resized"
 
 # DETAILED ROUTE OF THE CHANGED NETS
 # On a routed database the router can stop with DRT-1231 on a pin of an untouched net that has no access

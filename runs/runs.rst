@@ -429,11 +429,103 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      -
      -
      - Routing the data-flow floorplan
+   * - E1
+     - ECO on D4: repair, then detailed route stopped (broken wires, then a full global route)
+     - -50.7 (estimate)
+     - -580
+     - +2.0
+     -
+     - 2,051,638 at 30% of the first pass
+     -
+     -
+     - ECO and repair at global route
+   * - E2
+     - ECO on D4 with incremental guides, stopped at 10% of the first pass for memory
+     - -50.7 (estimate)
+     - -580
+     - +2.0
+     -
+     -
+     -
+     -
+     - ECO and repair at global route
+   * - SO2
+     - make signoff on D4 (ECO=0)
+     - -182.5
+     - -7,731
+     - -25.7
+     - 116
+     - 669 (routing check)
+     - 16,901
+     -
+     - Sign-off run SO2
+   * - P13
+     - placement of the rebuilt layout (receive alignment change, commit f3e93e1)
+     - -22.5
+     - -2,184
+     -
+     -
+     -
+     - 16,027
+     - 51.3%
+     - ECO and repair at global route
+   * - T12
+     - clock trees of the rebuilt layout
+     - -1.0
+     - -1.0
+     - -20.4
+     -
+     -
+     -
+     - 53%
+     - ECO and repair at global route
+   * - G7
+     - global route of the rebuilt layout, no repair
+     - -76.9
+     - -2,992
+     - -33.8
+     - 81
+     -
+     -
+     -
+     - ECO and repair at global route
+   * - G8
+     - G7 with repair on global-route parasitics (scratch run)
+     - -12.5
+     - -21.4
+     - -7.5
+     -
+     -
+     -
+     - 54%
+     - ECO and repair at global route
+   * - G9
+     - the global-route stage with that repair (commit 3e2240c), detailed route D5 started from it
+     - -25.7
+     - -79.0
+     - -7.5
+     - 81 before repair
+     -
+     -
+     -
+     - ECO and repair at global route
+   * - MP1
+     - scratch probe of the elastic buffers' write count (12 bench runs, 20 stopclock seeds, +-244 ppm, rx_clk1
+       stopped 8 us), peak 6 of 16; a stopped core clock fills the buffer and shows the surviving mutant
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - README, open items
 
 Records: ``trial-synthesis.rst``, ``placement-p1-p2.rst``, ``placement-p3.rst``, ``placement-p4.rst``,
 ``function-f1.rst``, ``model-m1.rst``, ``clock-tree-t1-t3.rst`` (P5, T1 to T4), ``global-route-g1.rst`` (G1, P6 to
 P9), ``route-g2-d1.rst`` (G2, G3, D1, D2), ``signoff-so1.rst`` (SO1), ``placement-p10-p11.rst`` (P10 to P12),
-``clock-tree-t7.rst`` (T7 to T10), ``route-g4-d3.rst`` (T11, G4 to G6, D3, D4), ``views-v1.rst`` (V1). The pictures ``place.png`` and ``layout.png`` are placement P11 and the routed layout of D4, with cells coloured by
+``clock-tree-t7.rst`` (T7 to T10), ``route-g4-d3.rst`` (T11, G4 to G6, D3, D4), ``views-v1.rst`` (V1),
+``eco-e1-e2.rst`` (E1, E2, G7 to G9), ``signoff-so2.rst`` (SO2). The pictures ``place.png`` and ``layout.png`` are placement P11 and the routed layout of D4, with cells coloured by
 unit.
-``signoff.csv`` holds the main figures of SO1, written by ``signoff run --record`` through
+``signoff.csv`` holds the main figures of SO2, written by ``signoff run --record`` through
 ``make signoff SIGNOFF_ARGS=--record``.

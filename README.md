@@ -12,36 +12,40 @@ Transmit units stand in the west half (TX packer orange, replay controller with 
 decoder green, CRC check olive, host packer purple, delivery queue blue). Macros are grey: replay pairs at both ends,
 elastic buffers over their lanes in the south band, delivery queue pairs along the north edge of the east half.
 
-**Status: not signed off.** The last sign-off run is SO1 (SIGNOFF FAIL, on the routed layout of D2 from the
-first full pass). Since then the floorplan follows the data flow, the clock trees of core_clk and host_clk are
-built as trunks, the link reset comes up in the Murphi model and the loop bench at every loop up to the 63 slots
-that the replay window allows, and the ECO stage runs by default. The closing layout of these changes (P11, T11,
-G6, D4) was routed in eight detailed-routing iterations to 663 violations (run D4), against 13,396 after six in the first pass, and no sign-off run has judged it.
-Every open item stands in `signoff/pending` with its best figure and cause. Release 1.0 is not made.
+**Status: not signed off.** The last sign-off run is SO2 (SIGNOFF FAIL), on the closing layout routed in D4 and
+finished without the ECO, at commit 8cc9c97. It judged the data-flow floorplan and the clock trunks on a routed
+layout for the first time: routing, DRC and LVS misses now lie in one patch of about 36 by 47 um beside delivery
+queue pair 2/3, setup misses by 182.5 ps and hold by 25.7 ps. Eight checks could not judge the layout, because the
+clock script had named 85 buffers like their nets, which stops Yosys on the final netlist and drops trunk
+parasitics. That is fixed in the flow and caught at finishing. Since SO2 the RTL has changed (receive alignment after
+a stopped clock), so the D4 layout no longer matches the RTL. A rebuilt layout with that change and with timing
+repair at global route (setup -25.7 ps, hold -7.5 ps on global-route parasitics, run G9) is being routed; no
+sign-off run has judged it. Every open item stands in `signoff/pending` with its best figure and cause. Release 1.0
+is not made.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV | setup -219.1 ps on the routed, extracted layout of the first pass (miss); -182.5 ps (TNS -7,731 ps) on the extracted closing layout before any ECO (miss) | SO1, D4 |
-| hold at SS and FF | no violation | -107.4 ps at FF (miss); -25.7 ps on the extracted closing layout before any ECO (miss) | SO1, D4 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV | setup -182.5 ps (TNS -7,731 ps) on the closing layout (miss); -25.7 ps on global-route parasitics of the rebuilt layout after repair | SO2, G9 |
+| hold at SS and FF | no violation | -25.7 ps at FF on the closing layout (miss); -7.5 ps on global-route parasitics of the rebuilt layout | SO2, G9 |
 | throughput, TX and RX | at most 4.0 core cycles per flit | 4.00 and 4.00, each over 1,100 flits | bench run `workload` |
 | ACK/NAK and replay latency | at most 10 core cycles | 10 by construction; RTL assertion and bench check at a fixed offset | F1 |
 | cells | about 50,000 in the plan; at most 100,000 planned cells by the sign-off limits | 98,629 at synthesis, 111,173 placed (taps and ties included) | P11 |
-| standard-cell area | | 15,968.1 um2 placed; 16,962.0 um2 routed in the first pass | P11, SO1 |
+| standard-cell area | | 15,968.1 um2 placed; 16,900.6 um2 on the closing layout | P11, SO2 |
 | macro area | | 9,737.7 um2 (20 macros) | P11 |
-| SLVT share | at most 25% of cells | 18.7% placed; 20.9% routed in the first pass | P11, SO1 |
+| SLVT share | at most 25% of cells | 22.9% on the closing layout | SO2 |
 | outline | 5:1, die at most 52,174 um2 | die 507.6 x 101.52 um (5.000:1, 51,532 um2), core 505.44 x 99.36 um | P11 |
-| utilisation | 53% on the final layout | 51.2% placed; 53.67% routed in the first pass | P11, SO1 |
-| routing | M1 to M7, no violation | M2 to M7; 663 violations after eight iterations (miss); global route overflow 116 | D4, G6 |
-| static IR drop | at most 3% per rail | VDD 1.49%, VSS 1.47% in the first pass (estimate: macro power from the specification) | SO1 |
-| core_clk insertion, skew | 350 ps, 80 ps | 386.1 ps (miss), 57.8 ps in the first pass; 376.2 ps (miss), 75.0 ps for the closing trunk with placement parasitics | SO1, T11 |
-| host_clk insertion, skew | 350 ps, 80 ps | 480.0 ps (miss), 191.9 ps (miss) in the first pass; 264.9 ps, 58.7 ps for the closing trunk with placement parasitics | SO1, T11 |
-| forwarded clocks | 350 ps insertion; 30 ps per lane, 80 ps per module | 179.3 ps, worst lane 20.3 ps, module 31.1 ps in the first pass; on the closing placement rx_clk1 reads 190.2 ps, 38.4 ps in lane 0 (miss) and 58.3 ps over its module with placement parasitics | SO1, T11 |
-| per-lane interface slack | met at SS and FF | 32 of 32 lanes met at SS and FF in the first pass | SO1, V1 |
-| coverage | 90% of lines and branches | 99.31% of lines, 98.47% of branches with the failing `stopclock` run left out; not judged with it in | bench at 81d8446 |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 with `stopclock` left out; not judged with it in | bench at 81d8446 |
-| bench time | 40 s for all runs | 24.8 s | bench at 81d8446 |
+| utilisation | 53% on the final layout | 53.50% on the closing layout | SO2 |
+| routing | M1 to M7, no violation | M2 to M7; 669 in the command's routing check, 100 LVS shorts and 97 DRC markers, all at x 324 to 360 um, y 14 to 61 um (miss); global route overflow 81 on the rebuilt layout | SO2, G7 |
+| static IR drop | at most 3% per rail | VDD 1.49%, VSS 1.47% in the first pass (estimate: macro power from the specification); SO2 could not run it | SO1, SO2 |
+| core_clk insertion, skew | 350 ps, 80 ps | 318.4 ps, 102.1 ps (miss) at SS on the closing layout, with the trunk's parasitics partly dropped | SO2 |
+| host_clk insertion, skew | 350 ps, 80 ps | 215.7 ps, 49.9 ps at SS on the closing layout, with the trunk's parasitics partly dropped | SO2 |
+| forwarded clocks | 350 ps insertion; 30 ps per lane, 80 ps per module | rx_clk0 157.4 ps, worst lane 12.1 ps, module 18.6 ps; rx_clk1 196.3 ps, 39.2 ps in lane 0 (miss), module 56.5 ps, at SS on the closing layout | SO2 |
+| per-lane interface slack | met at SS and FF | 32 of 32 lanes met at SS and FF on the closing layout | SO2 |
+| coverage | 90% of lines and branches | 99.32% of lines, 98.75% of branches | function sign-off at f3e93e1 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | function sign-off at f3e93e1 |
+| bench time | 40 s for all runs | 25.5 s | function sign-off at f3e93e1 |
 
 Runs are recorded in [runs/](runs/runs.rst). Figures that rest on the macros' typical-only timing views are
 estimates.
@@ -60,11 +64,15 @@ Closed since the first full pass, each with its run:
   rule taken out; the loop bench passes at loops of 8, 32 and 63 slots with the three cases that livelocked the old
   rules; the bench run `linkreset` passes.
 - In shift mode the resets are held inactive, which removes the apb_rst_n to apb_pready miss at its cause, and a
-  shift-mode hold repair after the tree covers the crossings (T11).
-- The ECO stage repairs slew, hold and setup in the functional mode and hold in shift, on the extracted routed
-  layout, and retries the route on DRT-1231; it is on by default but has not yet run on a routed database.
+  shift-mode hold repair after the tree covers the crossings (T11). SO2 found no setup miss in shift.
+- host_clk's trunk meets its insertion and skew on the routed layout (215.7 ps and 49.9 ps at SS, SO2), though
+  with part of the trunk's parasitics dropped (see the open items).
+- A core reset with `rx_clk1` alone stopped brings the link up with data in order: `rx_align` keeps discarding while
+  one buffer stays alone, and an answer flit takes the link up only once a slot start has found both buffers empty.
+  The bench run `stopclock` passes on 20 seeds and fails on every one with the earlier RTL; the function sign-off
+  passes bench (25.5 s), coverage and mutants at f3e93e1.
 - The TX packer's arrays are packed, so the `rtl` check can pair its registers; the RTL checks wait for two edges in
-  reset; the bench runs take 24.8 s.
+  reset.
 - Hand-off views stand alone and are checked against the block's own port timing (V1); the integration notes and
   the per-lane report exist (`doc/integration.rst`, `doc/lane_report.rst`, from V1 on the first pass's layout).
 
@@ -123,21 +131,28 @@ Every miss of the last sign-off run and every figure not yet measured on the clo
 `signoff/pending`, the sign-off command's under its own keys and the project's target scripts under keys without a
 colon.
 
-
-- The closing layout stops at 663 detailed-routing violations (D4), and no sign-off run, routed target script or
-  view has judged the new floorplan, the trunks or the ECO stage on a routed database.
-- Global routing leaves 116 of overflow over the second module 1 elastic buffer column (x 341 to 350 um), and
-  detailed routing may start from at most 150. The review of the revised floorplan proposes moving delivery queue
-  pair 2 and 3 out of x 305 to 355 um, where the worst cut (65.3%) lies.
+- The closing layout (D4) is judged by SO2 and fails; its routing, DRC and LVS misses lie in one patch at x 324 to
+  360 um, y 14 to 61 um, between delivery queue pair 2/3 (where the worst cut, 65.3%, lies) and the second module 1
+  elastic buffer column, where global routing overflows. The review proposes moving that pair.
+- The ECO stage has not completed on a routed database. Its repair works on D4's extracted layout (hold -25.7 to
+  +2.0 ps, 125 slew nets, setup -182.5 to about -50.7 ps by the resizer's estimate), but E1's route broke on wires left
+  to resized cells and then rerouted every net after a full global route, and E2, with incremental guides, was stopped
+  for memory in the router's first pass. The repair now runs at global route (G9), ahead of detailed routing.
+- Eight sign-off checks could not judge D4, because 85 cells shared names with nets. The flow no longer makes such
+  names and stops on them at finishing, but no sign-off run has yet read a layout made that way.
+- SO2 ran from a second worktree without the locked limits beside it, so its lock comparison was not applicable.
+- The rebuilt layout's detailed route (D5) was not finished in this pass, and no sign-off run has judged it.
+- The CRC path of the flit encoder and the CRC check limit setup: the payload select fans out over the TX packer's
+  head registers (P10, P11), and the CRC check's step logic sits in the congested patch (SO2).
+- core_clk skew is 102.1 ps at SS on D4 (registers from 216.4 to 318.4 ps), and lane 0 of module 1 spreads over
+  39.2 ps under the tree builder's own rx_clk1 tree (SO2).
+- One mutant survives in control: the elastic buffer's read pointer freed at the first read beat instead of the
+  last. It changes behaviour only when a beat 0 meets a full buffer, which no specified operation reaches: the
+  write count peaked at 6 of 16 over every bench run, 20 `stopclock` seeds, +-244 ppm and an 8 us stop of
+  `rx_clk1`; only a stopped core clock, which the specification does not allow, fills the buffer (scratch probe
+  run MP1). That is an argument with measurements, not a proof.
 - Detailed routing slows to about 10% fewer violations an iteration after the fifth, and from the ninth on runs on
   one or two threads at 10 to 23 minutes an iteration (D3: 538, 480, 418, 291, 235).
-- The bench run `stopclock` fails: a core reset with `rx_clk1` alone stopped leaves the two modules paired on
-  different flits. The fix in `rx_align` is known from a scratch run and waits for the next RTL change.
-- The CRC path of the flit encoder limits setup: the payload select fans out over the TX packer's head registers
-  (P10, P11).
-- Two mutants survive without a new test: an elastic buffer slot freed before its beat 3 is read, which only the
-  failing `stopclock` case could show, and a reset value of the lone-flit counter in `rx_align`, which no input
-  within the specification reaches, by reasoning rather than proof.
 - The cycle-8 replay decision still spans the strip (about 800 um, 18 ps of slack on D2).
 - Global routing does not repeat exactly at a fixed thread count (G4 and G6 differ by 8 ps).
 - The design is about twice the planned cell count; the two packers hold most of the excess.
