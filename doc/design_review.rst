@@ -9,7 +9,8 @@ the first full pass (runs P7 to SO1). Rows R25 to R29 come from a review of the 
 rules by a reviewer with no part in them, who worked pin pitches, macro gaps, cut counts, the paths that still
 cross the strip, and slot-by-slot timelines of the link reset at loops of 8, 32 and 63 slots with loss bursts,
 lost requests and answers, and single, double and simultaneous resets. That review found no fault in the link
-reset. Row R30 comes from the new bench run ``stopclock``.
+reset. Row R30 comes from the new bench run ``stopclock``, and rows R31 to R33 from the sign-off run SO2 and the
+ECO runs on its layout.
 
 .. list-table::
    :header-rows: 1
@@ -225,3 +226,24 @@ reset. Row R30 comes from the new bench run ``stopclock``.
        flit apart. So ``rx_aligned`` falls at every discard and rises at a slot start with both buffers empty, and an
        answer flit takes the link up only while it is set. A change after the freeze, with this run as its reason.
      - bench run ``stopclock``, 20 seeds, which fails on every seed with the frozen RTL
+   * - R31
+     - The clock script named each trunk, tap and delay buffer's output net like the buffer (85 cells). Yosys stops
+       on the final netlist, so eight sign-off checks could not run, and SPEF readers dropped the trunk nets' nodes.
+     - high
+     - Nets carry a suffix of their own, and the finishing stage stops on any cell named like a net.
+     - the check fails on D4's final database and passes on the rebuilt tree; the next sign-off run
+   * - R32
+     - Repair after detailed routing changed 3,400 to 3,900 nets. A full global route for them gave every net new
+       guides and the router rerouted all of them over their old wires (two million violations at 30% of its first
+       pass); with incremental guides the router's first pass still swept the whole layout.
+     - high
+     - Repair runs at global route, on global-route parasitics, before detailed routing. The ECO stage keeps the
+       incremental guides for what remains after routing.
+     - runs E1, E2 and G8; setup -76.9 to -12.5 ps at global route
+   * - R33
+     - In the functional mode the test controls are held by case analysis, and the resizer leaves their nets
+       alone, so the host clock gates' scan-enable pins reached 600 ps of slew on the routed layout (limit 320 ps).
+     - medium
+     - The slew repair at global route frees the test controls, with a 30% margin for wire that comes out longer
+       than its global route.
+     - G9 leaves no slew miss on global-route parasitics; the command's electrical check on the next routed layout
