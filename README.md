@@ -125,8 +125,9 @@ sign-off: only its verdict SIGNOFF PASS counts as signed off.
   `signoff run signoff/frt.toml --only lock,design,bench,mutants,coverage`, the four-state simulation and its bad
   input, the flow through global placement, `signoff run --early` on the global placement, and the floorplan check,
   which legalises the global placement in memory, with its bad input. The last local run of `.ci/run` from a clean clone with
-  an empty HOME passed its 9 steps in 33 min 12 s on 4 threads, beside a detailed-routing run on the same machine,
-  against the 20 minutes aimed at; synthesis and timing-driven global placement take 28 minutes of it.
+  an empty HOME (commit e6040f2) passed its 9 steps in 32 min 20 s on 4 threads, beside a detailed-routing run on
+  the same machine, against the 20 minutes aimed at; the flow through global placement takes 27 minutes of it and
+  the function sign-off 6 minutes, side by side.
 
 ## Open items
 
