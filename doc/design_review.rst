@@ -225,7 +225,7 @@ ECO runs on its layout.
        took the partner of the flit that module 1 published just after the slot start, and the block went up one
        flit apart. So ``rx_aligned`` falls at every discard and rises at a slot start with both buffers empty, and an
        answer flit takes the link up only while it is set. A change after the freeze, with this run as its reason.
-     - bench run ``stopclock``, 20 seeds, which fails on every seed with the frozen RTL
+     - bench run ``stopclock``, seeds 1 to 20 (run F2), which fails on seeds 1 to 8 with the frozen RTL
    * - R31
      - The clock script named each trunk, tap and delay buffer's output net like the buffer (85 cells). Yosys stops
        on the final netlist, so eight sign-off checks could not run, and SPEF readers dropped the trunk nets' nodes.

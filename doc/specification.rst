@@ -845,7 +845,7 @@ the link-reset rules. A loop bench connects two far-die models through delay lin
    * - core reset with both receive clocks stopped, and with ``rx_clk1`` alone stopped
      - ``stopclock``
      - link up after the clocks restart, data in order, errors counted only for flits sent before the first empty
-       slot after the restart; 20 seeds pass
+       slot after the restart; seeds 1 to 20 pass (run F2)
    * - link reset by the far end in traffic and during a replay
      - ``linkreset``
      - the block answers, four empty slots every 64, up on the far end's first flit

@@ -509,6 +509,17 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      -
      -
      - ECO and repair at global route
+   * - F2
+     - bench run stopclock, seeds 1 to 20, on the RTL of f3e93e1 (all pass) and seeds 1 to 8 on the RTL before it
+       (all fail: peer dropped flit 0)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Design review, R30
    * - MP1
      - scratch probe of the elastic buffers' write count (12 bench runs, 20 stopclock seeds, +-244 ppm, rx_clk1
        stopped 8 us), peak 6 of 16; a stopped core clock fills the buffer and shows the surviving mutant

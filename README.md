@@ -72,7 +72,7 @@ Closed since the first full pass, each with its run:
   with part of the trunk's parasitics dropped (see the open items).
 - A core reset with `rx_clk1` alone stopped brings the link up with data in order: `rx_align` keeps discarding while
   one buffer stays alone, and an answer flit takes the link up only once a slot start has found both buffers empty.
-  The bench run `stopclock` passes on 20 seeds and fails on every one with the earlier RTL; the function sign-off
+  The bench run `stopclock` passes on seeds 1 to 20 and fails on seeds 1 to 8 with the earlier RTL (F2); the function sign-off
   passes bench (25.5 s), coverage and mutants at f3e93e1.
 - The TX packer's arrays are packed, so the `rtl` check can pair its registers; the RTL checks wait for two edges in
   reset.
