@@ -792,8 +792,9 @@ Changes after the freeze:
        12 seeds.
    * - ``rx_align`` discards at every slot start while one buffer stays alone, and ``rx_aligned`` gates the answer
        flit that takes the link up.
-     - The bench run ``stopclock`` failed on every seed tried (1 to 8, run F2): with ``rx_clk1`` alone stopped during a core reset the
-       modules were paired one to 16 flits apart after the restart, and the block went up on answer flits.
+     - The bench run ``stopclock`` failed on every seed tried (1 to 8, run F2). With ``rx_clk1`` alone stopped
+       during a core reset the modules were paired one to 16 flits apart after the restart, and the block went up
+       on answer flits.
 
 Verification
 ------------
