@@ -1,8 +1,8 @@
 ECO and repair at global route
 ==============================
 
-The ECO stage had never run on a routed database. E1 and E2 ran its functional session on the routed layout of D4
-(commit 8cc9c97 and its successor), on 7 and 6 threads, beside other runs.
+The ECO stage had never run on a routed database. E1 to E3 ran its functional session on the routed layout of D4
+(commit 8cc9c97 and its successors), on 7, 6 and 6 threads, beside other runs.
 
 Repair
 ------
@@ -64,6 +64,12 @@ whole design: 15.1 GB of memory at 10%, as a route from scratch does (D4: 9.3 GB
 stopped there, because the machine's memory was needed by the sign-off run SO2 beside it, so whether the old
 wires of unchanged nets survive that pass is not known. Either way a repair after detailed routing costs a pass of
 the router over the whole layout, about as long as the route itself.
+
+E3 ran E2's script again on 6 threads, beside the rebuilt layout's detailed route on 8. The router's first pass
+reached 20% with no violation reported, at 24.7 GB, and the kernel ended it at 27.5 GB to keep the other run
+alive (it had been given the higher out-of-memory score for that). Its last lines were marker warnings near
+x 410 um. A route from scratch of the whole layout (D4) used 16.4 GB at 30%, so a repair after detailed routing
+on this layout needs the machine to itself, and at least as long as a full route.
 
 Repair at global route instead (G8)
 -----------------------------------

@@ -449,6 +449,16 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      -
      -
      - ECO and repair at global route
+   * - E3
+     - ECO on D4 as E2, ended by the kernel at 27.5 GB in the router's first pass (20% reached, no violation yet)
+     - -50.7 (estimate)
+     - -580
+     - +2.0
+     -
+     -
+     -
+     -
+     - ECO and repair at global route
    * - SO2
      - make signoff on D4 (ECO=0)
      - -182.5

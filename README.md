@@ -140,8 +140,9 @@ colon.
   elastic buffer column, where global routing overflows. The review proposes moving that pair.
 - The ECO stage has not completed on a routed database. Its repair works on D4's extracted layout (hold -25.7 to
   +2.0 ps, 125 slew nets, setup -182.5 to about -50.7 ps by the resizer's estimate), but E1's route broke on wires left
-  to resized cells and then rerouted every net after a full global route, and E2, with incremental guides, was stopped
-  for memory in the router's first pass. The repair now runs at global route (G9), ahead of detailed routing.
+  to resized cells and then rerouted every net after a full global route, and E2 and E3, with incremental guides,
+  ended for memory in the router's first pass (E3 at 27.5 GB), beside another run. The repair now runs at global
+  route (G9), ahead of detailed routing.
 - Eight sign-off checks could not judge D4, because 85 cells shared names with nets. The flow no longer makes such
   names and stops on them at finishing, but no sign-off run has yet read a layout made that way.
 - SO2 ran from a second worktree without the locked limits beside it, so its lock comparison was not applicable.
