@@ -239,7 +239,7 @@ ECO runs on its layout.
      - high
      - Repair runs at global route, on global-route parasitics, before detailed routing. The ECO stage keeps the
        incremental guides for what remains after routing.
-     - runs E1, E2 and G8; setup -76.9 to -12.5 ps at global route
+     - runs E1 to E3 and G8; setup -76.9 to -12.5 ps at global route
    * - R33
      - In the functional mode the test controls are held by case analysis, and the resizer leaves their nets
        alone, so the host clock gates' scan-enable pins reached 600 ps of slew on the routed layout (limit 320 ps).
