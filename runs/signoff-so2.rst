@@ -66,9 +66,14 @@ finishing stage stops on any cell named like a net (commit a2b39ae).
 
 Every routing, DRC and LVS miss lies in one patch, at x 324 to 360 um and y 14 to 61 um. That is between delivery
 queue pair 2/3 (x 305 to 355 um, the worst cut of P11) and the second module 1 elastic buffer column (x 341 to
-350 um, where global routing overflowed), over the CRC check's step logic and the FEC decoder. The review's
-proposal to move that pair is the fix at the cause; the rebuilt layout (G7) reduced the overflow there from 116
-to 81 without it.
+350 um, where global routing overflowed), over the CRC check's step logic and the FEC decoder. The review
+proposes moving that pair; the rebuilt layout (G7) reduced the overflow there from 116 to 81 without it.
+
+The patch is not denser in cells than its surroundings. Counting D4's placed cells by unit (the map behind the
+layout picture), standard cells cover 44.7% of the patch, 46.3% of the same band west of it and 44.7% east of
+it. What differs is the logic: 70% of the patch's cell area is the CRC check's step logic (528 of 756 um2), an XOR
+network over the whole beat, whose nets are long and many for its area. Spreading that logic, or giving its
+region more routing room, is the next thing to try at global route.
 
 Project scripts
 ---------------
