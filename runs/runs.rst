@@ -530,6 +530,17 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      -
      -
      - Design review, R30
+   * - PD1
+     - scratch global placement of the rebuilt layout with the CRC check's cells padded by a site each side,
+       beside an unpadded twin: identical results, so the placer ignores padding on single cells
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Sign-off run SO2
    * - MP1
      - scratch probe of the elastic buffers' write count (12 bench runs, 20 stopclock seeds, +-244 ppm, rx_clk1
        stopped 8 us), peak 6 of 16; a stopped core clock fills the buffer and shows the surviving mutant
