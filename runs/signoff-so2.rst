@@ -74,7 +74,8 @@ layout picture), standard cells cover 44.7% of the patch, 46.3% of the same band
 it. What differs is the logic: 70% of the patch's cell area is the CRC check's step logic (528 of 756 um2), an XOR
 network over the whole beat, whose nets are long and many for its area. Spreading that logic, or giving its
 region more routing room, is the next thing to try at global route. A scratch run (PD1) padded the CRC check's
-8,201 cells by one site on each side before global placement, beside an unpadded twin. The two global placements
+cells by one site on each side before global placement (8,201 named, of which about a hundred registers with
+brackets in their names were not matched), beside an unpadded twin. The two global placements
 came out identical, to the unit of wire length (HPWL 1,068,394,924 in both), so the placer does not read padding
 given to single cells, and a region or a partial blockage over the patch is needed instead.
 
