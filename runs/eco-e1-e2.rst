@@ -131,4 +131,5 @@ the same floorplan and scripts, the clock nets named apart from their buffers, a
      - 207 slew misses repaired with 327 buffers, setup -25.7 ps (TNS -79 ps), hold -7.5 ps, no slew or
        capacitance miss left on global-route parasitics
 
-Its detailed route (D5) was started from G9 and had not ended when this record was written.
+Its detailed route (D5) was started from G9 on 8 threads and had not ended when this record was written. Its
+first three iterations left 40,495, 10,921 and 9,359 violations, against 42,665, 12,923 and 11,908 in D4.
