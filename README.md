@@ -106,8 +106,10 @@ sign-off: only its verdict SIGNOFF PASS counts as signed off.
   by stage into `build/frt/` (synthesis, floorplan, power grid, scan, global and detailed placement, clock trees,
   shift-mode hold repair, global and detailed routing, the ECO, fill). A stage reruns only when the content of its
   inputs changes. Global and detailed placement write a cut count (`global_place_cuts.rpt`, `place_cuts.rpt`).
-  The ECO stage repairs slew, hold and setup on the extracted routed layout in the functional mode and hold in
-  shift, and routes the changes; `ECO=0` finishes the routed database without it.
+  Global routing repairs slew, setup and hold on global-route parasitics before detailed routing. The ECO stage
+  repairs slew, hold and setup on the extracted routed layout in the functional mode and hold in shift, and routes
+  the changes; it has not yet completed on this layout (E1 to E3), and `ECO=0` finishes the routed database
+  without it. The finishing stage stops on a cell named like a net.
 - `make gds` streams `build/frt/final/frt.gds`. `make views` writes the hand-off views (abstract LEF, netlists, SPEF
   and a Liberty model for each corner, stand-alone SDC for each mode and corner) into `build/frt/views/`, and
   `make views_check` compares the models' port timing with the block's own.
