@@ -131,5 +131,41 @@ the same floorplan and scripts, the clock nets named apart from their buffers, a
      - 207 slew misses repaired with 327 buffers, setup -25.7 ps (TNS -79 ps), hold -7.5 ps, no slew or
        capacitance miss left on global-route parasitics
 
-Its detailed route (D5) was started from G9 on 8 threads and had not ended when this record was written. Its
-first three iterations left 40,495, 10,921 and 9,359 violations, against 42,665, 12,923 and 11,908 in D4.
+Its detailed route (D5) ran from G9 on 8 threads in 104 minutes. Its eight iterations left 40,495, 10,921, 9,359,
+1,661, 721, 508, 458 and 352 violations, against 42,665, 12,923, 11,908, 2,349, 1,372, 1,041, 855 and 663 in D4.
+D5 was finished without the ECO (commit cef7752) and read by the project's target script. No sign-off run has
+judged it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, slow corner (fast)
+     - D4 (SO2, trunk parasitics partly dropped)
+     - D5
+   * - setup, extracted
+     - -182.5 ps, TNS -7,731 ps
+     - -88.6 ps (``u_crc_check/carry_q[61]_reg`` to ``crc_ok_reg``), TNS -3,112 ps
+   * - hold, extracted
+     - -25.7 ps
+     - -12.7 ps
+   * - core_clk insertion, skew
+     - 318.4 ps, 102.1 ps
+     - 412.0 ps (282.7 ps), 72.5 ps (56.7 ps)
+   * - host_clk insertion, skew
+     - 215.7 ps, 49.9 ps
+     - 310.0 ps (190.8 ps), 101.4 ps (57.7 ps)
+   * - rx_clk1 worst lane
+     - 39.2 ps in lane 0
+     - 12.8 ps in lane 5 (12.3 ps)
+   * - lanes within 30 ps, lane slack
+     - 31 of 32, all met
+     - 32 of 32, all met at the slow corner
+   * - SLVT share, utilisation
+     - 22.9%, 53.50%
+     - 21.3%, 53.74%
+
+The clock figures of D5 are the first with every trunk net's parasitics, and they show that SO2's were short by
+about 90 ps on core_clk and host_clk: the trunks' routed wire is slower than the M5 estimate that built them.
+core_clk misses its 350 ps insertion and host_clk its 80 ps skew at the slow corner. The slew misses left after
+finishing are on the CRC check's step logic (26 of the pins listed), where global-route parasitics read under the
+limit.

@@ -541,6 +541,16 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      -
      -
      - Sign-off run SO2
+   * - D5
+     - detailed route of the rebuilt layout from G9, 8 iterations, finished without the ECO
+     - -88.6
+     - -3,112
+     - -12.7
+     - 81
+     - 352
+     - 17,024
+     - 53.74%
+     - ECO and repair at global route
    * - MP1
      - scratch probe of the elastic buffers' write count (12 bench runs, 20 stopclock seeds, +-244 ppm, rx_clk1
        stopped 8 us), peak 6 of 16; a stopped core clock fills the buffer and shows the surviving mutant

@@ -21,17 +21,19 @@ layout for the first time: routing, DRC and LVS misses now lie in one patch of a
 queue pair 2/3, setup misses by 182.5 ps and hold by 25.7 ps. Eight checks could not judge the layout, because the
 clock script had named 85 buffers like their nets, which stops Yosys on the final netlist and drops trunk
 parasitics. That is fixed in the flow and caught at finishing. Since SO2 the RTL has changed (receive alignment after
-a stopped clock), so the D4 layout no longer matches the RTL. A rebuilt layout with that change and with timing
-repair at global route (setup -25.7 ps, hold -7.5 ps on global-route parasitics, run G9) is being routed; no
-sign-off run has judged it. Every open item stands in `signoff/pending` with its best figure and cause. Release 1.0
+a stopped clock), so the D4 layout no longer matches the RTL. The layout rebuilt with that change and with timing
+repair at global route was routed to 352 violations (D5, against 663 in D4). Finished without the ECO, it reads
+setup -88.6 ps and hold -12.7 ps on extracted parasitics, and the project's target script reads core_clk insertion
+412.0 ps and host_clk skew 101.4 ps at SS (both misses) with every lane within its budget. No sign-off run has
+judged it. Every open item stands in `signoff/pending` with its best figure and cause. Release 1.0
 is not made.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV | setup -182.5 ps (TNS -7,731 ps) on the closing layout (miss); -25.7 ps on global-route parasitics of the rebuilt layout after repair | SO2, G9 |
-| hold at SS and FF | no violation | -25.7 ps at FF on the closing layout (miss); -7.5 ps on global-route parasitics of the rebuilt layout | SO2, G9 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV | setup -182.5 ps (TNS -7,731 ps) on the closing layout (miss); -88.6 ps (TNS -3,112 ps) on the rebuilt layout, finished without the ECO and not signed off (miss) | SO2, D5 |
+| hold at SS and FF | no violation | -25.7 ps at FF on the closing layout (miss); -12.7 ps on the rebuilt layout (miss) | SO2, D5 |
 | throughput, TX and RX | at most 4.0 core cycles per flit | 4.00 and 4.00, each over 1,100 flits | bench run `workload` |
 | ACK/NAK and replay latency | at most 10 core cycles | 10 by construction; RTL assertion and bench check at a fixed offset | F1 |
 | cells | about 50,000 in the plan; at most 100,000 planned cells by the sign-off limits | 98,629 at synthesis, 111,173 placed (taps and ties included) | P11 |
@@ -40,11 +42,11 @@ is not made.
 | SLVT share | at most 25% of cells | 22.9% on the closing layout | SO2 |
 | outline | 5:1, die at most 52,174 um2 | die 507.6 x 101.52 um (5.000:1, 51,532 um2), core 505.44 x 99.36 um | P11 |
 | utilisation | 53% on the final layout | 53.50% on the closing layout | SO2 |
-| routing | M1 to M7, no violation | M2 to M7; 669 in the command's routing check, 100 LVS shorts and 97 DRC markers, all at x 324 to 360 um, y 14 to 61 um (miss); global route overflow 81 on the rebuilt layout | SO2, G7 |
+| routing | M1 to M7, no violation | M2 to M7; 669 in the command's routing check, 100 LVS shorts and 97 DRC markers, all at x 324 to 360 um, y 14 to 61 um (miss); 352 detailed-routing violations and global route overflow 81 on the rebuilt layout | SO2, D5, G7 |
 | static IR drop | at most 3% per rail | VDD 1.49%, VSS 1.47% in the first pass (estimate: macro power from the specification); SO2 could not run it | SO1, SO2 |
-| core_clk insertion, skew | 350 ps, 80 ps | 318.4 ps, 102.1 ps (miss) at SS on the closing layout, with the trunk's parasitics partly dropped | SO2 |
-| host_clk insertion, skew | 350 ps, 80 ps | 215.7 ps, 49.9 ps at SS on the closing layout, with the trunk's parasitics partly dropped | SO2 |
-| forwarded clocks | 350 ps insertion; 30 ps per lane, 80 ps per module | rx_clk0 157.4 ps, worst lane 12.1 ps, module 18.6 ps; rx_clk1 196.3 ps, 39.2 ps in lane 0 (miss), module 56.5 ps, at SS on the closing layout | SO2 |
+| core_clk insertion, skew | 350 ps, 80 ps | 318.4 ps, 102.1 ps (miss) at SS on the closing layout, with the trunk's parasitics partly dropped; 412.0 ps (miss), 72.5 ps on the rebuilt layout with all of them | SO2, D5 |
+| host_clk insertion, skew | 350 ps, 80 ps | 215.7 ps, 49.9 ps at SS on the closing layout, with the trunk's parasitics partly dropped; 310.0 ps, 101.4 ps (miss) on the rebuilt layout with all of them | SO2, D5 |
+| forwarded clocks | 350 ps insertion; 30 ps per lane, 80 ps per module | rx_clk0 157.4 ps, worst lane 12.1 ps, module 18.6 ps; rx_clk1 196.3 ps, 39.2 ps in lane 0 (miss), module 56.5 ps, at SS on the closing layout; rx_clk1 222.8 ps, worst lane 12.8 ps, module 34.7 ps on the rebuilt layout | SO2, D5 |
 | per-lane interface slack | met at SS and FF | 32 of 32 lanes met at SS and FF on the closing layout | SO2 |
 | coverage | 90% of lines and branches | 99.32% of lines, 98.75% of branches | function sign-off at f3e93e1 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | function sign-off at f3e93e1 |
@@ -68,8 +70,6 @@ Closed since the first full pass, each with its run:
   rules; the bench run `linkreset` passes.
 - In shift mode the resets are held inactive, which removes the apb_rst_n to apb_pready miss at its cause, and a
   shift-mode hold repair after the tree covers the crossings (T11). SO2 found no setup miss in shift.
-- host_clk's trunk meets its insertion and skew on the routed layout (215.7 ps and 49.9 ps at SS, SO2), though
-  with part of the trunk's parasitics dropped (see the open items).
 - A core reset with `rx_clk1` alone stopped brings the link up with data in order: `rx_align` keeps discarding while
   one buffer stays alone, and an answer flit takes the link up only once a slot start has found both buffers empty.
   The bench run `stopclock` passes on seeds 1 to 20 and fails on seeds 1 to 8 with the earlier RTL (F2); the function sign-off
@@ -148,11 +148,11 @@ colon.
 - Eight sign-off checks could not judge D4, because 85 cells shared names with nets. The flow no longer makes such
   names and stops on them at finishing, but no sign-off run has yet read a layout made that way.
 - SO2 ran from a second worktree without the locked limits beside it, so its lock comparison was not applicable.
-- The rebuilt layout's detailed route (D5) was not finished in this pass, and no sign-off run has judged it.
+- The rebuilt layout (D5) ends detailed routing with 352 violations and has not been through the ECO or a sign-off run.
 - The CRC path of the flit encoder and the CRC check limit setup: the payload select fans out over the TX packer's
   head registers (P10, P11), and the CRC check's step logic sits in the congested patch (SO2).
-- core_clk skew is 102.1 ps at SS on D4 (registers from 216.4 to 318.4 ps), and lane 0 of module 1 spreads over
-  39.2 ps under the tree builder's own rx_clk1 tree (SO2).
+- With every trunk net's parasitics (D5), core_clk insertion is 412.0 ps and host_clk skew 101.4 ps at SS. The
+  trunks' routed wire is slower than the M5 estimate that built them, and SO2's figures lacked part of it.
 - One mutant survives in control: the elastic buffer's read pointer freed at the first read beat instead of the
   last. It changes behaviour only when a beat 0 meets a full buffer, which no specified operation reaches: the
   write count peaked at 6 of 16 over every bench run, 20 `stopclock` seeds, +-244 ppm and an 8 us stop of
