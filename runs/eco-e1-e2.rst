@@ -159,7 +159,7 @@ judged it.
      - 12.8 ps in lane 5 (12.3 ps)
    * - lanes within 30 ps, lane slack
      - 31 of 32, all met
-     - 32 of 32, all met at the slow corner
+     - 32 of 32, all met at both corners
    * - SLVT share, utilisation
      - 22.9%, 53.50%
      - 21.3%, 53.74%
