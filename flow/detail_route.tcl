@@ -5,13 +5,13 @@ open_stage $build/6_global_route.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # DETAILED ROUTE
-# ASAP7 has no antenna rules in its technology LEF, so no diodes are inserted. The search stops after eight
-# iterations: on the data-flow floorplan the violations fell from 41,083 to 538 in eight, and then by about 10%
-# an iteration (480, 418, 291, 235), each taking 10 to 23 minutes on one or two threads (run D3). The ECO
-# stage's route goes on from the violations left.
+# ASAP7 has no antenna rules in its technology LEF, so no diodes are inserted. The search runs to 30
+# iterations, and the router stops sooner once no violation is left. On the rebuilt layout the first three
+# iterations took 74 minutes and each of the later ones two to three (run D5, 352 violations after eight), so the
+# longer search costs far less than the repair after routing, which needs the whole machine (runs E2, E3).
 detailed_route \
     -output_drc $build/detail_route_drc.rpt \
-    -droute_end_iter 7 \
+    -droute_end_iter 29 \
     -save_guide_updates \
     -verbose 1
 check_antennas -report_file $build/detail_route_antenna.rpt
