@@ -57,8 +57,9 @@ proc open_corner {corner} {
     # The word placement selects estimated wires, for a database that is not routed yet or that a case has edited.
     set parasitics $::env(TARGETS_PARASITICS)
     if {$parasitics eq "placement"} {
-        # Clock wires on M5, as the flow's stages and global routing see them, not at the platform's average.
-        set_wire_rc -clock -layer M5
+        # Clock wires on the flow's clock layer, as its stages and global routing see them, not at the platform's
+        # average.
+        set_wire_rc -clock -layer $clock_rc_layer
         estimate_parasitics -placement
     } else {
         if {![file exists $parasitics]} {

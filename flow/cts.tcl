@@ -302,10 +302,25 @@ dict for {port trunk} $clock_taps {
     build_clock $port {*}$trunk
 }
 
+# CLOCK GATES
+# The RTL's gates are the library's smallest, in RVT. At the head of a subtree each drives the tree builder's first
+# buffer and its wire: on the routed D5 layout that gave 123 ps of slew and 63 ps at the slow corner in the gate
+# of host_clk's latest register (310 ps, against 209 ps for the earliest free one). Every gate and clone takes the
+# SLVT gate of three times the drive, which has the same pins and function.
+set clock_gate_master ICGx3_ASAP7_75t_SL
+set resized_gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $clock_gate_master]
+        incr resized_gates
+    }
+}
+puts "clock gates resized to $clock_gate_master: $resized_gates"
+
 # CLOCK TREES
 # Below the taps only. The receive and APB clocks keep the tree builder's own trees from their pins.
-# Clock wires are estimated on M5, where the trunks run, instead of the platform's average.
-set_wire_rc -clock -layer M5
+# Clock wires are estimated on the layer where the trunks run, instead of the platform's average.
+set_wire_rc -clock -layer $clock_rc_layer
 clock_tree_synthesis \
     -clk_nets [join [list {*}[lmap net $tap_nets {$net getName}] rx_clk0 rx_clk1 apb_clk] " "] \
     -root_buf $clock_root_buffer \
@@ -318,7 +333,7 @@ repair_clock_nets
 # Port budgets count from the mean arrival at the port registers, which exists only once the tree is built.
 set ::clock_tree_built 1
 read_constraints
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_rc_layer
 estimate_parasitics -placement
 
 # BALANCE
@@ -538,7 +553,7 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_design
 read_constraints
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_rc_layer
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations

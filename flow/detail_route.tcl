@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] config.tcl]
 
 set ::clock_tree_built 1
 open_stage $build/6_global_route.odb
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
 # DETAILED ROUTE
 # ASAP7 has no antenna rules in its technology LEF, so no diodes are inserted. The search runs to 30

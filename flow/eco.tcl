@@ -9,7 +9,7 @@ if {$mode eq "shift"} {
 set ::clock_tree_built 1
 open_stage $build/$::env(ECO_SOURCE).odb
 set block [ord::get_db_block]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
 # EXTRACTED PARASITICS
 # The platform has one rule set. Each corner reads the SPEF on its own, so that the fast corner's hold is

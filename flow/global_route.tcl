@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] config.tcl]
 set ::clock_tree_built 1
 open_stage $build/5_shift_hold.odb
 set block [ord::get_db_block]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
 # ROUTING RESOURCES
 # M2 and M3 lose capacity to pin access and the rails' vias, so the router sees less of them than it will get.
@@ -28,7 +28,7 @@ global_connect
 # has no parasitics for the nets it changes, and each change costs a detailed route (runs E1, E2). The test
 # controls are freed for slew, since their case analysis hides the clock gates' scan-enable nets, which extracted
 # at up to 600 ps (D4). The margin covers wires that come out longer than their global routes.
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_rc_layer
 estimate_parasitics -global_routing
 utl::teeFileBegin $build/global_route_before_repair.rpt
 puts "worst setup slack, slow corner; worst hold slack, fast corner"

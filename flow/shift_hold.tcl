@@ -10,7 +10,7 @@ set hold_margin 5
 open_stage $build/5_cts.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_rc_layer
 estimate_parasitics -placement
 
 utl::teeFileBegin $build/shift_hold.rpt
