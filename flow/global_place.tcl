@@ -25,15 +25,46 @@ set hotspot {332.0 2.16 372.0 64.8}
 set hotspot_strip 1.08
 set hotspot_pitch 3.24
 set dbu [$block getDbUnitsPerMicron]
-lassign $hotspot hot_x0 hot_y0 hot_x1 hot_y1
-set strips 0
-for {set x [snap_nearest [expr {$hot_x0 + $hotspot_pitch - $hotspot_strip}] 0.054]} {$x + $hotspot_strip <= $hot_x1} \
-    {set x [expr {$x + $hotspot_pitch}]} {
-    odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($hot_y0 * $dbu)}] \
-        [expr {round(($x + $hotspot_strip) * $dbu)}] [expr {round($hot_y1 * $dbu)}]
-    incr strips
+lassign [lmap value $hotspot {expr {round($value * $dbu)}}] hot_x0 hot_y0 hot_x1 hot_y1
+# The tap cells are already placed, and a strip over one fails the placement check (DPL-0033), so each strip is cut
+# around the taps in its column.
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ([$inst isFixed] || [string match TAPCELL* [$master getName]])} {
+        set box [$inst getBBox]
+        if {[$box xMax] > $hot_x0 && [$box xMin] < $hot_x1 && [$box yMax] > $hot_y0 && [$box yMin] < $hot_y1} {
+            lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
 }
-puts "hotspot: $strips placement blockage strips of $hotspot_strip um every $hotspot_pitch um"
+set strip [expr {round($hotspot_strip * $dbu)}]
+set pitch [expr {round($hotspot_pitch * $dbu)}]
+set strips 0
+set first [snap_nearest [expr {[lindex $hotspot 0] + $hotspot_pitch - $hotspot_strip}] 0.054]
+for {set x [expr {round($first * $dbu)}]} {$x + $strip <= $hot_x1} {incr x $pitch} {
+    set cuts {}
+    foreach box $fixed_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$bx1 > $x && $bx0 < $x + $strip} {
+            lappend cuts [list $by0 $by1]
+        }
+    }
+    set y $hot_y0
+    foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut cy0 cy1
+        if {$cy0 > $y} {
+            odb::dbBlockage_create $block $x $y [expr {$x + $strip}] $cy0
+            incr strips
+        }
+        set y [expr {max($y, $cy1)}]
+    }
+    if {$y < $hot_y1} {
+        odb::dbBlockage_create $block $x $y [expr {$x + $strip}] $hot_y1
+        incr strips
+    }
+}
+puts "hotspot: $strips placement blockages in strips of $hotspot_strip um every $hotspot_pitch um"
 
 # GLOBAL PLACEMENT
 # At the floor of 0.62 the logic gathered in the middle of the strip and global routing overflowed there
