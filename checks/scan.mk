@@ -17,13 +17,13 @@ export PYTHON YOSYS IVERILOG VVP SCAN_TIMEOUT XCHECK_TIMEOUT
 scan_shift:
 	checks/scan_shift.sh $(NETLIST) $(SCAN_CHAINS) $(CHECKS_BUILD)/scan/shift
 
-# Chain 5 loses its flop 700 in a copy of the netlist, which leaves it one stage short and inverted,
+# Chain 5 loses the flop at its middle in a copy of the netlist, which leaves it one stage short and inverted,
 # and a copy of the chain list claims one flop more for chain 3 than it lists.
 SCAN_BAD := $(CHECKS_BUILD)/scan/bad
 scan_shift_bad_input:
 	mkdir -p $(SCAN_BAD)
 	$(PYTHON) checks/scan_shift.py plant --chains $(SCAN_CHAINS) --netlist $(NETLIST) \
-	    --chain 5 --position 700 --out $(SCAN_BAD)/frt_cut.v
+	    --chain 5 --out $(SCAN_BAD)/frt_cut.v
 	if checks/scan_shift.sh $(SCAN_BAD)/frt_cut.v $(SCAN_CHAINS) $(SCAN_BAD)/cut > $(SCAN_BAD)/cut.log 2>&1; then \
 	    echo "scan_shift passed a netlist with a cut chain"; exit 1; fi
 	grep -E '^FAIL chain +5 .* measured latency [0-9]+ inverted' $(SCAN_BAD)/cut.log

@@ -189,7 +189,9 @@ def measure(sent, seen, cycles):
 def plant(args):
     chains = read_chains(args.chains)
     flops = chains[args.chain]["flops"]
-    skipped, kept = plain(flops[args.position - 1][0]), plain(flops[args.position][0])
+    # The chains are balanced again on every layout, so the cut goes at the middle of the chain, not at a fixed flop.
+    position = len(flops) // 2
+    skipped, kept = plain(flops[position - 1][0]), plain(flops[position][0])
     with open(args.netlist) as handle:
         text = handle.read()
     blocks = {}
@@ -226,7 +228,6 @@ def main():
     command.add_argument("--netlist", required=True)
     command.add_argument("--out", required=True)
     command.add_argument("--chain", type=int, required=True)
-    command.add_argument("--position", type=int, required=True)
     args = parser.parse_args()
 
     try:
