@@ -1,0 +1,88 @@
+Closing runs D6 and D7
+=====================
+
+Two runs go on from the rebuilt layout (D5) and its sign-off run (SO3), side by side on 8 threads each.
+
+- D6 routes D5's global route (G9) again with up to 30 iterations instead of 8. It tests whether the 352
+  violations that D5 left are a search stopped too early or a layout that cannot route.
+- D7 is a new layout from global placement on, with the fixes that SO3 and D5 point to: placement blockage strips
+  over the routing hotspot, clock nets above the leaves routed on M6 and M7, and clock gates of three times the
+  drive. Runs P14, T13, G10 and D7 are its stages.
+
+D6: detailed routing to 30 iterations
+-------------------------------------
+
+D5's iterations 3 to 7 took 2 to 8 minutes each on 8 threads, against 74 minutes for iterations 0 to 2, so a longer
+search costs far less than the repair after routing, which needs the whole machine (E2, E3). The stage's limit is
+now 30 iterations (commit bc93238); the router stops sooner once no violation is left.
+
+At 8 threads the router repeats itself exactly: D6's first eight iterations gave D5's counts, 40,495, 10,921, 9,359,
+1,661, 721, 508, 458 and 352. The ninth gave 297.
+
+D7: the fixes
+-------------
+
+Routing hotspot (P14). Every routing, DRC and LVS miss of SO2, D5 and SO3 lies at x 341 um (the second module 1
+elastic buffer's pin edge, where global routing overflowed by 1 or 2 tracks in 26 cells of its grid) and x 360 um
+(delivery queue macro 4's south-west corner). Padding single cells did not move the placer (PD1), and its
+routability mode inflated cells by under 0.4% there, so the global-placement stage puts upright strips of placement
+blockage, 1.08 um wide every 3.24 um, over x 332 to 372 um from the south rows to the delivery queue macros. The
+first attempt failed the placement check (DPL-0033), because four strips covered tap cells; the strips are now cut
+around the taps in their columns (commit 4ea5d34). The cut count at global placement, D5's placement against P14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - D5 nets
+     - D5 share
+     - P14 nets
+     - P14 share
+   * - 296.1
+     - 1,928
+     - 44.9%
+     - 2,342
+     - 54.6%
+   * - 301.1
+     - 2,012
+     - 46.9%
+     - 2,365
+     - 55.1%
+   * - 316.1
+     - 2,654
+     - 65.4%
+     - 2,718
+     - 66.9%
+   * - 326.1
+     - 2,662
+     - 65.6%
+     - 2,602
+     - 64.1%
+   * - 346.1
+     - 2,609
+     - 60.8%
+     - 2,244
+     - 52.3%
+   * - 361.1
+     - 2,170
+     - 53.4%
+     - 1,833
+     - 45.1%
+
+The strips lower the cut at the two hotspots by 8 points and push the logic west, where the first module 1 elastic
+buffer column (x 293 to 301 um) now carries 55%. The worst cut, over delivery queue macros 2 and 3, is unchanged
+within 1.5 points; it held no routing miss in D5. Placement ends at -53.8 ps with ideal clocks (P13: -22.5 ps), on
+``u_rx_capture1/capture_valid_reg``, which fans out to every lane of module 1 and now reaches further around the
+strips; the other endpoints are the flit encoder's CRC register, as before.
+
+Clock layers (T13). The global router applies the clock layer range only to clock nets that drive no register, so
+``set_routing_layers -clock M6-M7`` puts the trunks, taps and the tree builder's upper levels on M6 and M7, whose
+resistance in the platform's table is 40% below M4 and M5 (0.0119 and 0.0125 against 0.0203 and 0.0193 per um),
+and leaves the leaf nets every layer. The tree is built and balanced on M6's estimate. The stage's balance target is
+now 319.8 ps for core_clk and 210.5 ps for host_clk (D5's tree: 338.9 and 233.6 on the M5 estimate).
+
+Clock gates (T13). Each of host_clk's 7 gates and its clones, 50 cells in all, becomes ICGx3 in SLVT, which has the
+same pins and function.
+
+After the tree and its repair on placement estimates, T13 reads setup +4.8 ps and hold -9.1 ps (T12: -1.0 and
+-20.4). The shift-mode hold repair leaves +4.3 ps.
