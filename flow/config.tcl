@@ -127,11 +127,13 @@ set pin_layer_north_south M5
 set pin_layer_west M4
 set min_routing_layer M2
 set max_routing_layer M7
-# Clock nets that drive no register (trunks, taps and the tree builder's upper levels) route on M6 and M7, whose
-# resistance is 40% below M4 and M5 in the platform's extraction table. With M4 and up allowed, the routed trunks
-# clocked core_clk's latest register at 412 ps against the 354 ps that the M5 estimate gave (run D5). The global
-# router applies the clock range to those nets only, so the leaf nets keep every layer.
-set clock_min_layer M6
+# Clock nets that drive no register (trunks, taps and the tree builder's upper levels) route on M5 to M7, so that
+# their horizontal runs take M6, whose resistance is 40% below M4's in the platform's extraction table. With M4 and
+# up allowed, the routed trunks clocked core_clk's latest register at 412 ps against the 354 ps of the estimate
+# (run D5). The global router applies the clock range to those nets only, so the leaf nets keep every layer. M6
+# and M7 alone left 440 of layer overflow, 237 of it on M7, whose supply straps leave the upright runs little room
+# (G10); M5 to M7 leaves 216, on M6 (G10b).
+set clock_min_layer M5
 set clock_rc_layer M6
 set tap_distance 25
 set tap_master TAPCELL_ASAP7_75t_L
