@@ -6,9 +6,10 @@ SHELL := /bin/bash
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/frt
 THREADS ?= 8
-# Global route overflow that detailed routing may start from. Global routing leaves 116 over a module 1 elastic
-# buffer column in the south band, which rip-up passes do not reduce (runs G4, G5); the detailed router takes it.
-GRT_MAX_OVERFLOW ?= 150
+# Global route overflow that detailed routing may start from. With the clock nets above the leaves held to M5 to M7,
+# layer assignment leaves 216, 209 of it on M6, while the two-dimensional route overflows in 7 cells of its grid
+# (G10b); D5's route took 81 over a module 1 elastic buffer column to 143 violations in 11 iterations (D6).
+GRT_MAX_OVERFLOW ?= 250
 YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON ?= python3
