@@ -86,3 +86,49 @@ same pins and function.
 
 After the tree and its repair on placement estimates, T13 reads setup +4.8 ps and hold -9.1 ps (T12: -1.0 and
 -20.4). The shift-mode hold repair leaves +4.3 ps.
+
+G10 and G10b: clock layers at global route
+------------------------------------------
+
+G10 is the global-route stage on T13's tree with the clock nets above the leaves held to M6 and M7. The
+two-dimensional route overflows in only 2 cells of its grid (D5's G9: 33, all at the second module 1 elastic
+buffer's pin edge), so the strips cleared the hotspot. Layer assignment, however, left 440 of overflow: 201 on M6
+and 237 on M7, whose supply straps (0.544 um every 10.8 um) leave the upright clock runs little room. The stage's
+bound of 150 stopped the make there.
+
+G10b runs the same stage, as a scratch run on 4 threads from T13's database, with the range M5 to M7: upright runs
+may take M5, horizontal ones still only M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clock layers
+     - overflow (M6, M7, total)
+     - 2-D overflow cells
+     - setup before / after repair (ps)
+     - hold after repair (ps)
+   * - G9 (D5)
+     - M4 to M7
+     - 37, 0, 81
+     - 33
+     - -76.9 / -25.7
+     - -7.5
+   * - G10
+     - M6, M7
+     - 201, 237, 440
+     - 2
+     - / -5.8
+     - -2.5
+   * - G10b
+     - M5 to M7
+     - 209, 0, 216
+     - 7 (at the first module 1 elastic buffer column, x 298 to 301 um)
+     - -72.7 / -1.0
+     - -3.4
+
+The flow takes M5 to M7 (commit 0d491d5), and detailed routing may start from 250 of overflow (commit a05fc00).
+D7's detailed route starts from G10b's database. The range is read by the routing stages only, but it sits in the
+flow's common settings, so make would have rebuilt every stage from the floorplan; the checksums of D7's stages
+before global routing were renewed by hand for that one change, which none of them reads. A clean build makes
+every stage from the committed scripts.
