@@ -118,7 +118,7 @@ may take M5, horizontal ones still only M6.
      - M6, M7
      - 201, 237, 440
      - 2
-     - / -5.8
+     - -63.4 / -5.8
      - -2.5
    * - G10b
      - M5 to M7
