@@ -19,6 +19,17 @@ report_worst_slack -min -digits 1
 report_checks -path_delay min -corner fast -group_path_count 10 -format end
 utl::teeFileEnd
 
+# OUTPUT HOLD ALLOWANCE
+# In shift every output counts from the test clock's mean arrival at the port registers, which core_clk's registers
+# set, while the host_clk and apb_clk trees are shorter and launch their outputs earlier (host_clk by about 80 ps at
+# FF). On D5 this stage left +3.6 ps, and after routing, with core_clk's tree later than its estimate, the host
+# outputs missed output hold by up to 35.9 ps at FF (SO3). The repair here holds the outputs of those two domains
+# to 40 ps more than the SDC asks; in the functional mode the host outputs had at least 249 ps of setup slack at SS
+# on D5. The SDC itself is unchanged.
+set output_hold_allowance 40
+set early_outputs [get_ports {host_data[*] host_ecc[*] host_valid apb_prdata[*] apb_pready apb_pslverr}]
+set test_outside [at_mean_arrival test_clk]
+set_output_delay {*}$test_outside -min $output_hold_allowance $early_outputs
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
