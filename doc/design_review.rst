@@ -9,8 +9,8 @@ the first full pass (runs P7 to SO1). Rows R25 to R29 come from a review of the 
 rules by a reviewer with no part in them, who worked pin pitches, macro gaps, cut counts, the paths that still
 cross the strip, and slot-by-slot timelines of the link reset at loops of 8, 32 and 63 slots with loss bursts,
 lost requests and answers, and single, double and simultaneous resets. That review found no fault in the link
-reset. Row R30 comes from the new bench run ``stopclock``, and rows R31 to R33 from the sign-off run SO2 and the
-ECO runs on its layout.
+reset. Row R30 comes from the new bench run ``stopclock``, rows R31 to R33 from the sign-off run SO2 and the
+ECO runs on its layout, and rows R34 to R40 from the sign-off run SO3 on the rebuilt layout and the runs after it.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +247,48 @@ ECO runs on its layout.
      - The slew repair at global route frees the test controls, with a 30% margin for wire that comes out longer
        than its global route.
      - G9 leaves no slew miss on global-route parasitics; the command's electrical check on the next routed layout
+   * - R34
+     - D5's detailed route stopped after eight iterations with 352 violations, though each iteration from the fourth
+       on took 2 to 8 minutes.
+     - medium
+     - The search runs to 30 iterations and stops sooner once clean.
+     - run D6: D5's global route to 75 violations after 14 iterations
+   * - R35
+     - The trunks and the tree builder's upper levels routed on M4 and M5, slower than the M5 estimate that balanced
+       the tree: core_clk insertion 412.0 ps at SS against 350 ps (D5, SO3).
+     - high
+     - Clock nets that drive no register route on M5 to M7, so their horizontal runs take M6, 40% below M4 in
+       resistance, and the tree is built on M6's estimate. M6 and M7 alone overflowed M7 at layer assignment.
+     - global routes G10 and G10b; ``make targets`` on D7
+   * - R36
+     - host_clk's latest register sat behind an ICGx1 in RVT with 123 ps of output slew at SS: host_clk skew
+       101.4 ps against 80 ps (D5, SO3).
+     - medium
+     - The clock script gives every gate and clone the ICGx3 in SLVT, with the same pins and function.
+     - ``make targets`` and the command's clocks check on D7
+   * - R37
+     - Every routing, LVS and DRC miss in the patch of SO2 and SO3 lay at two macro corners over the CRC check's
+       step logic, where global routing overflowed in 33 cells of its grid; padding single cells moved nothing.
+     - high
+     - Upright strips of placement blockage take a third of the sites from x 332 to 372 um, cut around the taps.
+     - cut count of P14; global route G10b overflows in 7 cells, at the first module 1 elastic buffer column;
+       detailed route D7
+   * - R38
+     - The scan shift check's bad input cut chain 5 at its flop 700, and the rebuilt layout's chain 5 has 541 flops,
+       so the planting stopped with an index error in SO3.
+     - low
+     - The cut goes at the middle of the chain.
+     - ``make scan_shift_bad_input`` on D5's netlist fails on the cut chain and the wrong length, as it must
+   * - R39
+     - In shift, the host and APB outputs launch from trees shorter than core_clk's, and the port budget counts from
+       the test clock's mean; the shift-mode hold repair on placement estimates left +3.6 ps, and the routed layout
+       missed output hold by 35.9 ps at FF (SO3).
+     - medium
+     - The shift-mode hold repair holds those outputs to 40 ps more than the SDC asks.
+     - the command's slack check in shift on the next layout built with it
+   * - R40
+     - SO3's DRC markers are all M4.S.2 inside the kit's macro abstracts, between a signal pin at the macro edge and
+       a supply pin of the same macro 24 nm inside it; the platform has no layout for the macros.
+     - medium
+     - None in the design; the item stays open with a reason that starts with 'tool:'.
+     - the command's DRC check; no own check stands in yet
