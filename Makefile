@@ -261,7 +261,9 @@ SIGNOFF_STEPS := \
 	"$(MAKE) --no-print-directory targets" \
 	"$(MAKE) --no-print-directory targets_bad_input" \
 	"$(MAKE) --no-print-directory views_check" \
-	"$(MAKE) --no-print-directory views_check_bad_input"
+	"$(MAKE) --no-print-directory views_check_bad_input" \
+	"$(MAKE) --no-print-directory m4_spacing" \
+	"$(MAKE) --no-print-directory m4_spacing_bad_input"
 
 # The steps share no files, so they run side by side, each into a log of its own that is printed in order.
 SIGNOFF_LOGS := build/signoff/steps
@@ -287,6 +289,7 @@ signoff: $(BUILD_DIR)/final/frt.odb gds views
 	test $$failed -eq 0
 
 include checks/scan.mk
+include checks/drc.mk
 include checks/targets.mk
 include flow/views.mk
 

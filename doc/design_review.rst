@@ -291,4 +291,5 @@ ECO runs on its layout, and rows R34 to R40 from the sign-off run SO3 on the reb
        a supply pin of the same macro 24 nm inside it; the platform has no layout for the macros.
      - medium
      - None in the design; the item stays open with a reason that starts with 'tool:'.
-     - the command's DRC check; no own check stands in yet
+     - ``make m4_spacing`` holds the block's own M4 line ends to 40 nm, against each other and the macros' pins;
+       on D5 it finds 4, all in the congested patch, and it fails on a planted stub 30 nm from a macro pin
