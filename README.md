@@ -15,18 +15,18 @@ elastic buffers over their lanes in the south band, delivery queue pairs along t
 SO2's routing, DRC and LVS misses all lie at x 324 to 360 um, y 14 to 61 um, where the CRC check and the FEC
 decoder meet over the second module 1 elastic buffer column.
 
-**Status: not signed off.** The last sign-off run is SO2 (SIGNOFF FAIL), on the closing layout routed in D4 and
-finished without the ECO, at commit 8cc9c97. It judged the data-flow floorplan and the clock trunks on a routed
-layout for the first time: routing, DRC and LVS misses now lie in one patch of about 36 by 47 um beside delivery
-queue pair 2/3, setup misses by 182.5 ps and hold by 25.7 ps. Eight checks could not judge the layout, because the
-clock script had named 85 buffers like their nets, which stops Yosys on the final netlist and drops trunk
-parasitics. That is fixed in the flow and caught at finishing. Since SO2 the RTL has changed (receive alignment after
-a stopped clock), so the D4 layout no longer matches the RTL. The layout rebuilt with that change and with timing
-repair at global route was routed to 352 violations (D5, against 663 in D4). Finished without the ECO, it reads
-setup -88.6 ps and hold -12.7 ps on extracted parasitics, and the project's target script reads core_clk insertion
-412.0 ps and host_clk skew 101.4 ps at SS (both misses) with every lane within its budget. No sign-off run has
-judged it. Every open item stands in `signoff/pending` with its best figure and cause. Release 1.0
-is not made.
+**Status: not signed off.** The last sign-off run is SO3 (SIGNOFF FAIL), on the rebuilt layout routed in D5 and
+finished without the ECO, at commit fc380d0. It compared the locked limits and passed them, and the eight checks
+that SO2 could not run (rtl, structure, crossings, equivalence, gate simulation, power, IR drop, parasitics) now
+pass. Open: routing (335 in the command's check), LVS (48 shorts), both at two macro corners in one patch; DRC,
+whose only markers lie inside the kit's macro abstracts (a pending row marked 'tool:', with the project's
+`m4_spacing` check standing in); setup -88.6 ps in the CRC check; hold -9.7 ps at FF and, in shift, output hold
+-35.9 ps on the host outputs; 6 clock pins over 60 ps of slew at TT; 40 slew misses in the CRC check's step logic.
+The project's target script fails on core_clk insertion (412.0 ps) and host_clk skew (101.4 ps) at SS; every lane
+meets its budget at both corners. A layout with placement strips over that patch, clock nets above the leaves on
+M5 to M7 and stronger clock gates (D7) is being routed; its global route overflows in 7 cells of its grid (33 on
+D5) and reads setup -1.0 ps and hold -3.4 ps before detailed routing. Every open item stands in `signoff/pending`
+with its best figure and cause. Release 1.0 is not made.
 
 ## Targets and measured results
 
