@@ -32,24 +32,25 @@ with its best figure and cause. Release 1.0 is not made.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV | setup -182.5 ps (TNS -7,731 ps) on the closing layout (miss); -88.6 ps (TNS -3,112 ps) on the rebuilt layout, finished without the ECO and not signed off (miss) | SO2, D5 |
-| hold at SS and FF | no violation | -25.7 ps at FF on the closing layout (miss); -12.7 ps on the rebuilt layout (miss) | SO2, D5 |
-| throughput, TX and RX | at most 4.0 core cycles per flit | 4.00 and 4.00, each over 1,100 flits | bench run `workload` |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV | setup -88.6 ps (TNS -3,112 ps, 89 endpoints) in the CRC check (miss) | SO3 |
+| hold at SS, TT and FF, both modes | no violation | -9.7 ps at FF in the functional mode; in shift -21.0 ps at FF and output hold -35.9 ps on the host outputs (miss) | SO3 |
+| throughput, TX and RX | at most 4.0 core cycles per flit | 4.00 and 4.00, each over 1,100 flits | bench run `workload`, SO3 |
 | ACK/NAK and replay latency | at most 10 core cycles | 10 by construction; RTL assertion and bench check at a fixed offset | F1 |
-| cells | about 50,000 in the plan; at most 100,000 planned cells by the sign-off limits | 98,629 at synthesis, 111,173 placed (taps and ties included) | P11 |
-| standard-cell area | | 15,968.1 um2 placed; 16,900.6 um2 on the closing layout | P11, SO2 |
+| cells | about 50,000 in the plan; at most 100,000 planned cells by the sign-off limits | 98,010 at synthesis, 114,683 on the routed layout (taps and ties included) | SO3 |
+| standard-cell area | | 17,024.3 um2 on the routed layout | SO3 |
 | macro area | | 9,737.7 um2 (20 macros) | P11 |
-| SLVT share | at most 25% of cells | 22.9% on the closing layout | SO2 |
-| outline | 5:1, die at most 52,174 um2 | die 507.6 x 101.52 um (5.000:1, 51,532 um2), core 505.44 x 99.36 um | P11 |
-| utilisation | 53% on the final layout | 53.50% on the closing layout | SO2 |
-| routing | M1 to M7, no violation | M2 to M7; 669 in the command's routing check, 100 LVS shorts and 97 DRC markers, all at x 324 to 360 um, y 14 to 61 um (miss); 352 detailed-routing violations and global route overflow 81 on the rebuilt layout | SO2, D5, G7 |
-| static IR drop | at most 3% per rail | VDD 1.49%, VSS 1.47% in the first pass (estimate: macro power from the specification); SO2 could not run it | SO1, SO2 |
-| core_clk insertion, skew | 350 ps, 80 ps | 318.4 ps, 102.1 ps (miss) at SS on the closing layout, with the trunk's parasitics partly dropped; 412.0 ps (miss), 72.5 ps on the rebuilt layout with all of them | SO2, D5 |
-| host_clk insertion, skew | 350 ps, 80 ps | 215.7 ps, 49.9 ps at SS on the closing layout, with the trunk's parasitics partly dropped; 310.0 ps, 101.4 ps (miss) on the rebuilt layout with all of them | SO2, D5 |
-| forwarded clocks | 350 ps insertion; 30 ps per lane, 80 ps per module | rx_clk0 157.4 ps, worst lane 12.1 ps, module 18.6 ps; rx_clk1 196.3 ps, 39.2 ps in lane 0 (miss), module 56.5 ps, at SS on the closing layout; rx_clk1 222.8 ps, worst lane 12.8 ps, module 34.7 ps on the rebuilt layout | SO2, D5 |
-| per-lane interface slack | met at SS and FF | 32 of 32 lanes met at SS and FF on the closing layout | SO2 |
+| SLVT share | at most 25% of cells | 21.3% | SO3 |
+| outline | 5:1, die at most 52,174 um2 | die 507.6 x 101.52 um (5.000:1, 51,532 um2), core 505.44 x 99.36 um | SO3 |
+| utilisation | 53% on the final layout | 53.74% | SO3 |
+| routing | M1 to M7, no violation | M2 to M7; 335 in the command's routing check and 48 LVS shorts, all at two macro corners at x 341 and 360 um (miss); DRC markers only inside the kit's macro abstracts (M4.S.2, 70; 'tool:' row, own check `m4_spacing` finds 4 in the patch) | SO3 |
+| static IR drop | at most 3% per rail | VDD 1.49%, VSS 1.48% (estimate: macro power from Liberty) | SO3 |
+| power | | 243.2 mW at TT on the workload run, 136.3 mW of it in the macros (estimate) | SO3 |
+| core_clk insertion, skew | 350 ps, 80 ps | 412.0 ps (miss), 72.5 ps at SS | SO3 |
+| host_clk insertion, skew | 350 ps, 80 ps | 310.0 ps, 101.4 ps (miss) at SS | SO3 |
+| forwarded clocks | 350 ps insertion; 30 ps per lane, 80 ps per module | rx_clk0 164.1 ps, worst lane 11.7 ps, module 23.0 ps; rx_clk1 222.8 ps, worst lane 12.8 ps, module 34.7 ps, at SS | SO3 |
+| per-lane interface slack | met at SS and FF | 32 of 32 lanes met at SS and FF | SO3 |
 | coverage | 90% of lines and branches | 99.32% of lines, 98.75% of branches | function sign-off at f3e93e1 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | function sign-off at f3e93e1 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | function sign-off at f3e93e1, SO3 |
 | bench time | 40 s for all runs | 25.5 s | function sign-off at f3e93e1 |
 
 Runs are recorded in [runs/](runs/runs.rst). Figures that rest on the macros' typical-only timing views are
