@@ -36,7 +36,7 @@ with its best figure and cause. Release 1.0 is not made.
 | hold at SS, TT and FF, both modes | no violation | -9.7 ps at FF in the functional mode; in shift -21.0 ps at FF and output hold -35.9 ps on the host outputs (miss) | SO3 |
 | throughput, TX and RX | at most 4.0 core cycles per flit | 4.00 and 4.00, each over 1,100 flits | bench run `workload`, SO3 |
 | ACK/NAK and replay latency | at most 10 core cycles | 10 by construction; RTL assertion and bench check at a fixed offset | F1 |
-| cells | about 50,000 in the plan; at most 100,000 planned cells by the sign-off limits | 98,010 at synthesis, 114,683 on the routed layout (taps and ties included) | SO3 |
+| cells | about 50,000 in the plan; at most 100,000 planned cells by the sign-off limits | 98,010 at synthesis, 114,683 standard cells on the routed layout (fill, decap and taps left out) | SO3 |
 | standard-cell area | | 17,024.3 um2 on the routed layout | SO3 |
 | macro area | | 9,737.7 um2 (20 macros) | P11 |
 | SLVT share | at most 25% of cells | 21.3% | SO3 |
