@@ -1,5 +1,5 @@
-Closing runs D6 and D7
-=====================
+Closing runs D6 to D8
+====================
 
 Two runs go on from the rebuilt layout (D5) and its sign-off run (SO3), side by side on 8 threads each.
 
@@ -17,7 +17,10 @@ search costs far less than the repair after routing, which needs the whole machi
 now 30 iterations (commit bc93238); the router stops sooner once no violation is left.
 
 At 8 threads the router repeats itself exactly: D6's first eight iterations gave D5's counts, 40,495, 10,921, 9,359,
-1,661, 721, 508, 458 and 352. The ninth gave 297.
+1,661, 721, 508, 458 and 352. The search went on to 297, 251, 143, 134, 128 and 75 after iterations 8 to 13, at 3
+to 10 minutes each on one or two busy threads. D6 was stopped in its fifteenth iteration, to free its 19 GB for
+D8 beside D7, so it wrote no database. It shows that D5's layout was not unroutable: the eight-iteration limit had
+stopped the search while it still fell by a third every two iterations.
 
 D7: the fixes
 -------------
@@ -132,3 +135,12 @@ D7's detailed route starts from G10b's database. The range is read by the routin
 flow's common settings, so make would have rebuilt every stage from the floorplan; the checksums of D7's stages
 before global routing were renewed by hand for that one change, which none of them reads. A clean build makes
 every stage from the committed scripts.
+
+D8: shift-mode output hold
+--------------------------
+
+SO3 missed output hold in shift by 35.9 ps at FF on the host outputs (R39). D8 is D7 with one more change in the
+shift-mode hold repair after the tree: the host and APB outputs are held to 40 ps more than the SDC asks
+(commit 49b1635). It starts from T13's tree on 7 threads, beside D7, and goes through global and detailed routing
+as D7 does. A scratch run of the changed stage on T13's database left +4.6 ps of shift hold slack against the
+tightened outputs, with 575 hold buffers.

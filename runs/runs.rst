@@ -573,15 +573,16 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      - 53.74%
      - Sign-off run SO3
    * - D6
-     - detailed route of D5's global route (G9) with up to 30 iterations; iterations 0 to 7 repeat D5 exactly
+     - detailed route of D5's global route (G9) with up to 30 iterations; iterations 0 to 7 repeat D5 exactly;
+       stopped in iteration 14 for memory, no database written
      -
      -
      -
      - 81
-     - see record
+     - 75 after iteration 13
      -
      -
-     - Closing runs D6 and D7
+     - Closing runs D6 to D8
    * - P14
      - placement with the hotspot strips (x 332 to 372 um, a third of the sites), commit 4ea5d34
      - -53.8
@@ -591,7 +592,7 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      -
      - 16,071
      - 51.4%
-     - Closing runs D6 and D7
+     - Closing runs D6 to D8
    * - T13
      - clock trees with non-leaf clock nets estimated on M6 and the clock gates at ICGx3 in SLVT
      - +4.8
@@ -601,14 +602,14 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      -
      -
      - 53%
-     - Closing runs D6 and D7
+     - Closing runs D6 to D8
 
 Records: ``trial-synthesis.rst``, ``placement-p1-p2.rst``, ``placement-p3.rst``, ``placement-p4.rst``,
 ``function-f1.rst``, ``model-m1.rst``, ``clock-tree-t1-t3.rst`` (P5, T1 to T4), ``global-route-g1.rst`` (G1, P6 to
 P9), ``route-g2-d1.rst`` (G2, G3, D1, D2), ``signoff-so1.rst`` (SO1), ``placement-p10-p11.rst`` (P10 to P12),
 ``clock-tree-t7.rst`` (T7 to T10), ``route-g4-d3.rst`` (T11, G4 to G6, D3, D4), ``views-v1.rst`` (V1),
 ``eco-e1-e2.rst`` (E1, E2, G7 to G9), ``signoff-so2.rst`` (SO2), ``signoff-so3.rst`` (SO3), ``closing-d6-d7.rst``
-(D6, P14, T13, G10, D7). The pictures ``place.png`` and ``layout.png`` are placement P11 and the routed layout of D4, with cells coloured by
+(D6, P14, T13, G10, G10b, D7, D8). The pictures ``place.png`` and ``layout.png`` are placement P11 and the routed layout of D4, with cells coloured by
 unit.
 ``signoff.csv`` holds the main figures of SO3, written by ``signoff run --record`` through
 ``make signoff SIGNOFF_ARGS=--record``.
