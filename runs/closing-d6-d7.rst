@@ -19,8 +19,8 @@ now 30 iterations (commit bc93238); the router stops sooner once no violation is
 At 8 threads the router repeats itself exactly: D6's first eight iterations gave D5's counts, 40,495, 10,921, 9,359,
 1,661, 721, 508, 458 and 352. The search went on to 297, 251, 143, 134, 128 and 75 after iterations 8 to 13, at 3
 to 10 minutes each on one or two busy threads. D6 was stopped in its fifteenth iteration, to free its 19 GB for
-D8 beside D7, so it wrote no database. It shows that D5's layout was not unroutable: the eight-iteration limit had
-stopped the search while it still fell by a third every two iterations.
+D8 beside D7, so it wrote no database. It shows that the eight-iteration limit had stopped the search while the
+count still fell by a third every two iterations or so; whether D5's layout routes to zero is not shown.
 
 D7: the fixes
 -------------
