@@ -76,9 +76,13 @@ Closed since the first full pass, each with its run:
   The bench run `stopclock` passes on seeds 1 to 20 and fails on seeds 1 to 8 with the earlier RTL (F2); the function sign-off
   passes bench (25.5 s), coverage and mutants at f3e93e1.
 - The TX packer's arrays are packed, so the `rtl` check can pair its registers; the RTL checks wait for two edges in
-  reset.
-- Hand-off views stand alone and are checked against the block's own port timing (V1); the integration notes and
-  the per-lane report exist (`doc/integration.rst`, `doc/lane_report.rst`, from V1 on the first pass's layout).
+  reset. SO3 passes rtl, structure, crossings, equivalence, the gate simulation of the final netlist, power, IR
+  drop and parasitics, now that no cell is named like a net; its `rtl` check rests 252 of 60,677 compare points on
+  20,000 random cycles rather than a proof.
+- The command's lock comparison runs and passes (SO3).
+- Hand-off views stand alone and are checked against the block's own port timing (V1); SO3 wrote them again for
+  D5 and its views check passed. The integration notes and the per-lane report exist (`doc/integration.rst`,
+  `doc/lane_report.rst`, from V1 on the first pass's layout).
 
 Open: everything in `signoff/pending` and the items below.
 
@@ -134,33 +138,34 @@ sign-off: only its verdict SIGNOFF PASS counts as signed off.
 
 ## Open items
 
-Every miss of the last sign-off run and every figure not yet measured on the closing layout stands in
+Every miss of the last sign-off run (SO3) and every figure not yet measured on a routed layout stands in
 `signoff/pending`, the sign-off command's under its own keys and the project's target scripts under keys without a
 colon.
 
-- The closing layout (D4) is judged by SO2 and fails; its routing, DRC and LVS misses lie in one patch at x 324 to
-  360 um, y 14 to 61 um, between delivery queue pair 2/3 (where the worst cut, 65.3%, lies) and the second module 1
-  elastic buffer column, where global routing overflows. The review proposes moving that pair.
-- The ECO stage has not completed on a routed database. Its repair works on D4's extracted layout (hold -25.7 to
-  +2.0 ps, 125 slew nets, setup -182.5 to about -50.7 ps by the resizer's estimate), but E1's route broke on wires left
-  to resized cells and then rerouted every net after a full global route, and E2 and E3, with incremental guides,
-  ended for memory in the router's first pass (E3 at 27.5 GB), beside another run. The repair now runs at global
-  route (G9), ahead of detailed routing.
-- Eight sign-off checks could not judge D4, because 85 cells shared names with nets. The flow no longer makes such
-  names and stops on them at finishing, but no sign-off run has yet read a layout made that way.
-- SO2 ran from a second worktree without the locked limits beside it, so its lock comparison was not applicable.
-- The rebuilt layout (D5) ends detailed routing with 352 violations and has not been through the ECO or a sign-off run.
-- The CRC path of the flit encoder and the CRC check limit setup: the payload select fans out over the TX packer's
-  head registers (P10, P11), and the CRC check's step logic sits in the congested patch (SO2).
-- With every trunk net's parasitics (D5), core_clk insertion is 412.0 ps and host_clk skew 101.4 ps at SS. The
-  trunks' routed wire is slower than the M5 estimate that built them, and SO2's figures lacked part of it.
+- SO3 judged the rebuilt layout (D5): its routing misses and LVS shorts lie at two macro corners over the CRC
+  check's step logic (x 341 and 360 um). Placement strips over that patch (D7) cut its global-route overflow from
+  33 cells of the grid to 7, which now lie at the first module 1 elastic buffer column; D7's detailed route has not
+  ended yet.
+- DRC: the command's only markers (M4.S.2) lie inside the kit's fakeram and fakeregfile abstracts, between a pin
+  at the macro edge and a supply pin of the same macro 24 nm inside it. No change in the block can remove them, so
+  the pending row starts with 'tool:', and the project's own `make m4_spacing` stands in: it holds the block's M4
+  line ends to 40 nm against each other and the macros' pins, finds 4 misses on D5 (all in the congested patch),
+  and fails on a planted stub.
+- The ECO stage has not completed on a routed database (E1 to E3); repair runs at global route instead, and
+  `make signoff ECO=0` finishes the routed database as it is.
+- Detailed routing now searches up to 30 iterations. D5's global route, routed on (D6), fell from 352 violations
+  after 8 iterations to 75 after 14, when it was stopped for memory.
+- The CRC paths of the flit encoder and the CRC check limit setup; the CRC check's worst path crosses wires detoured
+  through the congested patch (SO3).
+- core_clk insertion (412.0 ps) and host_clk skew (101.4 ps) miss at SS on D5. D7 routes the clock nets above the
+  leaves on M5 to M7 and gives the clock gates three times the drive; not yet measured on a routed layout.
+- In shift, the host and APB outputs missed output hold by up to 35.9 ps at FF (SO3). D8 holds them to 40 ps more
+  in the shift-mode hold repair; not yet measured on a routed layout.
 - One mutant survives in control: the elastic buffer's read pointer freed at the first read beat instead of the
   last. It changes behaviour only when a beat 0 meets a full buffer, which no specified operation reaches: the
   write count peaked at 6 of 16 over every bench run, 20 `stopclock` seeds, +-244 ppm and an 8 us stop of
   `rx_clk1`; only a stopped core clock, which the specification does not allow, fills the buffer (scratch probe
   run MP1). That is an argument with measurements, not a proof.
-- Detailed routing slows to about 10% fewer violations an iteration after the fifth, and from the ninth on runs on
-  one or two threads at 10 to 23 minutes an iteration (D3: 538, 480, 418, 291, 235).
 - The cycle-8 replay decision still spans the strip (about 800 um, 18 ps of slack on D2).
 - Global routing does not repeat exactly at a fixed thread count (G4 and G6 differ by 8 ps).
 - The design is about twice the planned cell count; the two packers hold most of the excess.
