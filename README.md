@@ -122,8 +122,10 @@ sign-off: only its verdict SIGNOFF PASS counts as signed off.
   into `build/signoff/steps/`: the scan shift simulation through every chain (`make scan_shift`), the four-state
   simulation with no unknown control output after reset (`make xcheck`, `make xcheck_gates`), the targets that the
   command does not measure (`make targets`: clock insertion and skew, forwarded-clock spread, SLVT share,
-  utilisation, outline, and the per-lane report at the slow and fast corners) and the views check. Each script has a
-  `*_bad_input` target that shows it failing on a planted fault. `make lane_document LANE_RUN=NAME` writes the
+  utilisation, outline, and the per-lane report at the slow and fast corners), the views check, and the M4
+  line-end check of the block's own wiring (`make m4_spacing`), which stands in for the command's DRC rule M4.S.2
+  while that rule's markers lie inside the kit's macro abstracts. Each script has a `*_bad_input` target that shows
+  it failing on a planted fault. `make lane_document LANE_RUN=NAME` writes the
   per-lane hand-off report.
 - `make check` holds the placed design to the floorplan and scan targets; `make check_bad_input` shows that the
   check fails on planted misses.
