@@ -144,3 +144,60 @@ shift-mode hold repair after the tree: the host and APB outputs are held to 40 p
 (commit 49b1635). It starts from T13's tree on 7 threads, beside D7, and goes through global and detailed routing
 as D7 does. A scratch run of the changed stage on T13's database left +4.6 ps of shift hold slack against the
 tightened outputs, with 575 hold buffers.
+
+D7: detailed route
+------------------
+
+D7's route from G10b, on 8 threads beside D8, took 127 minutes (peak 21.9 GB). Its counts after each iteration,
+against D5's for the first eight:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11 to 15
+     - 16 to 27
+   * - D5
+     - 40,495
+     - 10,921
+     - 9,359
+     - 1,661
+     - 721
+     - 508
+     - 458
+     - 352
+     -
+     -
+     -
+     -
+     -
+   * - D7
+     - 39,990
+     - 10,119
+     - 9,083
+     - 1,287
+     - 449
+     - 224
+     - 157
+     - 121
+     - 120
+     - 64
+     - 12
+     - 10, 9, 9, 3, 3
+     - 1
+
+The router ended its stubborn-tile passes after iteration 27 with one violation: M3 metal spacing between
+``u_crc_check/u_step/_05583_`` and a VSS via landing at x 303.8 um, y 43.7 um, beside the first module 1 elastic
+buffer column, where the strips had pushed part of the CRC check's logic. D5's patch at x 341 and 360 um routed
+clean.
