@@ -201,3 +201,10 @@ The router ended its stubborn-tile passes after iteration 27 with one violation:
 ``u_crc_check/u_step/_05583_`` and a VSS via landing at x 303.8 um, y 43.7 um, beside the first module 1 elastic
 buffer column, where the strips had pushed part of the CRC check's logic. D5's patch at x 341 and 360 um routed
 clean.
+
+D7 finished without the ECO reads, on its extracted parasitics: setup -85.9 ps at SS (TNS -2,040 ps; D5 -88.6 and
+-3,112), hold -18.9 ps at FF into delivery queue macro 1's inputs (D5 -12.7), and 9 pins over the 320 ps slew limit,
+worst 355 ps (D5 397 ps). The worst setup path is again the CRC check's ``carry_q`` to ``crc_ok``: three of its
+gates drive 15 to 21 fF with 150 to 250 ps of slew, wires much longer than their global routes (global route G10b
+read -1.0 ps on the same endpoints' paths after repair), and its launch clock arrives 42 ps after its capture
+clock.
