@@ -205,6 +205,51 @@ clean.
 D7 finished without the ECO reads, on its extracted parasitics: setup -85.9 ps at SS (TNS -2,040 ps; D5 -88.6 and
 -3,112), hold -18.9 ps at FF into delivery queue macro 1's inputs (D5 -12.7), and 9 pins over the 320 ps slew limit,
 worst 355 ps (D5 397 ps). The worst setup path is again the CRC check's ``carry_q`` to ``crc_ok``: three of its
-gates drive 15 to 21 fF with 150 to 250 ps of slew, wires much longer than their global routes (global route G10b
-read -1.0 ps on the same endpoints' paths after repair), and its launch clock arrives 42 ps after its capture
+gates drive 15 to 21 fF with 150 to 250 ps of slew, wires much longer than their global routes (G10b's worst setup slack
+after its repair was -1.0 ps), and its launch clock arrives 42 ps after its capture
 clock.
+
+``make targets`` on D7 (SS, with the command's own extraction for every net):
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - D5 (SO3)
+     - D7
+   * - core_clk insertion
+     - 350 ps
+     - 412.0 ps
+     - 407.8 ps (miss)
+   * - core_clk skew
+     - 80 ps
+     - 72.5 ps
+     - 95.4 ps (miss), registers from 312.5 to 407.8 ps
+   * - host_clk insertion
+     - 350 ps
+     - 310.0 ps
+     - 258.4 ps
+   * - host_clk skew
+     - 80 ps
+     - 101.4 ps
+     - 62.4 ps
+   * - rx_clk0 / rx_clk1 worst lane
+     - 30 ps
+     - 11.7 / 12.8 ps
+     - 12.8 / 17.7 ps
+   * - SLVT share, utilisation
+     - 25%, 53% (at most 60%)
+     - 21.3%, 53.74%
+     - 22.0%, 53.62%
+
+The stronger clock gates close host_clk: its latest register now sits at 258.4 ps, 52 ps earlier. core_clk hardly
+moved. Its latest register (``u_replay_ctrl/builder/build_beat[446]_reg``) is reached through the root, two trunk
+levels with their repeaters (142 ps to the output of ``core_clk_trunk1_1``, 14 ps less than on D5), then 85 ps from
+that buffer to tap 7, since ``core_clk_trunk1_1`` drives four taps and 74 fF of wire (57 ps of slew), and then the
+tree builder's four levels (130 ps). The clock layers took little from the trunk; the load of the last trunk level
+and the depth below the taps are what remain, and the balance, done on estimates, no longer holds the taps within
+80 ps. The next tree gives the last trunk level two taps each and the taps half the registers each.
+
+The project's ``m4_spacing`` check passes on D7's GDS: no M4 line end of the block's own wiring is closer than
+40 nm to another or to a macro pin.
