@@ -6,7 +6,14 @@ set block [ord::get_db_block]
 
 # FILL
 # Filler only: decap placed after routing can break spacing to the wires next to it. Each threshold voltage
-# has its own implant layer, so a gap takes the filler of its neighbours' flavour.
+# has its own implant layer, so a gap takes the filler of its neighbours' flavour. The placement blockages over the
+# routing hotspot go first: filler would leave their sites empty, which cut the rows' n-wells into 851 pieces that
+# reach no tap (the command's LVS check on D7).
+set blockages [llength [$block getBlockages]]
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+puts "placement blockages removed before fill: $blockages"
 set fillers {}
 foreach vt {R L SL} {
     lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
