@@ -253,3 +253,38 @@ and the depth below the taps are what remain, and the balance, done on estimates
 
 The project's ``m4_spacing`` check passes on D7's GDS: no M4 line end of the block's own wiring is closer than
 40 nm to another or to a macro pin.
+
+SO5: partial sign-off run on D7
+-------------------------------
+
+SO5 is ``signoff run signoff/frt.toml --only slack,clocks,electrical,lvs,drc`` at commit a05fc00 on D7's finished
+database, beside D8's route; there was no time for a whole run. Its results so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - D7 (SO5)
+     - D5 (SO3)
+   * - lvs
+     - fail: no short; 851 n-wells reach no tap, at the hotspot strips, whose sites the filler left empty; the
+       pending row for shorts is now empty
+     - 48 shorts
+   * - drc
+     - open: M4.S.2, 94 markers, all inside macro abstracts at the pin edges of delivery queue macros 1 and 3 and
+       replay macros 0, 1 and 2
+     - 70, the same kind
+   * - slack
+     - setup -85.9 ps at SS (86 endpoints, TNS -2.04 ns); hold -18.9 ps at FF into delivery queue macro 1's write
+       address, -1.6 ps at TT; shift: output hold -27.8 ps at FF on ``host_data`` (468 of 1,142), hold -20.2 ps at FF
+       from ``pl_data`` into the TX packer
+     - -88.6, -9.7, -0.8; shift -35.9 and -21.0
+   * - electrical
+     - 14 pins over 320 ps at SS, worst 355 ps, in the CRC check's step logic
+     - 40, worst 397 ps
+   * - clocks
+     - had not ended when the session's runs stopped
+     - 6 pins over 60 ps at TT
+
+The wells are fixed in the finishing stage, which now removes the hotspot's placement blockages before fill
+(commit 236b309); D8 is finished with it. ``m4_spacing`` passes on D7.
