@@ -603,13 +603,64 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      -
      - 53%
      - Closing runs D6 to D8
+   * - G10
+     - global route of T13 with clock nets above the leaves on M6 and M7; stopped by the overflow bound
+     - -5.8
+     - -5.8
+     - -2.5
+     - 440 (201 on M6, 237 on M7)
+     -
+     -
+     -
+     - Closing runs D6 to D8
+   * - G10b
+     - G10 with those nets on M5 to M7 (scratch stage on 4 threads); D7 starts from it
+     - -1.0
+     - -2.7
+     - -3.4
+     - 216 (209 on M6), 2-D in 7 cells
+     -
+     -
+     - 54%
+     - Closing runs D6 to D8
+   * - D7
+     - detailed route from G10b, 28 iterations, finished without the ECO
+     - -85.9
+     - -2,040
+     - -18.9
+     - 216
+     - 1
+     - 16,963
+     - 53.62%
+     - Closing runs D6 to D8
+   * - SO5
+     - partial sign-off run on D7 (slack, electrical, lvs, drc; clocks unfinished)
+     - -85.9
+     - -2,040
+     - -18.9 (func), -27.8 (shift output)
+     -
+     - LVS: no short, 851 untapped n-wells
+     -
+     -
+     - Closing runs D6 to D8
+   * - D8
+     - D7 with the shift output-hold allowance: shift hold repair, global route G11 (-1.8 ps, hold +0.5 ps, overflow
+       214), detailed route on 7 threads
+     -
+     -
+     -
+     - 214
+     - 0 after 10 iterations
+     -
+     -
+     - Closing runs D6 to D8
 
 Records: ``trial-synthesis.rst``, ``placement-p1-p2.rst``, ``placement-p3.rst``, ``placement-p4.rst``,
 ``function-f1.rst``, ``model-m1.rst``, ``clock-tree-t1-t3.rst`` (P5, T1 to T4), ``global-route-g1.rst`` (G1, P6 to
 P9), ``route-g2-d1.rst`` (G2, G3, D1, D2), ``signoff-so1.rst`` (SO1), ``placement-p10-p11.rst`` (P10 to P12),
 ``clock-tree-t7.rst`` (T7 to T10), ``route-g4-d3.rst`` (T11, G4 to G6, D3, D4), ``views-v1.rst`` (V1),
 ``eco-e1-e2.rst`` (E1, E2, G7 to G9), ``signoff-so2.rst`` (SO2), ``signoff-so3.rst`` (SO3), ``closing-d6-d7.rst``
-(D6, P14, T13, G10, G10b, D7, D8). The pictures ``place.png`` and ``layout.png`` are placement P11 and the routed layout of D4, with cells coloured by
+(D6, P14, T13, G10, G10b, D7, SO5, D8). The pictures ``place.png`` and ``layout.png`` are placement P11 and the routed layout of D4, with cells coloured by
 unit.
 ``signoff.csv`` holds the main figures of SO3, written by ``signoff run --record`` through
 ``make signoff SIGNOFF_ARGS=--record``.
