@@ -288,3 +288,14 @@ database, beside D8's route; there was no time for a whole run. Its results so f
 
 The wells are fixed in the finishing stage, which now removes the hotspot's placement blockages before fill
 (commit 236b309); D8 is finished with it. ``m4_spacing`` passes on D7.
+
+D8: routed clean
+----------------
+
+D8's shift-mode hold repair with the output allowance, then its global route G11 (setup -1.8 ps, hold +0.5 ps,
+overflow 214, 207 of it on M6), then detailed routing on 7 threads beside D7 and SO5: 39,577, 9,553, 9,426, 1,254,
+555, 260, 111, 46, 46 and 0 violations after iterations 0 to 9, in 131 minutes (peak 21.3 GB). It is the first
+layout of this design to route with no violation. Finished without the ECO, with the hotspot's blockages removed
+before fill, it reads setup -83.9 ps at SS (``u_fec_decoder/fec_beat[215]_reg`` to ``u_crc_check/crc_ok_reg``,
+TNS -2.19 ns), hold -17.8 ps at FF into delivery queue macro 1, and about 20 pins over the 320 ps slew limit at SS,
+worst 349 ps, 12 of them in the CRC check's step logic.
