@@ -7,13 +7,13 @@ flow driven by make.
 
 ![routed layout, cells coloured by unit](runs/layout.png)
 
-The picture is the closing layout, routed in run D4, finished without the ECO and judged by SO2, with cells coloured
-by unit.
+The picture is the layout routed in run D8, the first with no detailed-routing violation, finished without the ECO,
+with cells coloured by unit.
 Transmit units stand in the west half (TX packer orange, replay controller with the flit builder red, `tx_merge` magenta) and receive units in the east half (FEC
 decoder green, CRC check olive, host packer purple, delivery queue blue). Macros are grey: replay pairs at both ends,
 elastic buffers over their lanes in the south band, delivery queue pairs along the north edge of the east half.
-SO2's routing, DRC and LVS misses all lie at x 324 to 360 um, y 14 to 61 um, where the CRC check and the FEC
-decoder meet over the second module 1 elastic buffer column.
+The upright gaps at x 332 to 372 um are the placement strips that spread the CRC check and the FEC decoder where
+SO2 and SO3 found every routing miss.
 
 **Status: not signed off.** The last sign-off run is SO3 (SIGNOFF FAIL), on the rebuilt layout routed in D5 and
 finished without the ECO, at commit fc380d0. It compared the locked limits and passed them, and the eight checks
