@@ -15,18 +15,17 @@ elastic buffers over their lanes in the south band, delivery queue pairs along t
 The upright gaps at x 332 to 372 um are the placement strips that spread the CRC check and the FEC decoder where
 SO2 and SO3 found every routing miss.
 
-**Status: not signed off.** The last sign-off run is SO3 (SIGNOFF FAIL), on the rebuilt layout routed in D5 and
-finished without the ECO, at commit fc380d0. It compared the locked limits and passed them, and the eight checks
-that SO2 could not run (rtl, structure, crossings, equivalence, gate simulation, power, IR drop, parasitics) now
-pass. Open: routing (335 in the command's check), LVS (48 shorts), both at two macro corners in one patch; DRC,
-whose only markers lie inside the kit's macro abstracts (a pending row marked 'tool:', with the project's
-`m4_spacing` check standing in); setup -88.6 ps in the CRC check; hold -9.7 ps at FF and, in shift, output hold
--35.9 ps on the host outputs; 6 clock pins over 60 ps of slew at TT; 40 slew misses in the CRC check's step logic.
-The project's target script fails on core_clk insertion (412.0 ps) and host_clk skew (101.4 ps) at SS; every lane
-meets its budget at both corners. A layout with placement strips over that patch, clock nets above the leaves on
-M5 to M7 and stronger clock gates (D7) is being routed; its global route overflows in 7 cells of its grid (33 on
-D5) and reads setup -1.0 ps and hold -3.4 ps before detailed routing. Every open item stands in `signoff/pending`
-with its best figure and cause. Release 1.0 is not made.
+**Status: not signed off.** The last whole sign-off run is SO3 (SIGNOFF FAIL), on the rebuilt layout D5 at commit
+fc380d0. It compared the locked limits and passed them, and the eight checks that SO2 could not run (rtl,
+structure, crossings, equivalence, gate simulation, power, IR drop, parasitics) pass. Two layouts followed, built
+with placement strips over the patch where every routing miss lay, clock nets above the leaves on M5 to M7 and
+clock gates of three times the drive: D7 routed to one violation, and D8, which adds an output-hold allowance in the
+shift-mode repair, routed to none. A partial sign-off run on D7 (SO5) found no LVS short, DRC markers only inside
+the kit's macro abstracts (a pending row marked 'tool:', with the project's `m4_spacing` check standing in and
+passing), setup -85.9 ps in the CRC check's `crc_ok` path, hold -18.9 ps at FF, and output hold -27.8 ps in shift.
+D8 reads setup -83.9 ps and hold -17.8 ps on its own extraction. host_clk now meets its skew; core_clk misses its
+insertion (407.8 ps on D7) and skew (95.4 ps). No whole sign-off run has judged D7 or D8. Every open item stands in
+`signoff/pending` with its best figure and cause. Release 1.0 is not made.
 
 ## Targets and measured results
 
