@@ -259,20 +259,21 @@ ECO runs on its layout, and rows R34 to R40 from the sign-off run SO3 on the reb
      - high
      - Clock nets that drive no register route on M5 to M7, so their horizontal runs take M6, 40% below M4 in
        resistance, and the tree is built on M6's estimate. M6 and M7 alone overflowed M7 at layer assignment.
-     - global routes G10 and G10b; ``make targets`` on D7
+     - global routes G10 and G10b; ``make targets`` on D7 and D8: 407.8 and 406.7 ps, still a miss, since the last
+       trunk level's load and the four levels below each tap remain
    * - R36
      - host_clk's latest register sat behind an ICGx1 in RVT with 123 ps of output slew at SS: host_clk skew
        101.4 ps against 80 ps (D5, SO3).
      - medium
      - The clock script gives every gate and clone the ICGx3 in SLVT, with the same pins and function.
-     - ``make targets`` and the command's clocks check on D7
+     - ``make targets`` on D7 and D8: host_clk skew 62.4 and 63.2 ps at SS
    * - R37
      - Every routing, LVS and DRC miss in the patch of SO2 and SO3 lay at two macro corners over the CRC check's
        step logic, where global routing overflowed in 33 cells of its grid; padding single cells moved nothing.
      - high
      - Upright strips of placement blockage take a third of the sites from x 332 to 372 um, cut around the taps.
      - cut count of P14; global route G10b overflows in 7 cells, at the first module 1 elastic buffer column;
-       detailed route D7
+       D7 routes to 1 violation and D8 to none; LVS on D8 (SO6) passes
    * - R38
      - The scan shift check's bad input cut chain 5 at its flop 700, and the rebuilt layout's chain 5 has 541 flops,
        so the planting stopped with an index error in SO3.

@@ -299,3 +299,13 @@ layout of this design to route with no violation. Finished without the ECO, with
 before fill, it reads setup -83.9 ps at SS (``u_fec_decoder/fec_beat[215]_reg`` to ``u_crc_check/crc_ok_reg``,
 TNS -2.19 ns), hold -17.8 ps at FF into delivery queue macro 1, and about 20 pins over the 320 ps slew limit at SS,
 worst 349 ps, 12 of them in the CRC check's step logic.
+
+SO6: LVS and the targets on D8
+------------------------------
+
+SO6 is ``signoff run signoff/frt.toml --only lvs`` at commit 236b309 on D8's GDS, beside ``make targets`` and
+``make m4_spacing``. LVS passes every item: no short, and with the strips filled every n-well reaches a tap. Its only
+failing line asks to remove the pending row for shorts, which is gone since. ``m4_spacing`` passes. The targets at
+SS: core_clk insertion 406.7 ps and skew 94.8 ps (misses; 86.8 ps at FF), host_clk 259.1 ps and 63.2 ps,
+rx_clk0 and rx_clk1 worst lanes 12.9 and 20.7 ps, SLVT share 22.1%, utilisation 53.60%. Slack, clocks, electrical,
+DRC, routing and the rest were not run on D8 in this session.
