@@ -31,22 +31,22 @@ insertion (407.8 ps on D7) and skew (95.4 ps). No whole sign-off run has judged 
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV | setup -88.6 ps (TNS -3,112 ps, 89 endpoints) in the CRC check (miss) | SO3 |
-| hold at SS, TT and FF, both modes | no violation | -9.7 ps at FF in the functional mode; in shift -21.0 ps at FF and output hold -35.9 ps on the host outputs (miss) | SO3 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV | setup -85.9 ps (TNS -2,040 ps, 86 endpoints) in the CRC check's `crc_ok` path (miss) on D7; D8 -83.9 ps on the flow's own extraction | SO5, D8 |
+| hold at SS, TT and FF, both modes | no violation | -18.9 ps at FF into a delivery queue macro; in shift -20.2 ps at FF and output hold -27.8 ps on the host outputs (miss) on D7; D8 -17.8 ps at FF on the flow's own extraction, shift not judged | SO5, D8 |
 | throughput, TX and RX | at most 4.0 core cycles per flit | 4.00 and 4.00, each over 1,100 flits | bench run `workload`, SO3 |
 | ACK/NAK and replay latency | at most 10 core cycles | 10 by construction; RTL assertion and bench check at a fixed offset | F1 |
-| cells | about 50,000 in the plan; at most 100,000 planned cells by the sign-off limits | 98,010 at synthesis, 114,683 standard cells on the routed layout (fill, decap and taps left out) | SO3 |
-| standard-cell area | | 17,024.3 um2 on the routed layout | SO3 |
+| cells | about 50,000 in the plan; at most 100,000 planned cells by the sign-off limits | 98,010 at synthesis, 113,381 standard cells on D8 (fill, decap and taps left out) | SO3, SO6 |
+| standard-cell area | | 16,949.4 um2 on D8 | SO6 |
 | macro area | | 9,737.7 um2 (20 macros) | P11 |
-| SLVT share | at most 25% of cells | 21.3% | SO3 |
+| SLVT share | at most 25% of cells | 22.1% on D8 | SO6 |
 | outline | 5:1, die at most 52,174 um2 | die 507.6 x 101.52 um (5.000:1, 51,532 um2), core 505.44 x 99.36 um | SO3 |
-| utilisation | 53% on the final layout | 53.74% | SO3 |
-| routing | M1 to M7, no violation | M2 to M7; 335 in the command's routing check and 48 LVS shorts, all at two macro corners at x 341 and 360 um (miss); DRC markers only inside the kit's macro abstracts (M4.S.2, 70; 'tool:' row, own check `m4_spacing` finds 4 in the patch) | SO3 |
+| utilisation | 53% on the final layout | 53.60% on D8 | SO6 |
+| routing | M1 to M7, no violation | M2 to M7; D8 routed with no detailed-routing violation and passes LVS, but the command's routing check has not judged it; DRC markers only inside the kit's macro abstracts (M4.S.2, 94 on D7; 'tool:' row, own check `m4_spacing` passes on D7 and D8); SO3 on D5 counted 335 routing violations and 48 shorts | D8, SO6, SO5, SO3 |
 | static IR drop | at most 3% per rail | VDD 1.49%, VSS 1.48% (estimate: macro power from Liberty) | SO3 |
 | power | | 243.2 mW at TT on the workload run, 136.3 mW of it in the macros (estimate) | SO3 |
-| core_clk insertion, skew | 350 ps, 80 ps | 412.0 ps (miss), 72.5 ps at SS | SO3 |
-| host_clk insertion, skew | 350 ps, 80 ps | 310.0 ps, 101.4 ps (miss) at SS | SO3 |
-| forwarded clocks | 350 ps insertion; 30 ps per lane, 80 ps per module | rx_clk0 164.1 ps, worst lane 11.7 ps, module 23.0 ps; rx_clk1 222.8 ps, worst lane 12.8 ps, module 34.7 ps, at SS | SO3 |
+| core_clk insertion, skew | 350 ps, 80 ps | 406.7 ps (miss), 94.8 ps (miss) at SS on D8 | SO6 |
+| host_clk insertion, skew | 350 ps, 80 ps | 259.1 ps, 63.2 ps at SS on D8 | SO6 |
+| forwarded clocks | 350 ps insertion; 30 ps per lane, 80 ps per module | rx_clk0 173.5 ps, worst lane 12.9 ps, module 34.2 ps; rx_clk1 213.2 ps, worst lane 20.7 ps, module 40.1 ps, at SS on D8 | SO6 |
 | per-lane interface slack | met at SS and FF | 32 of 32 lanes met at SS and FF | SO3 |
 | coverage | 90% of lines and branches | 99.32% of lines, 98.75% of branches | function sign-off at f3e93e1 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | function sign-off at f3e93e1, SO3 |
