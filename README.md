@@ -143,25 +143,29 @@ Every miss of the last sign-off run (SO3) and every figure not yet measured on a
 `signoff/pending`, the sign-off command's under its own keys and the project's target scripts under keys without a
 colon.
 
-- SO3 judged the rebuilt layout (D5): its routing misses and LVS shorts lie at two macro corners over the CRC
-  check's step logic (x 341 and 360 um). Placement strips over that patch (D7) cut its global-route overflow from
-  33 cells of the grid to 7, which now lie at the first module 1 elastic buffer column; D7's detailed route has not
-  ended yet.
+- Routing: SO3's routing misses and LVS shorts on D5 lay at two macro corners over the CRC check's step logic.
+  Placement strips over that patch cut the global-route overflow from 33 cells of the grid to 7; D7 routed to one
+  violation and D8 to none, and D8 passes LVS (SO6). The command's routing check has not judged D7 or D8, and the
+  clock layer range leaves 214 of layer overflow on M6 at global route, so `GRT_MAX_OVERFLOW` stands at 250.
 - DRC: the command's only markers (M4.S.2) lie inside the kit's fakeram and fakeregfile abstracts, between a pin
   at the macro edge and a supply pin of the same macro 24 nm inside it. No change in the block can remove them, so
   the pending row starts with 'tool:', and the project's own `make m4_spacing` stands in: it holds the block's M4
   line ends to 40 nm against each other and the macros' pins, finds 4 misses on D5 (all in the congested patch),
-  and fails on a planted stub.
+  passes on D7 and D8, and fails on a planted stub.
 - The ECO stage has not completed on a routed database (E1 to E3); repair runs at global route instead, and
   `make signoff ECO=0` finishes the routed database as it is.
 - Detailed routing now searches up to 30 iterations. D5's global route, routed on (D6), fell from 352 violations
   after 8 iterations to 75 after 14, when it was stopped for memory.
+- Setup misses by about 85 ps on the CRC check's `crc_ok` path (D7, D8): an XOR network of nine levels whose routed
+  wires come out far longer than their global routes, where the repair at global route saw -1 to -2 ps. Hold misses
+  by about 18 ps at FF into delivery queue macro 1, and about 20 pins exceed the slew limit, most in the CRC check.
 - The CRC paths of the flit encoder and the CRC check limit setup; the CRC check's worst path crosses wires detoured
   through the congested patch (SO3).
-- core_clk insertion (412.0 ps) and host_clk skew (101.4 ps) miss at SS on D5. D7 routes the clock nets above the
-  leaves on M5 to M7 and gives the clock gates three times the drive; not yet measured on a routed layout.
-- In shift, the host and APB outputs missed output hold by up to 35.9 ps at FF (SO3). D8 holds them to 40 ps more
-  in the shift-mode hold repair; not yet measured on a routed layout.
+- core_clk misses insertion (406.7 ps) and skew (94.8 ps) at SS on D8: the last trunk level drives four taps and
+  74 fF, the tree builder adds four levels below each tap, and the taps, balanced on estimates, spread once routed.
+  The stronger clock gates closed host_clk's skew (63.2 ps).
+- In shift, the host and APB outputs missed output hold by up to 35.9 ps at FF (SO3) and 27.8 ps on D7 (SO5). D8
+  holds them to 40 ps more in the shift-mode hold repair; its slack has not been judged.
 - One mutant survives in control: the elastic buffer's read pointer freed at the first read beat instead of the
   last. It changes behaviour only when a beat 0 meets a full buffer, which no specified operation reaches: the
   write count peaked at 6 of 16 over every bench run, 20 `stopclock` seeds, +-244 ppm and an 8 us stop of
