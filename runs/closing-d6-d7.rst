@@ -307,5 +307,6 @@ SO6 is ``signoff run signoff/frt.toml --only lvs`` at commit 236b309 on D8's GDS
 ``make m4_spacing``. LVS passes every item: no short, and with the strips filled every n-well reaches a tap. Its only
 failing line asks to remove the pending row for shorts, which is gone since. ``m4_spacing`` passes. The targets at
 SS: core_clk insertion 406.7 ps and skew 94.8 ps (misses; 86.8 ps at FF), host_clk 259.1 ps and 63.2 ps,
-rx_clk0 and rx_clk1 worst lanes 12.9 and 20.7 ps, SLVT share 22.1%, utilisation 53.60%. Slack, clocks, electrical,
+rx_clk0 and rx_clk1 worst lanes 12.9 and 20.7 ps, SLVT share 22.1%, utilisation 53.60%; all 32 lanes meet their
+spread and interface slack at SS and FF. Slack, clocks, electrical,
 DRC, routing and the rest were not run on D8 in this session.

@@ -47,7 +47,7 @@ insertion (407.8 ps on D7) and skew (95.4 ps). No whole sign-off run has judged 
 | core_clk insertion, skew | 350 ps, 80 ps | 406.7 ps (miss), 94.8 ps (miss) at SS on D8 | SO6 |
 | host_clk insertion, skew | 350 ps, 80 ps | 259.1 ps, 63.2 ps at SS on D8 | SO6 |
 | forwarded clocks | 350 ps insertion; 30 ps per lane, 80 ps per module | rx_clk0 173.5 ps, worst lane 12.9 ps, module 34.2 ps; rx_clk1 213.2 ps, worst lane 20.7 ps, module 40.1 ps, at SS on D8 | SO6 |
-| per-lane interface slack | met at SS and FF | 32 of 32 lanes met at SS and FF | SO3 |
+| per-lane interface slack | met at SS and FF | 32 of 32 lanes met at SS and FF on D8 (and on D5) | SO6, SO3 |
 | coverage | 90% of lines and branches | 99.32% of lines, 98.75% of branches | function sign-off at f3e93e1 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | function sign-off at f3e93e1, SO3 |
 | bench time | 40 s for all runs | 25.5 s | function sign-off at f3e93e1 |
