@@ -76,12 +76,23 @@ foreach net [$block getNets] {
         dict set signatures [$net getName] [net_signature $net]
     }
 }
+proc footprint {inst} {
+    regsub {_(R|L|SL)$} [[$inst getMaster] getName] {} name
+    return $name
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [$inst getPlacementStatus] [footprint $inst]]
+}
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_design
 repair_timing -hold -hold_margin 2 -allow_setup_violations
 read_constraints
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+# The nets that the repair changes have no extraction and are timed with no wire at all (EST-0027), so a changed
+# path reads faster than it will route. The setup repair aims 10 ps above zero for that: in E6 the repair's
+# estimate was -13.3 ps, and its extraction after the second route was never reached.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
 
 # GUIDES FOR THE CHANGED NETS
 # Only the changed nets get new guides, from the incremental global router, which hears of a net when one of its
@@ -91,7 +102,34 @@ set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.0
 global_route -start_incremental -allow_congestion
-detailed_placement
+
+# LEGALISATION OF THE NEW AND RESIZED CELLS
+# Only the repair's new and resized cells move: every other placed cell is locked while the detailed placer runs, and
+# placed again after it. Run unlocked, the detailed placer may move neighbours of the new cells as well, and every
+# net of a moved cell is routed again: in E6, 583 new cells and the resized ones changed 1,722 nets, how many of them
+# by moves was not counted, and the router's second call began with 15,287 violations. Should the locked placement
+# fail, the placer runs again with nothing locked, and the log says so.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        continue
+    }
+    lassign [dict get $cells_before $name] status cell
+    if {$status eq "PLACED" && [$inst getPlacementStatus] eq "PLACED" && $cell eq [footprint $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+puts "cells locked for the detailed placement: [llength $locked] of [llength [$block getInsts]]"
+set placement_failed [catch {detailed_placement} message]
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+if {$placement_failed} {
+    puts "detailed placement with the unchanged cells locked failed ($message); run again with none locked"
+    detailed_placement
+}
 check_placement -verbose
 
 set changed 0
