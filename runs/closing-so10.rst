@@ -178,9 +178,10 @@ the route. The router's second call in the session did pin access again for the 
 vertical and 395,689 horizontal track-assignment wires, as FS1 did, but its first iteration kept the routed nets:
 5 violations at 10% and 20% of its windows, and 4,612 at 30% (23.5 GB), where FS1 had stopped with DRT-1231 and
 E5 had counted millions. Its counts after each iteration were 15,287, 3,289, 2,462, 1,377 and 1,036 (D11's own
-route: 43,764 after the first and 1,329 after the sixth), about 9 minutes an iteration, and it was in its sixth
-iteration, of at most 21, when this record was written; its end, the extraction after it and ``7_route.odb`` are
-not recorded here.
+route: 43,764 after the first and 1,329 after the sixth), then 882 after the sixth. Its first two iterations took
+16 and 15 minutes, the next four 2.5 to 4.5 minutes each. The session ended during its seventh iteration, of at most
+21, and every run stopped with it: ``7_route.odb`` was never written, and the ECO's extraction after the route was
+never made. E6 thus shows the repair and a converging second route, not a finished one.
 
 
 MM1: both modes in one session

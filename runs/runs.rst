@@ -791,12 +791,13 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
    * - E6
      - D11's detailed route again at 8f87ef8 with the ECO in its session: 5 violations after 30 iterations, then
        23 slew and 560 hold buffers and setup repair (-57.4 to -13.3 ps, estimate), 1,722 nets changed; the
-       router's second call kept the routed nets; not ended at the record
+       router's second call kept the routed nets and went from 15,287 to 882 violations in six iterations; the
+       session ended in its seventh, so no route or extraction after the ECO exists
      - -13.3 (estimate)
      -
      - +2.0 (estimate)
      -
-     - 5, then 4,612 at 30% of the second call's first iteration
+     - 5, then 882 after the second call's sixth iteration (not ended)
      -
      -
      - Closing runs SO10, FS1, MM1, E6 and D12

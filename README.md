@@ -28,8 +28,8 @@ only M4.S.2 markers inside the kit's macro abstracts (a pending row marked 'tool
 `m4_spacing` check standing in and passing). The ECO runs inside the detailed-route session, since a fresh
 session's router routed every net again (run E5), and even an unchanged routed layout stops it (FS1). Its first
 run there, E6 on D11, repaired slew, hold (to +2.0 ps) and setup (to -13.3 ps, the resizer's estimate) on the
-extraction, and its second route in the session kept the routed nets, but it had not ended when this was written
-(`runs/closing-so10.rst`). Every open item stands in `signoff/pending` with its best figure and cause. Release 1.0 is
+extraction, and its second route in the session kept the routed nets (15,287 to 882 violations in six iterations),
+but the session ended before that route did, so no route after the ECO exists (`runs/closing-so10.rst`). Every open item stands in `signoff/pending` with its best figure and cause. Release 1.0 is
 not made.
 
 ## Targets and measured results
@@ -191,8 +191,10 @@ colon.
 - The ECO has not yet completed on a routed layout. In E6, D11's detailed route run again with the ECO in its
   session, the repair on the extraction took setup from -57.4 to -13.3 ps and hold from -18.5 to +2.0 ps (the
   resizer's estimates) with 1,722 nets changed, and the router's second call kept the routed nets and converged
-  (15,287 violations after its first iteration, 1,036 after its fifth), but it had not ended when this was written
-  (`runs/closing-so10.rst`).
+  (15,287 violations after its first iteration, 882 after its sixth), but the session ended in its seventh
+  iteration, before the route and the extraction after it (`runs/closing-so10.rst`). The ECO now locks the unchanged
+  cells while the detailed placer legalises the new ones, and aims setup 10 ps above zero for the changed nets that
+  it times without wires.
   Before it, the router of a session of its own routed every net again (E1 to E5), and stops with DRT-1231 even on
   an unchanged routed layout (FS1).
 - Detailed routing searches up to 30 iterations: D8 needed 10 and D9 22.
