@@ -41,7 +41,7 @@ flow inputs are those of commit 236b309 (only documents changed between them). I
   lanes 32 of 32 at SS and FF. ``make targets_bad_input`` stopped before its verdicts: the clock layer setting
   that D7 added to the target sessions was read inside a procedure without being declared global. Fixed in commit
   061ce17; run again on D8, the check fails on every planted miss, as it must.
-- The per-lane document ``doc/lane_report.rst`` is renewed from SO7's tables (``checks/lane_document.py``, run with
+- The per-lane document (Savaiite-FRT per-lane interface timing) is renewed from SO7's tables (``checks/lane_document.py``, run with
   ``--run SO7 --layout-run D8``).
 
 E4: the ECO stage on D8, stopped

@@ -29,7 +29,7 @@ only M4.S.2 markers inside the kit's macro abstracts (a pending row marked 'tool
 session's router routed every net again (run E5), and even an unchanged routed layout stops it (FS1). Its first
 run there, E6 on D11, repaired slew, hold (to +2.0 ps) and setup (to -13.3 ps, the resizer's estimate) on the
 extraction, and its second route in the session kept the routed nets (15,287 to 882 violations in six iterations),
-but the session ended before that route did, so no route after the ECO exists (`runs/closing-so10.rst`). Every open item stands in `signoff/pending` with its best figure and cause. Release 1.0 is
+but the session ended before that route did, so no route after the ECO exists (run records, "Closing runs SO10, FS1, MM1, E6 and D12", section E6). Every open item stands in `signoff/pending` with its best figure and cause. Release 1.0 is
 not made.
 
 ## Targets and measured results
@@ -52,7 +52,7 @@ not made.
 | core_clk insertion, skew | 350 ps, 80 ps | 333.8 ps and 61.6 ps at SS, 233.7 ps and 48.4 ps at FF on D11 (met); D9 386.7 ps (miss) | SO10, SO8 |
 | host_clk insertion, skew | 350 ps, 80 ps | 246.4 ps, 52.1 ps at SS on D11 | SO10 |
 | forwarded clocks | 350 ps insertion; 30 ps per lane, 80 ps per module | rx_clk0 175.0 ps, worst lane 12.7 ps, module 36.5 ps; rx_clk1 201.0 ps, worst lane 10.3 ps, module 29.6 ps, at SS on D11 | SO10 |
-| per-lane interface slack | met at SS and FF | 32 of 32 lanes met at SS and FF on D11; `doc/lane_report.rst` holds D11's tables | SO10 |
+| per-lane interface slack | met at SS and FF | 32 of 32 lanes met at SS and FF on D11, tabled in "Savaiite-FRT per-lane interface timing" | SO10 |
 | coverage | 90% of lines and branches | 99.32% of lines, 98.75% of branches | function sign-off at f3e93e1 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | function sign-off at f3e93e1; SO7 passes |
 | bench time | 40 s for all runs | 25.5 s | function sign-off at f3e93e1 |
@@ -92,7 +92,7 @@ Closed since the first full pass, each with its run:
   M7, with skew 61.6 ps at SS and 48.4 ps at FF; every target of `make targets` passes on D11 (SO10; D9 386.7 ps).
 - Hand-off views stand alone and are checked against the block's own port timing (V1); SO7 wrote them again for
   D8 and SO10 for D11, and both views checks passed. The integration notes and the per-lane report exist
-  (`doc/integration.rst`, and `doc/lane_report.rst` from SO10's tables on D11).
+  ("Savaiite-FRT integration notes", and "Savaiite-FRT per-lane interface timing" from SO10's tables on D11).
 
 Open: everything in `signoff/pending` and the items below.
 
@@ -192,7 +192,7 @@ colon.
   session, the repair on the extraction took setup from -57.4 to -13.3 ps and hold from -18.5 to +2.0 ps (the
   resizer's estimates) with 1,722 nets changed, and the router's second call kept the routed nets and converged
   (15,287 violations after its first iteration, 882 after its sixth), but the session ended in its seventh
-  iteration, before the route and the extraction after it (`runs/closing-so10.rst`). The ECO now locks the unchanged
+  iteration, before the route and the extraction after it (run records, "Closing runs SO10, FS1, MM1, E6 and D12", section E6). The ECO now locks the unchanged
   cells while the detailed placer legalises the new ones, and aims setup 10 ps above zero for the changed nets that
   it times without wires.
   Before it, the router of a session of its own routed every net again (E1 to E5), and stops with DRT-1231 even on
