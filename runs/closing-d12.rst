@@ -54,3 +54,44 @@ resized ones. The count of changed nets fell by 197, so most of E6's 1,722 came 
 than from moved neighbours. EL1 did not route, so its effect on the second route is not measured here. The
 setup figure remains the resizer's estimate: the repair could not clear ``crc_ok_reg``, the same endpoint as in
 E6.
+
+
+D13: timing-driven placement without its buffers (stopped at the clock tree)
+------------------------------------------------------------------------------
+
+D12's worst path at global route (-30.4 ps) runs from the flit builder's ``local_phase[0]_reg`` through 13 buffer
+levels to the flit encoder's CRC, by way of x 35 um and back to x 103 um, and 323 ps of it is buffers. The register
+has 1,374 loads from x 5 to x 247 um (D11: the same loads through 9 levels). The trees are the timing-driven global
+placement's: both of its passes keep the buffers that the resizer builds (``keep resizer changes at: 1``), the
+first at an overflow of 0.63, and the setup repairs then added 153 rebuffers on top (D11: 34).
+
+D13 ran D12's flow with ``-keep_resize_below_overflow 0`` on the global placement, so that the passes only weight
+nets and the repair after global placement builds the trees on the settled cells (scratch branch on 4 threads
+beside D12's detailed route, from D12's scan database). The worst cut fell, but timing after the placement
+repair was far worse, so the run was stopped at the clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement stage
+     - D12 (buffers kept)
+     - D13 (none kept)
+   * - worst cut, global placement
+     - 68.6%
+     - 62.7%
+   * - worst cut, placement
+     - 68.9%
+     - 64.7%
+   * - buffers from the repair after global placement
+     - 450 in 48 nets
+     - 7,595 in 2,260 nets
+   * - setup at SS, ideal clocks, before the setup repair
+     - not printed
+     - -961.4 ps (``u_tx_packer/tx_head_payload[996]_reg``)
+   * - setup at SS after the placement repair (TNS)
+     - -51.8 ps (-3.1 ns)
+     - -203.9 ps (-140.0 ns)
+
+Without the kept buffers the placer never sees the trees that the repair later adds, so 2,260 nets are buffered
+where the placer had left their loads, and the setup repair cannot recover that. The change is not kept. The
+flit builder's phase tree stays an open cause of D12's setup at global route.

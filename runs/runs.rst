@@ -823,6 +823,18 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      -
      -
      - Closing runs EL1 and D12's route
+   * - D13
+     - D12 with the timing-driven placement keeping none of its buffers (scratch, 4 threads): worst cut 62.7%
+       at global placement (D12 68.6%), but setup after the placement repair -203.9 ps; stopped at the clock tree,
+       change not kept
+     - -203.9 (placement)
+     - -139,982
+     -
+     -
+     -
+     -
+     -
+     - Closing runs EL1 and D12's route
 
 Records: ``trial-synthesis.rst``, ``placement-p1-p2.rst``, ``placement-p3.rst``, ``placement-p4.rst``,
 ``function-f1.rst``, ``model-m1.rst``, ``clock-tree-t1-t3.rst`` (P5, T1 to T4), ``global-route-g1.rst`` (G1, P6 to
