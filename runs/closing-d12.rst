@@ -86,8 +86,8 @@ repair was far worse, so the run was stopped at the clock tree:
      - 450 in 48 nets
      - 7,595 in 2,260 nets
    * - setup at SS, ideal clocks, before the setup repair
-     - not printed
-     - -961.4 ps (``u_tx_packer/tx_head_payload[996]_reg``)
+     - -324.4 ps, 642 endpoints (the flit encoder's CRC)
+     - -961.4 ps, 5,986 endpoints (``u_tx_packer/tx_head_payload[996]_reg``)
    * - setup at SS after the placement repair (TNS)
      - -51.8 ps (-3.1 ns)
      - -203.9 ps (-140.0 ns)
