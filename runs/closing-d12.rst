@@ -93,5 +93,34 @@ repair was far worse, so the run was stopped at the clock tree:
      - -203.9 ps (-140.0 ns)
 
 Without the kept buffers the placer never sees the trees that the repair later adds, so 2,260 nets are buffered
-where the placer had left their loads, and the setup repair cannot recover that. The change is not kept. The
-flit builder's phase tree stays an open cause of D12's setup at global route.
+where the placer had left their loads, and the setup repair cannot recover that. The change is not kept.
+
+A count of every buffer tree with 150 sinks or more on D12's databases (a scratch script that walks each driver's
+net through its buffers) then showed that D13's premise was only half right. The global placement's trees are
+shallow, and the setup repairs deepen the critical ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - D12, driver (sinks)
+     - global placement
+     - placement
+     - global route
+   * - ``u_replay_ctrl/builder/local_phase[0]_reg`` (574 before its inverters)
+     - 5 levels, 34 buffers
+     - 10 levels, 77 buffers
+     - 11 levels, 106 buffers
+   * - ``u_replay_ctrl/builder/_2808_`` (801)
+     - 4 levels, 39 buffers
+     - 7 levels, 133 buffers
+     - 8 levels, 160 buffers
+   * - ``u_tx_packer/_30008_`` (2,670)
+     - 4 levels, 74 buffers
+     - 4 levels, 74 buffers
+     - 5 levels, 76 buffers
+
+Each rebuffering of the setup repair puts the loads off the critical branch behind one more buffer, so the phase
+register's critical loads end up many levels down. The cause is a register of about 1,400 loads across 240 um on
+the flit encoder's CRC path. A copy of the phase register for each part of the builder would remove it, but that
+is an RTL change and was not made here. D11 met setup on the same path at global route (+9.1 ps), and its routed
+worst path was the CRC check's ``crc_ok`` instead.
