@@ -124,3 +124,93 @@ register's critical loads end up many levels down. The cause is a register of ab
 the flit encoder's CRC path. A copy of the phase register for each part of the builder would remove it, but that
 is an RTL change and was not made here. D11 met setup on the same path at global route (+9.1 ps), and its routed
 worst path was the CRC check's ``crc_ok`` instead.
+
+
+D12's route: the detailed route with the ECO in its session
+------------------------------------------------------------
+
+D12 (commit eb00675, placement strips from x 296 um over the CRC patch) went on from its global route with
+``make detail_route THREADS=11`` at commit f90af16, whose only flow change since eb00675 is the ECO's locked
+legalisation (EL1). The router's iterations, against D11's second route of E6 (8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - D12, violations
+     - D12, minutes
+     - D11 (E6), violations
+   * - 0
+     - 42,103
+     - 22.9
+     - 43,764
+   * - 1
+     - 10,222
+     - 22.7
+     - 13,288
+   * - 2
+     - 9,110
+     - 17.4
+     - 12,890
+   * - 3
+     - 972
+     - 7.8
+     - 3,249
+   * - 5
+     - 210
+     - 2.0
+     - 1,329
+   * - 8
+     - 54
+     - 1.7
+     - 844
+   * - 12
+     - 0
+     - 2.6
+     - 5 at the end of iteration 29
+
+::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 12:49:14, elapsed time = 01:31:04, memory = 19063.36 (MB), peak = 22411.32 (MB)
+
+D12 routed clean in 13 iterations and 91 minutes, where D11 spent 5 hours and left 5 violations in the CRC patch.
+The strips over the patch (R47) removed the tail, so this is the cover that R47 asked for.
+
+The ECO then read the route's extraction. Before it, from ``eco.rpt``:
+
+::
+
+   routed layout, before the ECO:
+   worst slack max -115.1
+   worst slack min -22.2
+   tns max -2497.2
+
+Setup misses by 115.1 ps at the CRC check's ``crc_ok_reg``, against D11's 57.4 ps. A scratch report of the path
+on the same extraction gives its parts: ``u_fec_decoder/fec_beat[227]_reg`` is clocked at 353.8 ps and
+``crc_ok_reg`` at 268.6 ps (early, after derating), and two placement buffers at x 355 um drive 38.7 fF over
+35 um to the first XOR of the CRC step at x 320 um (88.6 ps of wire, then a 194 ps XOR on a 76 ps slew). The
+launch clock comes from core_clk's tap 6, whose third level below the tap takes 74 ps for a fanout of 13 and
+whose leaf buffer stands 33 um from its driver, while ``crc_ok_reg`` hangs on tap 7 with the same four levels in
+35 ps less. The paths into the FEC decoder's beat registers have 149 ps or more of slack, and the worst path from
+``crc_ok_reg`` misses by 16.6 ps (into the delivery queue's ``writing_reg``), so a later clock at ``crc_ok_reg`` is
+no fix, while an earlier clock at the beat registers would be.
+
+The repair on that extraction (locked legalisation, setup margin 10 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - slew
+     - 11 buffers in 11 nets
+   * - hold at FF, 2 ps margin
+     - 474 buffers for 394 endpoints
+   * - setup
+     - 708 cells resized (493 in threshold voltage), 782 pin swaps, 2 clones; -115.1 to -30.6 ps (estimate) at
+       the flit encoder's ``crc_q[5]_reg``, 45 endpoints left
+   * - legalisation
+     - 115,679 of 124,202 cells locked, 653 moved, largest move 7.1 um
+   * - nets changed
+     - 2,737
