@@ -131,7 +131,7 @@ D12's route: the detailed route with the ECO in its session
 
 D12 (commit eb00675, placement strips from x 296 um over the CRC patch) went on from its global route with
 ``make detail_route THREADS=11`` at commit f90af16, whose only flow change since eb00675 is the ECO's locked
-legalisation (EL1). The router's iterations, against D11's second route of E6 (8 threads):
+legalisation (EL1). The router's iterations, against D11's first route in E6 (8 threads):
 
 .. list-table::
    :header-rows: 1
