@@ -192,7 +192,9 @@ on the same extraction gives its parts: ``u_fec_decoder/fec_beat[227]_reg`` is c
 35 um to the first XOR of the CRC step at x 320 um (88.6 ps of wire, then a 194 ps XOR on a 76 ps slew). The
 launch clock comes from core_clk's tap 6, whose third level below the tap takes 74 ps for a fanout of 13 and
 whose leaf buffer stands 33 um from its driver, while ``crc_ok_reg`` hangs on tap 7 with the same four levels in
-35 ps less. The paths into the FEC decoder's beat registers have 149 ps or more of slack, and the worst path from
+35 ps less. The same report on D12's global route, with the clock wires estimated as the clock stage estimates
+them, already has that level at 66 ps and the launch 32 ps after the capture (321.0 against 288.6 ps), so the
+skew is built into the tree below tap 6, and routing adds to it. The paths into the FEC decoder's beat registers have 149 ps or more of slack, and the worst path from
 ``crc_ok_reg`` misses by 16.6 ps (into the delivery queue's ``writing_reg``), so a later clock at ``crc_ok_reg`` is
 no fix, while an earlier clock at the beat registers would be.
 
