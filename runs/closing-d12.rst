@@ -194,7 +194,22 @@ launch clock comes from core_clk's tap 6, whose third level below the tap takes 
 whose leaf buffer stands 33 um from its driver, while ``crc_ok_reg`` hangs on tap 7 with the same four levels in
 35 ps less. The same report on D12's global route, with the clock wires estimated as the clock stage estimates
 them, already has that level at 66 ps and the launch 32 ps after the capture (321.0 against 288.6 ps), so the
-skew is built into the tree below tap 6, and routing adds to it. The paths into the FEC decoder's beat registers have 149 ps or more of slack, and the worst path from
+skew is built into the tree below tap 6, and routing adds to it. Across core_clk's eight taps on that estimate
+(a scratch script that walks each tap's tree to its clock pins and reads their arrival at SS):
+
+::
+
+   tap  0:  1741 pins, min  243.3  10%  275.6  median  283.3  90%  293.8  max  299.0
+   tap  1:  1735 pins, min  276.1  10%  278.7  median  283.6  90%  285.3  max  291.1
+   tap  2:  1734 pins, min  275.3  10%  280.4  median  282.7  90%  285.9  max  291.9
+   tap  3:  1739 pins, min  252.4  10%  284.1  median  287.5  90%  290.5  max  300.3
+   tap  4:  1733 pins, min  254.8  10%  282.5  median  284.5  90%  287.5  max  289.1
+   tap  5:  1741 pins, min  251.6  10%  282.3  median  286.2  90%  288.5  max  299.5
+   tap  6:  1746 pins, min  255.9  10%  285.7  median  294.4  90%  319.8  max  322.3
+   tap  7:  1744 pins, min  245.8  10%  271.9  median  286.1  90%  291.4  max  302.4
+
+Only tap 6 has a late tenth, about 30 ps behind the other taps' 90th percentiles: the branch under its
+third-level buffer, which drives 13 leaf buffers over 33 um. The paths into the FEC decoder's beat registers have 149 ps or more of slack, and the worst path from
 ``crc_ok_reg`` misses by 16.6 ps (into the delivery queue's ``writing_reg``), so a later clock at ``crc_ok_reg`` is
 no fix, while an earlier clock at the beat registers would be.
 
