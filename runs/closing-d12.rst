@@ -231,3 +231,74 @@ The repair on that extraction (locked legalisation, setup margin 10 ps):
      - 115,679 of 124,202 cells locked, 653 moved, largest move 7.1 um
    * - nets changed
      - 2,737
+
+
+SO11: whole sign-off run on D12's route, without the ECO
+---------------------------------------------------------
+
+The ECO's second route in D12's session was stopped by the kernel's out-of-memory killer during its second
+iteration, at 12:25, while SO11 ran beside it (the router held 25 GB, and the command's bench and gate-level
+builds ran several compilers and simulators at once):
+
+::
+
+   Out of memory: Killed process 24284 (openroad.bin) total-vm:25333984kB, anon-rss:24567684kB
+
+That was a scheduling fault of this run, not of the flow: a routing session and a whole sign-off run do not fit
+together in 47 GB. The stage was started again alone (its route repeats exactly on 11 threads).
+
+SO11 signs off D12's route as the route of ``ECO=0``, as SO10 did for D11: a copy of D12's build folder with
+``7_route_before_eco.odb`` as ``7_route.odb`` and the stage's checksum written for ``ECO=0``, then ``make signoff
+ECO=0 THREADS=4`` at commit 4f688dc, whose flow files equal f90af16's. The verdict:
+
+::
+
+   SIGNOFF FAIL frt (not signed off): 23 passed; failed: routing, lvs; open: drc, slack, electrical, record;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+   fail pending/*: nothing fails under the pending row frt:routing:*: remove the row
+   fail pending/*: nothing fails under the pending row frt:lvs:*: remove the row
+
+- Routing and LVS pass on D12: their only failures are the pending rows that no longer match a miss.
+- DRC: 98 M4.S.2 markers, all inside the outlines of delivery queue macros 1 (40) and 3 (14) and replay macros 0
+  (12) and 1 (32) by an own count of ``drc/violations.txt`` against the macros' placed boxes in ``final/frt.def``.
+  The 'tool:' row stands.
+- Slack, functional mode: setup -115.1 ps at SS from ``u_fec_decoder/fec_beat[227]_reg`` to ``crc_ok_reg`` (84
+  endpoints, TNS -2.497 ns); hold -22.2 ps at FF into delivery queue macro 1's ``wen_in`` (267 endpoints) and
+  -1.6 ps at TT.
+- Slack, shift mode: hold -22.2 ps at FF on the same macro pin (283 endpoints), and output hold -7.4 ps at FF on
+  ``host_data[469]`` with 106 of 1,142 outputs short. The TX packer's ``pl_data`` inputs are no longer the worst
+  shift hold path (SO10: -24.7 ps); their own figure was not read out.
+- Electrical: 9 pins over the slew limit at SS (worst 380.2 ps at ``u_crc_check/u_step/place23177/A``), 3 at TT
+  and 2 at FF.
+- Record: setup, hold and wire length differ from SO8's recorded figures by more than their tolerances, and the
+  record was not renewed, since this is the route before its ECO.
+- The clocks check passes. ``make targets`` fails core_clk insertion at SS, 357.5 ps against 350 ps at
+  ``u_delivery_queue/write_beat[373]_reg`` (D11: 333.8 ps); skew is 74.3 ps at SS and 62.8 ps at FF, and every
+  other target passes, the lanes 32 of 32 at both corners.
+- 10 of the 12 project steps pass; targets and the command fail. Power 245.4 mW, IR drop 1.49%, utilisation
+  54.05%, 115,845 placed cells, wire 1.357 m.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SO10 (D11, no ECO)
+     - SO11 (D12, no ECO)
+   * - router violations
+     - 5
+     - 0
+   * - setup at SS
+     - -57.4 ps
+     - -115.1 ps
+   * - hold at FF
+     - -11.6 ps
+     - -22.2 ps
+   * - shift output hold at FF
+     - -7.3 ps (100 outputs)
+     - -7.4 ps (106 outputs)
+   * - pins over the slew limit at SS
+     - 22
+     - 9
+   * - core_clk insertion at SS, skew
+     - 333.8 ps, 61.6 ps
+     - 357.5 ps, 74.3 ps
