@@ -245,7 +245,7 @@ builds ran several compilers and simulators at once):
    Out of memory: Killed process 24284 (openroad.bin) total-vm:25333984kB, anon-rss:24567684kB
 
 That was a scheduling fault of this run, not of the flow: a routing session and a whole sign-off run do not fit
-together in 47 GB. The stage was started again alone (its route repeats exactly on 11 threads).
+together in 47 GB. The stage was started again on the same 11 threads, with no sign-off run beside it (D12R2).
 
 SO11 signs off D12's route as the route of ``ECO=0``, as SO10 did for D11: a copy of D12's build folder with
 ``7_route_before_eco.odb`` as ``7_route.odb`` and the stage's checksum written for ``ECO=0``, then ``make signoff
