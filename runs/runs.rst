@@ -835,6 +835,30 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      -
      -
      - Closing runs EL1 and D12's route
+   * - D12 route
+     - D12's detailed route on 11 threads at f90af16: 0 violations after 13 iterations in 91 minutes; routed setup
+       -115.1 ps before the ECO; the ECO's repair reached -30.6 ps (estimate) with 2,737 nets changed, and its
+       second route was killed for memory in its second iteration, beside SO11
+     - -115.1
+     - -2,497
+     - -22.2
+     -
+     - 0
+     -
+     -
+     - Closing runs EL1 and D12's route
+   * - SO11
+     - make signoff on D12's route (before its ECO, as ECO=0), SIGNOFF FAIL: routing and LVS pass (their pending
+       rows no longer match), slack, electrical and record open; core_clk insertion 357.5 ps fails make targets;
+       10 of 12 project steps pass
+     - -115.1
+     - -2,497
+     - -22.2; shift output -7.4
+     -
+     - 98 M4.S.2 (macro abstracts); 0 routing
+     - 17,179
+     - 54.05%
+     - Closing runs EL1 and D12's route
 
 Records: ``trial-synthesis.rst``, ``placement-p1-p2.rst``, ``placement-p3.rst``, ``placement-p4.rst``,
 ``function-f1.rst``, ``model-m1.rst``, ``clock-tree-t1-t3.rst`` (P5, T1 to T4), ``global-route-g1.rst`` (G1, P6 to
