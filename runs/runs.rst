@@ -865,7 +865,7 @@ Records: ``trial-synthesis.rst``, ``placement-p1-p2.rst``, ``placement-p3.rst``,
 P9), ``route-g2-d1.rst`` (G2, G3, D1, D2), ``signoff-so1.rst`` (SO1), ``placement-p10-p11.rst`` (P10 to P12),
 ``clock-tree-t7.rst`` (T7 to T10), ``route-g4-d3.rst`` (T11, G4 to G6, D3, D4), ``views-v1.rst`` (V1),
 ``eco-e1-e2.rst`` (E1, E2, G7 to G9), ``signoff-so2.rst`` (SO2), ``signoff-so3.rst`` (SO3), ``closing-d6-d7.rst``
-(D6, P14, T13, G10, G10b, D7, SO5, D8, SO6), ``closing-so7-d9.rst`` (SO7, E4, T14, D9, SO8, D10), ``closing-e5-d11.rst`` (E5, SO9, D11a, D11), ``closing-so10.rst`` (SO10, FS1, MM1, E6, D12), ``closing-d12.rst`` (EL1, D12's route). The pictures ``place.png`` and ``layout.png`` are placement P11 and the routed layout of D9, with cells coloured by
+(D6, P14, T13, G10, G10b, D7, SO5, D8, SO6), ``closing-so7-d9.rst`` (SO7, E4, T14, D9, SO8, D10), ``closing-e5-d11.rst`` (E5, SO9, D11a, D11), ``closing-so10.rst`` (SO10, FS1, MM1, E6, D12), ``closing-d12.rst`` (EL1, D12's route). The pictures ``place.png`` and ``layout.png`` are placement P11 and the routed layout of D12 (SO11), with cells coloured by
 unit.
 ``signoff.csv`` holds the main figures of SO8, written by ``signoff run --record`` through
 ``make signoff SIGNOFF_ARGS=--record``.

@@ -7,52 +7,47 @@ flow driven by make.
 
 ![routed layout, cells coloured by unit](runs/layout.png)
 
-The picture is the layout routed in run D9 (D8's placement with a new core_clk trunk), finished without the ECO,
-with cells coloured by unit.
+The picture is the layout routed in run D12 (SO11), finished without the ECO, with cells coloured by unit.
 Transmit units stand in the west half (TX packer orange, replay controller with the flit builder red, `tx_merge` magenta) and receive units in the east half (FEC
 decoder green, CRC check olive, host packer purple, delivery queue blue). Macros are grey: replay pairs at both ends,
 elastic buffers over their lanes in the south band, delivery queue pairs along the north edge of the east half.
-The upright gaps at x 332 to 372 um are the placement strips that spread the CRC check and the FEC decoder where
-SO2 and SO3 found every routing miss.
+The upright gaps from x 296 to 372 um are the placement strips that spread the CRC check and the FEC decoder where
+the routers of D10 and D11 left their last violations.
 
-**Status: not signed off.** The last whole sign-off run, SO10 at commit 8f87ef8, signs off layout D11 finished
-without its ECO and ends SIGNOFF FAIL. D11 rebuilds D8's placement from the clock trees on, with core_clk's trunk on
-a wide wire rule. It meets every target of the project's scripts, core_clk insertion among them (333.8 ps at SS
-against 350 ps; D9 386.7 ps), and the command's clocks, lock, rtl, structure, crossings, equivalence, gate
-simulation, power, IR drop and parasitics checks pass. It fails routing and LVS on the five violations that its
-router left in the CRC check (four M3 spacings to VSS and one M2 short). Setup misses by 57.4 ps in the CRC
-check's `crc_ok` path, which starts 72 ps behind on core_clk's skew. Hold misses by 11.6 ps at FF into a
-delivery queue macro, and 22 pins exceed the slew limit. In shift, input hold misses by 24.7 ps and output hold by
-7.3 ps at FF (SO9 on D10: 31.7 ps). D9 (SO8) is still the only finished layout that routes clean. DRC reports
-only M4.S.2 markers inside the kit's macro abstracts (a pending row marked 'tool:', with the project's
-`m4_spacing` check standing in and passing). The ECO runs inside the detailed-route session, since a fresh
-session's router routed every net again (run E5), and even an unchanged routed layout stops it (FS1). Its first
-run there, E6 on D11, repaired slew, hold (to +2.0 ps) and setup (to -13.3 ps, the resizer's estimate) on the
-extraction, and its second route in the session kept the routed nets (15,287 to 882 violations in six iterations),
-but the session ended before that route did, so no route after the ECO exists (run records, "Closing runs SO10, FS1, MM1, E6 and D12", section E6). Every open item stands in `signoff/pending` with its best figure and cause. Release 1.0 is
-not made.
+**Status: not signed off.** The last whole sign-off run, SO11 at commit 4f688dc, signs off layout D12 finished
+without its ECO and ends SIGNOFF FAIL. D12 routes clean in 13 iterations (D11 left five violations after 30), so
+routing and LVS pass, and the command's clocks, lock, rtl, structure, crossings, equivalence, gate simulation,
+power, IR drop and parasitics checks pass too. Setup misses by 115.1 ps in the CRC check's `crc_ok` path, which is
+launched from a late branch of core_clk's tap 6. Hold misses by 22.2 ps at FF into a delivery queue macro in both
+modes, shift output hold by 7.4 ps at FF, and 9 pins exceed the slew limit at SS. core_clk insertion is 357.5 ps at
+SS against 350 ps (D11 in SO10: 333.8 ps, met). DRC reports only M4.S.2 markers inside the kit's macro abstracts (a
+pending row marked 'tool:', with the project's `m4_spacing` check standing in and passing). The ECO runs inside the
+detailed-route session, since a fresh session's router routed every net again (run E5), and even an unchanged
+routed layout stops it (FS1). On D12 its repair took setup from -115.1 to -30.6 ps and hold to +2 ps (the
+resizer's estimates), but its second route has not yet finished in any run. Every open item stands in
+`signoff/pending` with its best figure and cause. Release 1.0 is not made.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV | setup -57.4 ps (TNS -491 ps, 47 endpoints) in the CRC check's `crc_ok` path (miss) on D11 without its ECO; D9 -78.1 ps | SO10, SO8 |
-| hold at SS, TT and FF, both modes | no violation | -11.6 ps at FF into a delivery queue macro, -1.7 ps at TT; in shift, input hold -24.7 ps at FF from `pl_data` and output hold -7.3 ps at FF on `host_data` (miss) on D11 without its ECO | SO10 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV | setup -115.1 ps (TNS -2,497 ps, 84 endpoints) in the CRC check's `crc_ok` path (miss) on D12 without its ECO; D11 -57.4 ps, D9 -78.1 ps | SO11, SO10, SO8 |
+| hold at SS, TT and FF, both modes | no violation | -22.2 ps at FF into a delivery queue macro in both modes, -1.6 ps at TT; in shift, output hold -7.4 ps at FF on `host_data` (miss) on D12 without its ECO | SO11 |
 | throughput, TX and RX | at most 4.0 core cycles per flit | 4.00 and 4.00, each over 1,100 flits | bench run `workload`, SO7 |
 | ACK/NAK and replay latency | at most 10 core cycles | 10 by construction; RTL assertion and bench check at a fixed offset | F1 |
-| cells | about 50,000 in the plan; at most 100,000 planned cells by the sign-off limits | 98,010 at synthesis, 113,102 standard cells on D11 (fill, decap and taps left out) | SO10 |
-| standard-cell area | | 16,932.5 um2 on D11 | SO10 |
+| cells | about 50,000 in the plan; at most 100,000 planned cells by the sign-off limits | 98,010 at synthesis, 115,845 placed cells on D12 | SO11 |
+| standard-cell area | | 17,178.6 um2 on D12 | SO11 |
 | macro area | | 9,737.7 um2 (20 macros) | P11 |
-| SLVT share | at most 25% of cells | 23.8% on D11 | SO10 |
+| SLVT share | at most 25% of cells | 24.7% on D12 | SO11 |
 | outline | 5:1, die at most 52,174 um2 | die 507.6 x 101.52 um (5.000:1, 51,532 um2), core 505.44 x 99.36 um | SO7 |
-| utilisation | 53% on the final layout | 53.56% on D11 | SO10 |
-| routing | M1 to M7, no violation | M2 to M7; D11: 5 router violations in the CRC check, so routing and LVS fail (miss); D9 and D8 pass both; DRC markers only inside the kit's macro abstracts (94 of M4.S.2 on D11; 'tool:' row, own check `m4_spacing` passes on D11) | SO10, SO8 |
-| static IR drop | at most 3% per rail | 1.49% worst rail, 10.4 mV (estimate: macro power from Liberty) | SO10 |
-| power | | 243.2 mW at TT on the workload run (estimate) | SO10 |
-| core_clk insertion, skew | 350 ps, 80 ps | 333.8 ps and 61.6 ps at SS, 233.7 ps and 48.4 ps at FF on D11 (met); D9 386.7 ps (miss) | SO10, SO8 |
-| host_clk insertion, skew | 350 ps, 80 ps | 246.4 ps, 52.1 ps at SS on D11 | SO10 |
-| forwarded clocks | 350 ps insertion; 30 ps per lane, 80 ps per module | rx_clk0 175.0 ps, worst lane 12.7 ps, module 36.5 ps; rx_clk1 201.0 ps, worst lane 10.3 ps, module 29.6 ps, at SS on D11 | SO10 |
-| per-lane interface slack | met at SS and FF | 32 of 32 lanes met at SS and FF on D11, tabled in "Savaiite-FRT per-lane interface timing" | SO10 |
+| utilisation | 53% on the final layout | 54.05% on D12 | SO11 |
+| routing | M1 to M7, no violation | M2 to M7; D12 routes clean and passes routing and LVS (D11: 5 router violations); DRC markers only inside the kit's macro abstracts (98 of M4.S.2 on D12; 'tool:' row, own check `m4_spacing` passes on D12) | SO11, SO10 |
+| static IR drop | at most 3% per rail | 1.49% worst rail, 10.5 mV (estimate: macro power from Liberty) | SO11 |
+| power | | 245.4 mW at TT on the workload run (estimate) | SO11 |
+| core_clk insertion, skew | 350 ps, 80 ps | 357.5 ps (miss) and 74.3 ps at SS, 256.9 ps and 62.8 ps at FF on D12; D11 333.8 ps and 61.6 ps (met) | SO11, SO10 |
+| host_clk insertion, skew | 350 ps, 80 ps | 256.1 ps, 57.7 ps at SS on D12 | SO11 |
+| forwarded clocks | 350 ps insertion; 30 ps per lane, 80 ps per module | rx_clk0 165.4 ps, worst lane 4.5 ps, module 17.5 ps; rx_clk1 239.9 ps, worst lane 27.1 ps, module 48.0 ps, at SS on D12 | SO11 |
+| per-lane interface slack | met at SS and FF | 32 of 32 lanes met at SS and FF on D12 (SO11) and D11 (SO10); "Savaiite-FRT per-lane interface timing" tables D11's | SO11, SO10 |
 | coverage | 90% of lines and branches | 99.32% of lines, 98.75% of branches | function sign-off at f3e93e1 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | function sign-off at f3e93e1; SO7 passes |
 | bench time | 40 s for all runs | 25.5 s | function sign-off at f3e93e1 |
@@ -84,12 +79,14 @@ Closed since the first full pass, each with its run:
   drop and parasitics, now that no cell is named like a net; its `rtl` check rests 252 of 60,677 compare points on
   20,000 random cycles rather than a proof.
 - The command's lock comparison runs and passes (SO3, SO7).
-- Routing and LVS: D8 and D9 routed with no violation, and the command's routing and LVS checks pass on both
-  (SO7, SO8). The clocks check passes on D9 (SO8): clock slew at TT, and core_clk's port-register skew, which
-  missed by 4.9 ps on D8.
+- Routing and LVS: D8, D9 and D12 routed with no violation, and the command's routing and LVS checks pass on all
+  three (SO7, SO8, SO11). D12's placement strips over the CRC patch (R47) took its route to zero violations in 13
+  iterations and 91 minutes, where D11 spent 5 hours and left five. The clocks check passes on D9, D11 and D12:
+  clock slew at TT, and core_clk's port-register skew, which missed by 4.9 ps on D8.
 - core_clk skew: 74.4 ps at SS and 62.4 ps at FF on D9 against 80 ps (SO8), with the trunk joined in pairs.
 - core_clk insertion: 333.8 ps at SS against 350 ps on D11, whose trunk takes the kit's next wire width on M5 to
   M7, with skew 61.6 ps at SS and 48.4 ps at FF; every target of `make targets` passes on D11 (SO10; D9 386.7 ps).
+  D12 misses it again (357.5 ps, SO11), on one late branch.
 - Hand-off views stand alone and are checked against the block's own port timing (V1); SO7 wrote them again for
   D8 and SO10 for D11, and both views checks passed. The integration notes and the per-lane report exist
   ("Savaiite-FRT integration notes", and "Savaiite-FRT per-lane interface timing" from SO10's tables on D11).
@@ -160,44 +157,35 @@ Every miss of the last whole sign-off run and every figure not yet measured on a
 `signoff/pending`, the sign-off command's under its own keys and the project's target scripts under keys without a
 colon.
 
-- DRC: the command's only markers (M4.S.2, 94 in SO7) lie inside the kit's fakeram and fakeregfile abstracts,
+- DRC: the command's only markers (M4.S.2, 98 in SO11) lie inside the kit's fakeram and fakeregfile abstracts,
   between a pin at the macro edge and a supply pin of the same macro 24 nm inside it. No change in the block can
   remove them, so the pending row starts with 'tool:', and the project's own `make m4_spacing` stands in: it holds
-  the block's M4 line ends to 40 nm against each other and the macros' pins, finds 4 misses on D5, passes on D7, D8
-  and D9, and fails on a planted stub.
-- Routing and LVS on D11: its router left five violations after 30 iterations, all in the CRC check's step logic:
-  four M3 spacings to the VSS via pads of the M2-to-M5 stacks at x 303.8 and 309.2 um, where D10's two also lie,
-  and one M2 short, which LVS counts (SO10). D9 routed clean with the same placement. From its sixth iteration on,
-  nearly every violation of D11's route lies in one 8 by 15 um patch there (E6), so the placement strips now begin
-  at x 296 um (R47). D12 carries that change and the shift-mode allowances (R48) to global routing: 112 of layer
-  overflow against D11's 152, hold +1.3 ps, but setup -30.4 ps in the flit encoder's CRC against D11's +9.1 ps.
-  D12 has not been routed.
-- Setup misses by 57.4 ps on the CRC check's `crc_ok` path on D11 (SO10; D9 -78.1 ps in SO8): nine XNOR levels of
-  the CRC step and the compare's AND tree take 949 ps from `u_fec_decoder/fec_beat[368]_reg`, clocked at 332.1 ps,
-  to `crc_ok_reg`, clocked at 260.0 ps, so the path starts 72 ps behind on core_clk's skew. The paths that
-  `crc_ok` starts had no slack either on D9 (-5.1 ps into `replay_active_reg`), so a later clock at `crc_ok_reg`
-  alone cannot take it. The ECO's setup repair, a placement region for the CRC check and useful skew at the
-  launching registers are open; a pipeline stage would change the ACK/NAK timing that the specification fixes.
-- Hold misses by 11.6 ps at FF into delivery queue macro 5 (269 endpoints) and by 1.7 ps at TT, and 22 pins exceed
-  the slew limit at SS, in the CRC check's step logic and on placement buffers (SO10). The ECO repairs both.
-- In shift, input hold misses by 24.7 ps at FF from `pl_data` into the TX packer's input registers (507 endpoints),
-  and output hold by 7.3 ps at FF on `host_data` with 100 of 1,142 outputs short (SO10; SO9 on D10: -31.7 ps with
-  498). The command times the ports from the test clock at a reference register, and the TX packer's input
-  register of the worst path is clocked 54 ps after it at FF; the shift-mode repair after the tree
-  works on the tree's estimate, on which the taps came out closer. It now holds the `pl_data` inputs to a 30 ps
-  allowance and the host and APB outputs to 50 ps (R48): on D12's global route `pl_data` has 39.1 ps of shift-mode
-  hold slack, at the cost of 1,521 more hold buffers. A shift-mode repair of the routed layout is not possible in
-  the ECO's session, whose constraints are the functional mode's (MM1).
-- The ECO has not yet completed on a routed layout. In E6, D11's detailed route run again with the ECO in its
-  session, the repair on the extraction took setup from -57.4 to -13.3 ps and hold from -18.5 to +2.0 ps (the
-  resizer's estimates) with 1,722 nets changed, and the router's second call kept the routed nets and converged
-  (15,287 violations after its first iteration, 882 after its sixth), but the session ended in its seventh
-  iteration, before the route and the extraction after it (run records, "Closing runs SO10, FS1, MM1, E6 and D12", section E6). The ECO now locks the unchanged
-  cells while the detailed placer legalises the new ones, and aims setup 10 ps above zero for the changed nets that
-  it times without wires.
-  Before it, the router of a session of its own routed every net again (E1 to E5), and stops with DRT-1231 even on
-  an unchanged routed layout (FS1).
-- Detailed routing searches up to 30 iterations: D8 needed 10 and D9 22.
+  the block's M4 line ends to 40 nm against each other and the macros' pins, finds 4 misses on D5, passes on D7 to
+  D12, and fails on a planted stub.
+- Setup misses by 115.1 ps on the CRC check's `crc_ok` path on D12 (SO11; D11 -57.4 ps in SO10). The launching
+  register `u_fec_decoder/fec_beat[227]_reg` is clocked at 353.8 ps and `crc_ok_reg` at 268.6 ps: the launch hangs
+  on a branch of core_clk's tap 6 whose last-level buffers the tree builder left 35 and 38 um from their leaves,
+  and a tenth of that tap's registers come about 30 ps after the other taps' on the global-route estimate. The
+  paths into the FEC decoder's beat registers have 149 ps or more of slack, while the worst path from `crc_ok_reg`
+  misses by 16.6 ps, so the fix is an earlier launch, not a later capture. D14, a trial of the tree stage with the
+  placement strips lifted while the tree builder runs, puts those buffers beside their leaves.
+- core_clk insertion is 357.5 ps at SS on D12 against 350 ps (SO11), at a register of the same late branch; D11
+  met it with 333.8 ps (SO10).
+- Hold misses by 22.2 ps at FF into delivery queue macro 1's `wen_in` (267 endpoints) and by 1.6 ps at TT, and 9
+  pins exceed the slew limit at SS, in the CRC check's step logic and on placement buffers (SO11). The ECO repairs
+  both on estimates.
+- In shift, output hold misses by 7.4 ps at FF on `host_data` with 106 of 1,142 outputs short (SO11; SO10 -7.3 ps
+  with 100), although the shift-mode repair after the tree now holds the outputs to a 50 ps allowance (R48). The
+  `pl_data` inputs, held to 30 ps, are no longer the worst shift hold path (SO10: -24.7 ps). A shift-mode repair of
+  the routed layout is not possible in the ECO's session, whose constraints are the functional mode's (MM1).
+- The ECO has not yet completed on a routed layout. It runs in the detailed-route session, since a router of a
+  session of its own routed every net again (E1 to E5) and stops with DRT-1231 even on an unchanged routed layout
+  (FS1). It now locks the unchanged cells while the detailed placer legalises the new ones (EL1), and aims setup
+  10 ps above zero for the changed nets that it times without wires. On D12 its repair took setup from -115.1 to
+  -30.6 ps and hold from -22.2 to +2.0 ps (the resizer's estimates) with 2,737 nets changed, but the second route
+  was killed for memory while a sign-off run shared the machine, and its rerun (D12R2) had not finished when this
+  was written (run records, "Closing runs EL1 and D12's route").
+- Detailed routing searches up to 30 iterations: D8 needed 10, D9 22 and D12 13.
 - One mutant survives in control: the elastic buffer's read pointer freed at the first read beat instead of the
   last. It changes behaviour only when a beat 0 meets a full buffer, which no specified operation reaches: the
   write count peaked at 6 of 16 over every bench run, 20 `stopclock` seeds, +-244 ppm and an 8 us stop of
