@@ -12,8 +12,8 @@ lost requests and answers, and single, double and simultaneous resets. That revi
 reset. Row R30 comes from the new bench run ``stopclock``, rows R31 to R33 from the sign-off run SO2 and the
 ECO runs on its layout, rows R34 to R40 from the sign-off run SO3 on the rebuilt layout and the runs after it, and
 rows R41 to R43 from the first whole sign-off run on D8 (SO7) and the runs beside it, rows R44 to R46 from the
-ECO run E5 and the clock trees of D11, and rows R47 and R48 from the sign-off run SO10 on D11 and D11's second
-detailed route (E6).
+ECO run E5 and the clock trees of D11, rows R47 and R48 from the sign-off run SO10 on D11 and D11's second
+detailed route (E6), and row R49 from E6's ECO.
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +357,8 @@ detailed route (E6).
        D10's 2, lie there too.
      - high
      - The placement strips begin at x 296 um instead of 332 um, over the patch.
-     - D12's placement and global route; its detailed route has not run
+     - D12's detailed route: 0 violations after 13 iterations in 91 minutes (D11: 5 left after 30 iterations and
+       270 minutes); SO11 passes routing and LVS on it
    * - R48
      - The shift-mode repair after the tree left hold met on the tree's estimate, and the routed D11 missed shift-mode
        hold by 24.7 ps at FF from ``pl_data`` into the TX packer (281 endpoints) and output hold by 7.3 ps on
@@ -365,4 +366,14 @@ detailed route (E6).
      - medium
      - The shift-mode repair holds ``pl_data`` and ``pl_valid`` to a 30 ps input-hold allowance and the host and APB
        outputs to 50 ps instead of 40 ps; the SDC is unchanged.
-     - D12's shift-mode repair; no routed layout has it yet
+     - SO11 on D12's route: ``pl_data`` is no longer the worst shift hold path (its own figure was not read out),
+       but output hold still misses by 7.4 ps at FF on ``host_data`` with 106 outputs, so the output allowance
+       did not cover the routed layout
+   * - R49
+     - The ECO's detailed placer legalised the repair's new cells with every other cell free to move, and each net
+       of a moved cell is routed again: in E6 the router's second call began with 15,287 violations.
+     - medium
+     - Every placed cell that keeps its footprint is locked while the detailed placer runs and placed again after
+       it; the setup repair aims 10 ps above zero for the changed nets, which it times without wires.
+     - EL1 on D11's route: only the 633 new and resized cells moved, 1,525 nets changed against E6's 1,722; on
+       D12, 653 moved with 2,737 nets changed; the second route has not yet finished in any run
