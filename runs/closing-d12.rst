@@ -302,3 +302,50 @@ ECO=0 THREADS=4`` at commit 4f688dc, whose flow files equal f90af16's. The verdi
    * - core_clk insertion at SS, skew
      - 333.8 ps, 61.6 ps
      - 357.5 ps, 74.3 ps
+
+
+D14: the clock tree with the placement strips lifted (not kept)
+----------------------------------------------------------------
+
+The tree builder counts hard placement blockages as obstructions (``CTS-0201: 30 blockages from hard placement
+blockages and placed macros will be used`` on D12, 20 macros and 10 from the strips). On D12 the two last-level
+buffers of tap 6 that feed the late branch stood 35 and 38 um from their leaves (``clkbuf_4_14_0`` at 355.6, 52.6 um
+for leaves at y 10 to 28 um), where no other tap has such a buffer inside the strips' box. D14 lifted the strips
+for the call of ``clock_tree_synthesis`` alone and laid them again before legalisation, and went on from D12's
+placement to global routing (scratch branch, 4 threads, beside D12R2).
+
+Both buffers then stood beside their leaves (no tap 6 buffer more than 15 um from its leaves' centre at the last
+level), but tap 6's late tail did not shrink once the clock nets were globally routed. Arrivals at SS by the same
+tap script as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap 6
+     - D12, tree estimate
+     - D14, tree estimate
+     - D12, global route
+     - D14, global route
+   * - median
+     - 299.5 ps
+     - 300.8 ps
+     - 294.4 ps
+     - 298.3 ps
+   * - 90th percentile
+     - 316.0 ps
+     - 307.5 ps
+     - 319.8 ps
+     - 330.0 ps
+   * - latest
+     - 318.3 ps
+     - 322.0 ps
+     - 322.3 ps
+     - 342.2 ps
+
+The other seven taps moved by a few picoseconds at most. At global route D14 had setup -28.2 ps (D12 -30.4 ps),
+hold -25.4 ps on two scan inputs that the repair left (D12 +1.3 ps), and 127 of layer overflow, 118 of it on M6
+(D12 112 and 100). The change is not kept.
+
+That the tail grows from the tree's estimate to the global route, and more in D14, points at the clock wires
+rather than the buffers: the only horizontal clock layer is M6 (M5 and M7 run upright), and M6 carries nearly all
+of the overflow, over the CRC patch where tap 6 lies, while M7 is 1.7% used. This was not measured net by net.

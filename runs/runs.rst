@@ -859,6 +859,18 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      - 17,179
      - 54.05%
      - Closing runs EL1 and D12's route
+   * - D14
+     - D12's placement with the placement strips lifted while the tree builder runs (scratch, 4 threads): tap 6's
+       last-level buffers beside their leaves, but its routed-estimate tail grew (latest register 342.2 ps against
+       322.3 ps); global route with 127 of layer overflow; change not kept
+     - -28.2 (global route)
+     - -160
+     - -25.4
+     - 127
+     -
+     -
+     -
+     - Closing runs EL1 and D12's route
 
 Records: ``trial-synthesis.rst``, ``placement-p1-p2.rst``, ``placement-p3.rst``, ``placement-p4.rst``,
 ``function-f1.rst``, ``model-m1.rst``, ``clock-tree-t1-t3.rst`` (P5, T1 to T4), ``global-route-g1.rst`` (G1, P6 to
