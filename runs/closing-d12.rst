@@ -346,6 +346,11 @@ The other seven taps moved by a few picoseconds at most. At global route D14 had
 hold -25.4 ps on two scan inputs that the repair left (D12 +1.3 ps), and 127 of layer overflow, 118 of it on M6
 (D12 112 and 100). The change is not kept.
 
-That the tail grows from the tree's estimate to the global route, and more in D14, points at the clock wires
-rather than the buffers: the only horizontal clock layer is M6 (M5 and M7 run upright), and M6 carries nearly all
-of the overflow, over the CRC patch where tap 6 lies, while M7 is 1.7% used. This was not measured net by net.
+A count of the clock nets' wire capacitance, placement estimate against global route (a scratch script reading
+``report_net`` under both estimates), did not bear out a detour of tap 6's wires: its nets grow by 1.26 times
+against 1.18 to 1.24 for the other taps. It found the cause instead. The second-level net that feeds the late
+branch, ``clknet_2_3_0_core_clk_tap6_net``, driven from (338.3, 36.5) um, carries besides its four third-level
+buffers the clock buffers of three delivery queue macros at y 96 um (``macro_clock_116528_buffer`` and two more),
+which the tree stage had moved up to that level to clock the macros earlier (R46). The wire to them hangs on the
+second level of the register tree, 22.6 fF before routing and 27.5 fF after on D12, and in D14, whose third-level
+buffers moved 20 um further south, 25.5 and 33.4 fF. The registers below that net are the late tenth of tap 6.

@@ -169,8 +169,9 @@ colon.
   paths into the FEC decoder's beat registers have 149 ps or more of slack, while the worst path from `crc_ok_reg`
   misses by 16.6 ps, so the fix is an earlier launch, not a later capture. D14, a trial with the placement strips
   lifted while the tree builder runs, put those buffers beside their leaves, but the branch came out later still
-  once the clock nets were globally routed. That points at the clock wires on M6, the only horizontal clock layer,
-  which carries nearly all of the overflow over the CRC patch; it was not measured net by net.
+  once the clock nets were globally routed. The cause is the branch's second-level net, which also carries the
+  clock buffers of three delivery queue macros 60 um north, moved up to that level by the tree stage to clock the
+  macros earlier: their wire delays every register below it.
 - core_clk insertion is 357.5 ps at SS on D12 against 350 ps (SO11), at a register of the same late branch; D11
   met it with 333.8 ps (SO10).
 - Hold misses by 22.2 ps at FF into delivery queue macro 1's `wen_in` (267 endpoints) and by 1.6 ps at TT, and 9
