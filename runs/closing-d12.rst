@@ -354,3 +354,15 @@ buffers the clock buffers of three delivery queue macros at y 96 um (``macro_clo
 which the tree stage had moved up to that level to clock the macros earlier (R46). The wire to them hangs on the
 second level of the register tree, 22.6 fF before routing and 27.5 fF after on D12, and in D14, whose third-level
 buffers moved 20 um further south, 25.5 and 33.4 fF. The registers below that net are the late tenth of tap 6.
+On D12's global route, with the same tap script's estimate, that net takes 27.1 ps from its driver to the
+third-level buffers and reaches them with a 90 ps slew, where tap 7's second-level net takes 8.4 ps with 43 ps:
+
+::
+
+   PIN clkbuf_2_3_0_core_clk_tap6_net/Y                207.1  slew  40.1
+   PIN clkbuf_4_14_0_core_clk_tap6_net/A               234.2  slew  90.3
+   PIN clkbuf_4_14_0_core_clk_tap6_net/Y               273.5  slew  34.4
+   PIN macro_clock_116530_buffer/A                     238.7  slew 101.0
+   PIN clkbuf_2_1_0_core_clk_tap7_net/Y                211.4  slew  35.7
+   PIN clkbuf_4_5_0_core_clk_tap7_net/A                219.8  slew  43.1
+   PIN clkbuf_4_5_0_core_clk_tap7_net/Y                254.1  slew  28.4
