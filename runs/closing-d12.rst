@@ -366,3 +366,38 @@ third-level buffers and reaches them with a 90 ps slew, where tap 7's second-lev
    PIN clkbuf_2_1_0_core_clk_tap7_net/Y                211.4  slew  35.7
    PIN clkbuf_4_5_0_core_clk_tap7_net/A                219.8  slew  43.1
    PIN clkbuf_4_5_0_core_clk_tap7_net/Y                254.1  slew  28.4
+
+
+D15: moved-up macro clock buffers beside their new driver
+---------------------------------------------------------
+
+D15 (branch d15, commit on top of this record's first part) keeps D12's tree and places a macro clock buffer that
+moves up the tree beside the driver of its new net, so that the wire to the macro hangs on the buffer's own net.
+It went on from D12's placement on 4 threads beside D12R2. At the tree stage, on the placement estimate (same tap
+script):
+
+.. list-table::
+   :header-rows: 1
+
+   * - at SS, tree estimate
+     - D12
+     - D15
+   * - tap 6: 90th percentile, latest
+     - 316.0 ps, 318.3 ps
+     - 302.8 ps, 310.7 ps (elastic buffer 1's macros)
+   * - tap 5: 90th percentile, latest
+     - 304.7 ps, 314.4 ps
+     - 301.8 ps, 304.9 ps
+   * - tap 7: 90th percentile, latest
+     - 308.2 ps, 316.6 ps
+     - 305.0 ps, 328.9 ps (replay macro 2's ``clk``)
+   * - latest register of tap 7
+     -
+     - 311.5 ps
+
+Tap 6's late tenth is gone on this estimate. Replay macros 2 and 3, though, are no longer moved up: beside the
+second-level driver their buffers drive the whole way to the macros' pins, and the move left them 60.4 and 72.7 ps
+late, so it was taken back and they stay 27.5 ps after their registers, at 328.9 and 327.7 ps. The insertion
+target counts macro pins, so D15 as it stands moves the latest sink from a register to a macro. A buffer of more
+drive for the long wire, or a feeder beside the driver with the macro's buffer left beside its pin, would answer
+that, and neither was tried. D15's global route had not finished when this was written.
