@@ -371,7 +371,7 @@ third-level buffers and reaches them with a 90 ps slew, where tap 7's second-lev
 D15: moved-up macro clock buffers beside their new driver
 ---------------------------------------------------------
 
-D15 (branch d15, commit on top of this record's first part) keeps D12's tree and places a macro clock buffer that
+D15 (commit f4bf179 on branch d15, not merged) keeps D12's tree and places a macro clock buffer that
 moves up the tree beside the driver of its new net, so that the wire to the macro hangs on the buffer's own net.
 It went on from D12's placement on 4 threads beside D12R2. At the tree stage, on the placement estimate (same tap
 script):
