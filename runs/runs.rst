@@ -871,6 +871,18 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      -
      -
      - Closing runs EL1 and D12's route
+   * - D15
+     - D12's placement with moved-up macro clock buffers beside their new driver (branch d15, 4 threads): tap 6's
+       late tenth gone on the tree estimate (90th percentile 302.8 ps, was 316.0 ps), but replay macros 2 and 3
+       stay 27.5 ps late (latest sink 328.9 ps); global route not finished at this record
+     - -14.3 (tree)
+     - -61
+     - -3.8
+     -
+     -
+     -
+     -
+     - Closing runs EL1 and D12's route
 
 Records: ``trial-synthesis.rst``, ``placement-p1-p2.rst``, ``placement-p3.rst``, ``placement-p4.rst``,
 ``function-f1.rst``, ``model-m1.rst``, ``clock-tree-t1-t3.rst`` (P5, T1 to T4), ``global-route-g1.rst`` (G1, P6 to
