@@ -401,3 +401,69 @@ late, so it was taken back and they stay 27.5 ps after their registers, at 328.9
 target counts macro pins, so D15 as it stands moves the latest sink from a register to a macro. A buffer of more
 drive for the long wire, or a feeder beside the driver with the macro's buffer left beside its pin, would answer
 that, and neither was tried. D15's global route had not finished when this was written.
+
+
+D12R2: the ECO's second route, finished
+---------------------------------------
+
+D12R2 ran D12's detailed-route stage again at commit f90af16 on 11 threads, with no sign-off run beside it. The
+route repeated D12's first run exactly (the same violation count at every iteration, 0 after 13 iterations, 88
+minutes), the ECO repeated its repair (2,737 nets changed), and the router's second call then finished:
+
+.. list-table::
+   :header-rows: 1
+
+   * - second route, iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 5
+     - 8
+     - 12
+   * - violations
+     - 22,445
+     - 2,594
+     - 1,735
+     - 378
+     - 64
+     - 9
+     - 0
+
+It took 44 minutes in all, pin access included, and no pin stopped it with DRT-1231 (``eco_drc.rpt`` is empty).
+This is the first ECO that has reached a finished route on this block. From ``eco.rpt``, on the extraction of the
+routed layout before and after, both corners each read from its own SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the ECO
+     - the repair's estimate
+     - after the ECO, extracted
+   * - setup at SS
+     - -115.1 ps (``crc_ok_reg``)
+     - -30.6 ps
+     - -65.1 ps (flit encoder ``crc_q[11]_reg``)
+   * - TNS at SS
+     - -2.497 ns
+     -
+     - -2.480 ns
+   * - hold at FF
+     - -22.2 ps
+     - +2.0 ps
+     - -7.2 ps (``u_fec_decoder/fec_beat[238]_reg``)
+   * - pins over the slew limit at SS
+     - 9
+     -
+     - 2 (worst 326.3 ps)
+   * - design area
+     - 27,145 um2
+     -
+     - 27,188 um2
+
+The ECO cleared the CRC check's ``crc_ok`` path and most slew, but the flit encoder's CRC paths did not move:
+``crc_q[11]_reg`` was at -61.4 ps before and is at -65.1 ps after, against the repair's -30.6 ps. The repair times
+every net it changes with no wire (EST-0027), and on the encoder's paths, which run through the phase register's
+deep buffer tree (D13), that estimate was 35 ps optimistic. Hold came out 9 ps short of the estimate for the same
+reason. The route of D12R2 is in D12's build folder (``7_route.odb``), not committed.
