@@ -883,6 +883,18 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      -
      -
      - Closing runs EL1 and D12's route
+   * - D12R2
+     - D12's detailed-route stage again at f90af16 on 11 threads: the same clean route, the ECO's repair, and its
+       second route clean after 13 iterations in 44 minutes, the first finished ECO; extracted after it, setup
+       -65.1 ps in the flit encoder's CRC, hold -7.2 ps, 2 pins over the slew limit
+     - -65.1
+     - -2,480
+     - -7.2
+     -
+     - 0
+     -
+     - 54%
+     - Closing runs EL1 and D12's route
 
 Records: ``trial-synthesis.rst``, ``placement-p1-p2.rst``, ``placement-p3.rst``, ``placement-p4.rst``,
 ``function-f1.rst``, ``model-m1.rst``, ``clock-tree-t1-t3.rst`` (P5, T1 to T4), ``global-route-g1.rst`` (G1, P6 to
