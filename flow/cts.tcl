@@ -539,6 +539,10 @@ estimate_parasitics -placement
 # register. A level is 20 to 45 ps, so without the check a macro 3 ps late moved to 45 ps early (delivery queue
 # macros 3 and 4 on D11's first tree, 240.7 ps against a register mean of 286.0 ps on global-route parasitics),
 # which core_clk's skew, counted over registers and macro pins, cannot afford.
+# A buffer that moves up stands beside the driver of its new net, so that the long wire to its macro hangs on the
+# buffer's own net. Left beside the pin, it hung that wire on an upper level of the register tree: on D12 three
+# delivery queue macros at y 96 um loaded the second level of core_clk's tap 6 from y 36 um, and a tenth of that
+# tap's registers were clocked about 30 ps after the other taps' (global-route estimate).
 proc mean_register_arrival {clock} {
     set total 0.0
     set count 0
@@ -581,9 +585,14 @@ for {set round 0} {$round < 3} {incr round} {
             continue
         }
         set upper_net [[[$feed_driver getInst] findITerm A] getNet]
+        set upper_driver [driver_of $upper_net]
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect $upper_net
-        lappend moves [list $buffer $macro_pin $feed_net $upper_net]
+        set location [$buffer getLocation]
+        if {$upper_driver ne ""} {
+            $buffer setLocation {*}[[$upper_driver getInst] getLocation]
+        }
+        lappend moves [list $buffer $macro_pin $feed_net $upper_net $location]
     }
     if {![llength $moves]} {
         break
@@ -592,12 +601,13 @@ for {set round 0} {$round < 3} {incr round} {
     set after [macro_lateness $means]
     set kept 0
     foreach move $moves {
-        lassign $move buffer macro_pin feed_net upper_net
+        lassign $move buffer macro_pin feed_net upper_net location
         set old [dict get $before $macro_pin]
         set new [dict get $after $macro_pin]
         if {abs($new) > abs($old)} {
             [$buffer findITerm A] disconnect
             [$buffer findITerm A] connect $feed_net
+            $buffer setLocation {*}$location
             puts [format "%s clocked %.1f ps after its registers; one level up gave %.1f, move taken back" \
                 $macro_pin $old $new]
         } else {
