@@ -400,7 +400,36 @@ second-level driver their buffers drive the whole way to the macros' pins, and t
 late, so it was taken back and they stay 27.5 ps after their registers, at 328.9 and 327.7 ps. The insertion
 target counts macro pins, so D15 as it stands moves the latest sink from a register to a macro. A buffer of more
 drive for the long wire, or a feeder beside the driver with the macro's buffer left beside its pin, would answer
-that, and neither was tried. D15's global route had not finished when this was written.
+that, and neither was tried.
+
+At global route D15 is better than D12 on every figure, so the change is merged (commit 70c96b7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - D12
+     - D15
+   * - setup at SS, before and after the stage's repair
+     - -79.5 ps, -30.4 ps
+     - -50.2 ps, -19.6 ps
+   * - TNS after the repair
+     - -437.6 ps
+     - -107.4 ps
+   * - hold at FF after the repair
+     - +1.3 ps
+     - +2.0 ps
+   * - layer overflow (M6)
+     - 112 (100)
+     - 63 (53)
+   * - tap 6: 90th percentile, latest (tap script)
+     - 319.8 ps, 322.3 ps
+     - 294.2 ps, 304.2 ps
+   * - latest core_clk sink of all taps
+     - 322.3 ps (tap 6 register)
+     - 315.1 ps (tap 7, replay macro)
+
+D15 has not been routed. Its databases to global routing stay in its build folder for the next detailed route.
 
 
 D12R2: the ECO's second route, finished

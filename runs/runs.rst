@@ -874,11 +874,12 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
    * - D15
      - D12's placement with moved-up macro clock buffers beside their new driver (branch d15, 4 threads): tap 6's
        late tenth gone on the tree estimate (90th percentile 302.8 ps, was 316.0 ps), but replay macros 2 and 3
-       stay 27.5 ps late (latest sink 328.9 ps); global route not finished at this record
-     - -14.3 (tree)
-     - -61
-     - -3.8
-     -
+       stay 27.5 ps late (latest sink 328.9 ps); global route with 63 of layer overflow (D12 112), tap 6's
+       latest register 304.2 ps (D12 322.3 ps); merged, not routed
+     - -19.6 (global route)
+     - -107
+     - +2.0
+     - 63
      -
      -
      -

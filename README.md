@@ -172,8 +172,10 @@ colon.
   once the clock nets were globally routed. The cause is the branch's second-level net, which also carries the
   clock buffers of three delivery queue macros 60 um north, moved up to that level by the tree stage to clock the
   macros earlier: their wire delays every register below it. D15, a trial in which such a buffer stands beside
-  its new driver, removes tap 6's late tenth on the tree's estimate (90th percentile 302.8 ps against 316.0 ps),
-  but leaves two replay macros 27.5 ps late, whose buffers cannot then move up; it is not merged.
+  its new driver, removes tap 6's late tenth (90th percentile 294.2 ps against 319.8 ps on the global-route
+  estimate), though two replay macros stay 27.5 ps late, whose buffers then cannot move up. At global route D15
+  has setup -19.6 ps (D12 -30.4 ps), hold +2.0 ps and 63 of layer overflow (D12 112). The change is merged;
+  D15 has not been routed.
 - core_clk insertion is 357.5 ps at SS on D12 against 350 ps (SO11), at a register of the same late branch; D11
   met it with 333.8 ps (SO10).
 - Hold misses by 22.2 ps at FF into delivery queue macro 1's `wen_in` (267 endpoints) and by 1.6 ps at TT, and 9
