@@ -13,7 +13,7 @@ reset. Row R30 comes from the new bench run ``stopclock``, rows R31 to R33 from 
 ECO runs on its layout, rows R34 to R40 from the sign-off run SO3 on the rebuilt layout and the runs after it, and
 rows R41 to R43 from the first whole sign-off run on D8 (SO7) and the runs beside it, rows R44 to R46 from the
 ECO run E5 and the clock trees of D11, rows R47 and R48 from the sign-off run SO10 on D11 and D11's second
-detailed route (E6), and row R49 from E6's ECO.
+detailed route (E6), row R49 from E6's ECO, and row R50 from the sign-off run SO11 on D12.
 
 .. list-table::
    :header-rows: 1
@@ -376,4 +376,15 @@ detailed route (E6), and row R49 from E6's ECO.
      - Every placed cell that keeps its footprint is locked while the detailed placer runs and placed again after
        it; the setup repair aims 10 ps above zero for the changed nets, which it times without wires.
      - EL1 on D11's route: only the 633 new and resized cells moved, 1,525 nets changed against E6's 1,722; on
-       D12, 653 moved with 2,737 nets changed; the second route has not yet finished in any run
+       D12, 653 moved with 2,737 nets changed; D12R2's second route finished clean in 13 iterations
+   * - R50
+     - A macro clock buffer that moved up the tree stayed beside its macro's pin, so the wire to the pin hung on an
+       upper level of the register tree: on D12 three delivery queue macros at y 96 um loaded tap 6's second level
+       from y 36 um, that net reached its third level in 27.1 ps with a 90 ps slew (tap 7: 8.4 ps, 43 ps), and a
+       tenth of tap 6's registers came about 30 ps after the other taps, among them the launch of the worst setup
+       path (SO11) and the latest core_clk register (357.5 ps).
+     - high
+     - A buffer that moves up stands beside the driver of its new net, and goes back beside its pin when the move
+       is taken back.
+     - D15 at global route: tap 6's latest register 304.2 ps against 322.3 ps, setup -19.6 ps against -30.4 ps;
+       two replay macros then stay 27.5 ps late, so the latest sink is a macro pin (315.1 ps); not yet routed
