@@ -432,8 +432,8 @@ At global route D15 is better than D12 on every figure, so the change is merged 
 D15 has not been routed. Its databases to global routing stay in its build folder for the next detailed route.
 
 
-D12R2: the ECO's second route, finished
----------------------------------------
+D12R2: the ECO's second route, with 202 nets left open
+------------------------------------------------------
 
 D12R2 ran D12's detailed-route stage again at commit f90af16 on 11 threads, with no sign-off run beside it. The
 route repeated D12's first run exactly (the same violation count at every iteration, 0 after 13 iterations, 88
@@ -460,8 +460,23 @@ minutes), the ECO repeated its repair (2,737 nets changed), and the router's sec
      - 0
 
 It took 44 minutes in all, pin access included, and no pin stopped it with DRT-1231 (``eco_drc.rpt`` is empty).
-This is the first ECO that has reached a finished route on this block. From ``eco.rpt``, on the extraction of the
-routed layout before and after, both corners each read from its own SPEF:
+The route is not whole, though. The project's clock-target script refused to extract the finished database:
+
+::
+
+   Error: extract_spef.tcl, 28 build/frt/final/frt.odb has 202 unrouted signal nets (net33761), so it cannot be extracted
+
+A scratch count on the stage's databases gives 0 nets without wires in ``7_route_before_eco.odb`` and 202 in
+``7_route.odb``, every one a net that the repair created (outputs of its ``hold``, ``wire`` and ``load_slew``
+buffers), with no guide either. The ECO started the incremental global router only after the repair, so the
+router never heard of the repair's new nets, gave them no guides, and the detailed router, which routes only
+guided nets and counts no open as a violation, left them open. The ECO now starts the incremental router before
+the repair, as the ECO notes of the sign-off command's closing help order it, and fails its stage on any net that
+has neither wires nor guides before the route, or no wires after it. The figures below are therefore not a
+finished ECO: the 202 nets were extracted without wires.
+
+From ``eco.rpt``, on the extraction of the routed layout before and after, both corners each read from its own
+SPEF:
 
 .. list-table::
    :header-rows: 1
@@ -495,4 +510,6 @@ The ECO cleared the CRC check's ``crc_ok`` path and most slew, but the flit enco
 ``crc_q[11]_reg`` was at -61.4 ps before and is at -65.1 ps after, against the repair's -30.6 ps. The repair times
 every net it changes with no wire (EST-0027), and on the encoder's paths, which run through the phase register's
 deep buffer tree (D13), that estimate was 35 ps optimistic. Hold came out 9 ps short of the estimate for the same
-reason. The route of D12R2 is in D12's build folder (``7_route.odb``), not committed.
+reason, and the 202 open nets make both figures optimistic as well. The route of D12R2 is in D12's build folder
+(``7_route.odb``), not committed, and was not signed off: a ``signoff run --only slack,electrical,clocks`` on it
+was stopped once the open nets were found.

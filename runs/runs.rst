@@ -886,8 +886,8 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      - Closing runs EL1 and D12's route
    * - D12R2
      - D12's detailed-route stage again at f90af16 on 11 threads: the same clean route, the ECO's repair, and its
-       second route clean after 13 iterations in 44 minutes, the first finished ECO; extracted after it, setup
-       -65.1 ps in the flit encoder's CRC, hold -7.2 ps, 2 pins over the slew limit
+       second route with 0 violations after 13 iterations in 44 minutes, but 202 of the repair's new nets left
+       with no guide and no wire; extracted so, setup -65.1 ps in the flit encoder's CRC, hold -7.2 ps
      - -65.1
      - -2,480
      - -7.2
