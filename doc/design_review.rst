@@ -13,7 +13,7 @@ reset. Row R30 comes from the new bench run ``stopclock``, rows R31 to R33 from 
 ECO runs on its layout, rows R34 to R40 from the sign-off run SO3 on the rebuilt layout and the runs after it, and
 rows R41 to R43 from the first whole sign-off run on D8 (SO7) and the runs beside it, rows R44 to R46 from the
 ECO run E5 and the clock trees of D11, rows R47 and R48 from the sign-off run SO10 on D11 and D11's second
-detailed route (E6), row R49 from E6's ECO, and row R50 from the sign-off run SO11 on D12.
+detailed route (E6), row R49 from E6's ECO, row R50 from the sign-off run SO11 on D12, and row R51 from D12R2.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +376,8 @@ detailed route (E6), row R49 from E6's ECO, and row R50 from the sign-off run SO
      - Every placed cell that keeps its footprint is locked while the detailed placer runs and placed again after
        it; the setup repair aims 10 ps above zero for the changed nets, which it times without wires.
      - EL1 on D11's route: only the 633 new and resized cells moved, 1,525 nets changed against E6's 1,722; on
-       D12, 653 moved with 2,737 nets changed; D12R2's second route finished clean in 13 iterations
+       D12, 653 moved with 2,737 nets changed; D12R2's second route reached 0 violations in 13 iterations but left
+       202 new nets open (R51)
    * - R50
      - A macro clock buffer that moved up the tree stayed beside its macro's pin, so the wire to the pin hung on an
        upper level of the register tree: on D12 three delivery queue macros at y 96 um loaded tap 6's second level
@@ -388,3 +389,12 @@ detailed route (E6), row R49 from E6's ECO, and row R50 from the sign-off run SO
        is taken back.
      - D15 at global route: tap 6's latest register 304.2 ps against 322.3 ps, setup -19.6 ps against -30.4 ps;
        two replay macros then stay 27.5 ps late, so the latest sink is a macro pin (315.1 ps); not yet routed
+   * - R51
+     - The ECO started the incremental global router after the repair, so the router never heard of the repair's
+       new nets: D12R2's second route reported 0 violations and left 202 of them, every one an output of a new
+       ``hold``, ``wire`` or ``load_slew`` buffer, with no guide and no wire, which the project's clock-target script
+       found when it refused to extract the database.
+     - high
+     - The incremental router starts before the repair, and the ECO fails on any net with neither wires nor guides
+       before its route, or without wires after it.
+     - not yet covered by a route

@@ -24,7 +24,7 @@ SS against 350 ps (D11 in SO10: 333.8 ps, met). DRC reports only M4.S.2 markers 
 pending row marked 'tool:', with the project's `m4_spacing` check standing in and passing). The ECO runs inside the
 detailed-route session, since a fresh session's router routed every net again (run E5), and even an unchanged
 routed layout stops it (FS1). On D12 its repair took setup from -115.1 to -30.6 ps and hold to +2 ps (the
-resizer's estimates), but its second route has not yet finished in any run. Every open item stands in
+resizer's estimates), but its second route in D12R2 left 202 of the repair's new nets open. Every open item stands in
 `signoff/pending` with its best figure and cause. Release 1.0 is not made.
 
 ## Targets and measured results
@@ -189,9 +189,13 @@ colon.
   session of its own routed every net again (E1 to E5) and stops with DRT-1231 even on an unchanged routed layout
   (FS1). It now locks the unchanged cells while the detailed placer legalises the new ones (EL1), and aims setup
   10 ps above zero for the changed nets that it times without wires. On D12 its repair took setup from -115.1 to
-  -30.6 ps and hold from -22.2 to +2.0 ps (the resizer's estimates) with 2,737 nets changed, but the second route
-  was killed for memory while a sign-off run shared the machine, and its rerun (D12R2) had not finished when this
-  was written (run records, "Closing runs EL1 and D12's route").
+  -30.6 ps and hold from -22.2 to +2.0 ps (the resizer's estimates) with 2,737 nets changed. The second route was
+  killed for memory while a sign-off run shared the machine. Its rerun (D12R2) ended with 0 violations after 13
+  iterations, but left 202 of the repair's new nets with no guide and no wire, because the incremental global
+  router was started only after the repair. Extracted so, setup is -65.1 ps in the flit encoder's CRC and hold
+  -7.2 ps, both optimistic. The ECO now starts the incremental router before the repair and fails on any net left
+  without guides or wires; that version has not yet run a route (run records, "Closing runs EL1 and D12's
+  route").
 - Detailed routing searches up to 30 iterations: D8 needed 10, D9 22 and D12 13.
 - One mutant survives in control: the elastic buffer's read pointer freed at the first read beat instead of the
   last. It changes behaviour only when a beat 0 meets a full buffer, which no specified operation reaches: the
