@@ -84,6 +84,17 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [$inst getPlacementStatus] [footprint $inst]]
 }
+# GUIDES FOR THE CHANGED NETS
+# Only the changed nets get new guides, from the incremental global router, which hears of each net and cell that
+# the repair creates or changes once it has started. A full global route gave every net new guides, and the
+# detailed router then routed all of them again over their old wires (two million violations at 30% of its first
+# pass, run E1). Started after the repair, the incremental router never heard of the repair's new nets: D12R2's
+# second route left 202 of them with no guide and no wire.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.0
+global_route -start_incremental -allow_congestion
+
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_design
@@ -93,15 +104,6 @@ read_constraints
 # path reads faster than it will route. The setup repair aims 10 ps above zero for that: in E6 the repair's
 # estimate was -13.3 ps, and its extraction after the second route was never reached.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
-
-# GUIDES FOR THE CHANGED NETS
-# Only the changed nets get new guides, from the incremental global router, which hears of a net when one of its
-# pins is connected again. A full global route gave every net new guides, and the detailed router then routed
-# all of them again over their old wires (two million violations at 30% of its first pass, run E1).
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.0
-global_route -start_incremental -allow_congestion
 
 # LEGALISATION OF THE NEW AND RESIZED CELLS
 # Only the repair's new and resized cells move: every other placed cell is locked while the detailed placer runs, and
@@ -151,6 +153,30 @@ foreach net [$block getNets] {
 global_route -end_incremental -allow_congestion -congestion_report_file $build/eco_congestion.rpt
 puts "nets whose pins changed, moved or were resized: $changed"
 
+# OPEN NETS
+# The detailed router routes only nets with guides and counts no open net as a violation, so the ECO counts them
+# itself, before its route and after it.
+proc open_nets {{guided_too 0}} {
+    global block
+    set open {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net getWire] ne "NULL"} {
+            continue
+        }
+        if {$guided_too || ![llength [$net getGuides]]} {
+            lappend open [$net getName]
+        }
+    }
+    return $open
+}
+set unguided [open_nets]
+if {[llength $unguided]} {
+    error "[llength $unguided] nets have neither wires nor guides before the route, [lindex $unguided 0] first"
+}
+
 # DETAILED ROUTE OF THE CHANGED NETS
 # On a routed database the router can stop with DRT-1231 on a pin of an untouched net that has no access
 # point left beside the new cells. That net loses its wires too, and the route is run again.
@@ -174,6 +200,11 @@ for {set attempt 1} {1} {incr attempt} {
     }
 }
 global_connect
+
+set unrouted [open_nets 1]
+if {[llength $unrouted]} {
+    error "[llength $unrouted] nets have no wires after the ECO's route, [lindex $unrouted 0] first"
+}
 
 # REPORTS
 annotate_routed $build/eco_after.spef
