@@ -513,3 +513,27 @@ deep buffer tree (D13), that estimate was 35 ps optimistic. Hold came out 9 ps s
 reason, and the 202 open nets make both figures optimistic as well. The route of D12R2 is in D12's build folder
 (``7_route.odb``), not committed, and was not signed off: a ``signoff run --only slack,electrical,clocks`` on it
 was stopped once the open nets were found.
+
+
+EL2: the ECO's guides with the incremental router started first
+----------------------------------------------------------------
+
+EL2 ran the corrected ECO (commit 3df0411) up to its detailed route, in a scratch session on 8
+threads, on D12's ``7_route_before_eco.odb`` with its extraction read back. The repair was the same (2,737 nets
+changed), and the new check before the route found no net without both wires and guides:
+
+::
+
+   nets whose pins changed, moved or were resized: 2737
+   UNGUIDED 0
+
+After the incremental router's end, 3,865 nets had guides and no wires, against 202 unguided open nets in D12R2,
+so the router now takes the wires off the nets that it routes again, as the ECO notes of the closing help
+describe, and the detailed route will route them from their guides. EL2 did not route, so that route is not
+measured. The check after the route, run by itself on D12R2's database, fails as it must and passes on the route
+before the ECO:
+
+::
+
+   Error: opencheck.tcl, 9 202 nets have no wires after the ECO's route, net33761 first
+   no open nets

@@ -896,6 +896,18 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      -
      - 54%
      - Closing runs EL1 and D12's route
+   * - EL2
+     - the corrected ECO up to its route on D12's route and extraction (scratch, 8 threads): no net without wires
+       and guides before the route, 3,865 nets to route again from their guides; the check after the route fails
+       on D12R2's database (202 open nets) and passes on the route before the ECO
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Closing runs EL1 and D12's route
 
 Records: ``trial-synthesis.rst``, ``placement-p1-p2.rst``, ``placement-p3.rst``, ``placement-p4.rst``,
 ``function-f1.rst``, ``model-m1.rst``, ``clock-tree-t1-t3.rst`` (P5, T1 to T4), ``global-route-g1.rst`` (G1, P6 to
