@@ -528,8 +528,8 @@ changed), and the new check before the route found no net without both wires and
    UNGUIDED 0
 
 After the incremental router's end, 3,865 nets had guides and no wires, against 202 unguided open nets in D12R2,
-so the router now takes the wires off the nets that it routes again, as the ECO notes of the closing help
-describe, and the detailed route will route them from their guides. EL2 did not route, so that route is not
+which suggests that the router takes the wires off the nets that it routes again, as the ECO notes of the
+closing help have them do, so the detailed route will route those nets from their guides. That was not traced. EL2 did not route, so that route is not
 measured. The check after the route, run by itself on D12R2's database, fails as it must and passes on the route
 before the ECO:
 
