@@ -397,4 +397,5 @@ detailed route (E6), row R49 from E6's ECO, row R50 from the sign-off run SO11 o
      - high
      - The incremental router starts before the repair, and the ECO fails on any net with neither wires nor guides
        before its route, or without wires after it.
-     - not yet covered by a route
+     - EL2: no net without wires and guides before the route; the check after the route fails on D12R2's database
+       (202 open nets) and passes on the route before the ECO; not yet covered by a route
