@@ -16,16 +16,19 @@ the routers of D10 and D11 left their last violations.
 
 **Status: not signed off.** The last whole sign-off run, SO11 at commit 4f688dc, signs off layout D12 finished
 without its ECO and ends SIGNOFF FAIL. D12 routes clean in 13 iterations (D11 left five violations after 30), so
-routing and LVS pass, and the command's clocks, lock, rtl, structure, crossings, equivalence, gate simulation,
-power, IR drop and parasitics checks pass too. Setup misses by 115.1 ps in the CRC check's `crc_ok` path, which is
+routing and LVS pass (the command failed them only for their pending rows, which no longer matched and are now
+removed), and the command's clocks, lock, rtl, structure, crossings, equivalence, gate simulation, power, IR drop
+and parasitics checks pass too. Setup misses by 115.1 ps in the CRC check's `crc_ok` path, which is
 launched from a late branch of core_clk's tap 6. Hold misses by 22.2 ps at FF into a delivery queue macro in both
 modes, shift output hold by 7.4 ps at FF, and 9 pins exceed the slew limit at SS. core_clk insertion is 357.5 ps at
 SS against 350 ps (D11 in SO10: 333.8 ps, met). DRC reports only M4.S.2 markers inside the kit's macro abstracts (a
 pending row marked 'tool:', with the project's `m4_spacing` check standing in and passing). The ECO runs inside the
 detailed-route session, since a fresh session's router routed every net again (run E5), and even an unchanged
 routed layout stops it (FS1). On D12 its repair took setup from -115.1 to -30.6 ps and hold to +2 ps (the
-resizer's estimates), but its second route in D12R2 left 202 of the repair's new nets open. Every open item stands in
-`signoff/pending` with its best figure and cause. Release 1.0 is not made.
+resizer's estimates), but its second route in D12R2 left 202 of the repair's new nets open; the ECO is corrected
+and now fails on an open net, and has not yet run a route. D15, which fixes the late branch of tap 6, improves
+every figure at global route and is the next layout to route. Every open item stands in `signoff/pending` with its
+best figure and cause. Release 1.0 is not made.
 
 ## Targets and measured results
 
