@@ -210,6 +210,6 @@ colon.
 - Global routing does not repeat exactly at a fixed thread count (G4 and G6 differ by 8 ps).
 - The design is about twice the planned cell count; the two packers hold most of the excess.
 - The macros are streamed as their LEF outlines and pins, since the platform has no layout for them.
-- CI takes about 25 minutes against the 20 aimed at (25 min 21 s at commit 94c0282, 9 of 9 steps passed, beside a
-  global route on 8 threads); the flow through global placement takes 22 of them and `signoff run --early` 3.5
-  after it. No run has been made on an idle machine.
+- CI takes about 26 minutes against the 20 aimed at: 26 min 7 s for 9 of 9 steps at commit 2d52263 on an otherwise
+  idle machine (25 min 21 s at 94c0282 beside a global route). The flow through global placement takes 22 of them
+  on CI's 4 threads (synthesis 2, scan 5 and global placement 11 minutes), and `signoff run --early` 4 after it.
