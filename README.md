@@ -145,10 +145,10 @@ sign-off: only its verdict SIGNOFF PASS counts as signed off.
   `signoff run signoff/frt.toml --only lock,design,bench,mutants,coverage`, the four-state simulation and its bad
   input, the flow through global placement, `signoff run --early` on the global placement, and the floorplan check,
   which legalises the global placement in memory, with its bad input. The last local run of `.ci/run` from a clean
-  clone with an empty HOME (commit 94c0282) passed its 9 steps in 25 min 21 s on 4 threads, beside a global route on
-  8 threads and a detailed route, against the 20 minutes aimed at: the flow through global placement took 21 min
-  50 s, `signoff run --early` 3 min 31 s after it and the floorplan check 60 s beside that, with the function
-  sign-off (5 min 37 s) beside the flow. Synthesis maps its modules side by side, one process a module on the
+  clone with an empty HOME (commit 2d52263) passed its 9 steps in 26 min 7 s on 4 threads on an otherwise idle
+  machine, against the 20 minutes aimed at: the flow through global placement took 22 min 20 s, `signoff run
+  --early` 3 min 47 s after it and the floorplan check 64 s beside that, with the function sign-off (5 min 25 s)
+  beside the flow. The run before it (commit 94c0282, beside a global route and a detailed route) took 25 min 21 s. Synthesis maps its modules side by side, one process a module on the
   flow's threads, which gives the same netlist byte for byte: 173 s in a scratch run beside a detailed route,
   against 404 s in one process (commit cf911af). The floorplan check looks each net's driver up once: 50 to 60 s,
   against 278 to 329 s before (commits 9f2d22f and cf911af). With 8 threads for the flow (`CI_THREADS=8`, commit
