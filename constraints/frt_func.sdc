@@ -93,6 +93,8 @@ set eb0_read_sync [get_pins {u_elastic_buffer0/read_pointer_sync/meta*/D}]
 set eb1_read_sync [get_pins {u_elastic_buffer1/read_pointer_sync/meta*/D}]
 set eb0_running_sync [get_pins {u_elastic_buffer0/rx_running_sync/meta*/D}]
 set eb1_running_sync [get_pins {u_elastic_buffer1/rx_running_sync/meta*/D}]
+set eb0_framed_sync [get_pins {u_elastic_buffer0/rx_framed_sync/meta*/D}]
+set eb1_framed_sync [get_pins {u_elastic_buffer1/rx_framed_sync/meta*/D}]
 # Gray write pointer of module 0, rx_clk0 to core_clk: one bit changes per flit, so skew between bits is bounded instead.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk0] -to $eb0_write_sync
 # Gray write pointer of module 0: an asynchronous capture has no hold relation.
@@ -117,6 +119,14 @@ set_false_path -hold -from [get_clocks rx_clk0] -to $eb0_running_sync
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk1] -to $eb1_running_sync
 # Receive reset level of module 1: an asynchronous capture has no hold relation.
 set_false_path -hold -from [get_clocks rx_clk1] -to $eb1_running_sync
+# Framing flag of module 0 into core_clk, a single bit through a synchroniser.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk0] -to $eb0_framed_sync
+# Framing flag of module 0: an asynchronous capture has no hold relation.
+set_false_path -hold -from [get_clocks rx_clk0] -to $eb0_framed_sync
+# Framing flag of module 1 into core_clk, a single bit through a synchroniser.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk1] -to $eb1_framed_sync
+# Framing flag of module 1: an asynchronous capture has no hold relation.
+set_false_path -hold -from [get_clocks rx_clk1] -to $eb1_framed_sync
 
 # DELIVERY QUEUE
 set dq_write_sync [get_pins {u_delivery_queue/write_pointer_sync/meta*/D}]

@@ -5,13 +5,15 @@ module elastic_buffer (
   input  logic [255:0] beat_data,
   input  logic         beat_valid,
   input  logic [1:0]   beat_index,
+  input  logic         framed,
 
   input  logic         core_clk,
   input  logic         core_rst,
   input  logic         flit_read,     // slot start, read the head flit on the next four cycles
   input  logic         flit_drop,     // slot start, retire the head flit unread
   output logic         flit_ready,
-  output logic [255:0] read_data
+  output logic [255:0] read_data,
+  output logic         rx_framed      // the receive domain has seen an empty beat since its reset
 );
 
   function automatic logic [4:0] to_gray(input logic [4:0] value);
@@ -92,7 +94,6 @@ module elastic_buffer (
 
   // READ SIDE
   logic [4:0] write_gray_core;
-  logic       rx_running;
   logic [4:0] read_flit;       // next flit to hand out
   logic [4:0] read_flit_next;
 
@@ -102,11 +103,20 @@ module elastic_buffer (
     .q   (write_gray_core)
   );
 
-  // The pointer of a receive domain in reset is stale while its clock is stopped.
+  // The pointer of a receive domain in reset is stale while its clock is stopped, and so is its framing flag, which
+  // the reset therefore masks ahead of the synchroniser.
+  logic       rx_running;
+
   sync_2ff rx_running_sync (
     .clk (core_clk),
     .d   (!rx_rst),
     .q   (rx_running)
+  );
+
+  sync_2ff rx_framed_sync (
+    .clk (core_clk),
+    .d   (framed && !rx_rst),
+    .q   (rx_framed)
   );
 
   assign read_flit_next = read_flit + {4'd0, flit_read || flit_drop};

@@ -120,6 +120,8 @@ module frt #(
   logic         beat_valid1;
   logic [1:0]   beat_index0;
   logic [1:0]   beat_index1;
+  logic         framed0;
+  logic         framed1;
 
   rx_capture u_rx_capture0 (
     .rx_clk     (rx_clk0),
@@ -128,7 +130,8 @@ module frt #(
     .rx_valid   (rx_valid0),
     .beat_data  (beat_data0),
     .beat_valid (beat_valid0),
-    .beat_index (beat_index0)
+    .beat_index (beat_index0),
+    .framed     (framed0)
   );
 
   rx_capture u_rx_capture1 (
@@ -138,7 +141,8 @@ module frt #(
     .rx_valid   (rx_valid1),
     .beat_data  (beat_data1),
     .beat_valid (beat_valid1),
-    .beat_index (beat_index1)
+    .beat_index (beat_index1),
+    .framed     (framed1)
   );
 
   // ELASTIC BUFFERS
@@ -149,6 +153,8 @@ module frt #(
   logic         flit_ready1;
   logic [255:0] read_data0;
   logic [255:0] read_data1;
+  logic         rx_framed0;
+  logic         rx_framed1;
 
   elastic_buffer u_elastic_buffer0 (
     .rx_clk     (rx_clk0),
@@ -156,12 +162,14 @@ module frt #(
     .beat_data  (beat_data0),
     .beat_valid (beat_valid0),
     .beat_index (beat_index0),
+    .framed     (framed0),
     .core_clk   (core_clk),
     .core_rst   (core_rst),
     .flit_read  (flit_read),
     .flit_drop  (flit_drop0),
     .flit_ready (flit_ready0),
-    .read_data  (read_data0)
+    .read_data  (read_data0),
+    .rx_framed  (rx_framed0)
   );
 
   elastic_buffer u_elastic_buffer1 (
@@ -170,12 +178,14 @@ module frt #(
     .beat_data  (beat_data1),
     .beat_valid (beat_valid1),
     .beat_index (beat_index1),
+    .framed     (framed1),
     .core_clk   (core_clk),
     .core_rst   (core_rst),
     .flit_read  (flit_read),
     .flit_drop  (flit_drop1),
     .flit_ready (flit_ready1),
-    .read_data  (read_data1)
+    .read_data  (read_data1),
+    .rx_framed  (rx_framed1)
   );
 
   // RECEIVE ALIGNMENT
@@ -189,6 +199,8 @@ module frt #(
     .slot_phase  (slot_phase),
     .flit_ready0 (flit_ready0),
     .flit_ready1 (flit_ready1),
+    .framed0     (rx_framed0),
+    .framed1     (rx_framed1),
     .read_data0  (read_data0),
     .read_data1  (read_data1),
     .flit_read   (flit_read),

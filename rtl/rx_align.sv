@@ -5,6 +5,8 @@ module rx_align (
   input  logic [1:0]   slot_phase,
   input  logic         flit_ready0,
   input  logic         flit_ready1,
+  input  logic         framed0,
+  input  logic         framed1,
   input  logic [255:0] read_data0,
   input  logic [255:0] read_data1,
   output logic         flit_read,
@@ -27,6 +29,7 @@ module rx_align (
   logic [1:0] lone_count0;
   logic [1:0] lone_count1;
   logic       read_in_slot;
+  logic       framed_seen;    // both domains were framed at an earlier slot start
 
   assign slot_start = slot_phase == 2'd2;
   assign alone0 = flit_ready0 && !flit_ready1;
@@ -38,20 +41,31 @@ module rx_align (
   // A discard can take the partner of a flit that the other buffer publishes just after the slot start, which
   // leaves the modules paired one flit apart. The pairing is trusted again only once a slot start finds both
   // buffers empty, as in the empty slots of the answer state, and the link goes up on an answer flit only then.
+  // A buffer is also empty while its receive domain is in reset, and a domain that leaves reset while the far end
+  // sends can count beats from mid-flit or start a flit after its partner. Such a slot start counts only once both
+  // domains have seen an empty beat, and at a slot start after the one that first sees it, since the flag crosses
+  // a cycle ahead of a flit finished just before that beat.
   always_ff @(posedge clk) begin
     if (rst) begin
       lone_count0 <= 2'd0;
       lone_count1 <= 2'd0;
       read_in_slot <= 1'b0;
       rx_flit <= 1'b0;
+      framed_seen <= 1'b0;
       rx_aligned <= 1'b0;
     end else begin
-      if (slot_start) begin
+      if (!framed0 || !framed1) begin
+        framed_seen <= 1'b0;
+        rx_aligned <= 1'b0;
+      end else if (slot_start) begin
+        framed_seen <= 1'b1;
         if (flit_drop0 || flit_drop1) begin
           rx_aligned <= 1'b0;
-        end else if (!flit_ready0 && !flit_ready1) begin
+        end else if (framed_seen && !flit_ready0 && !flit_ready1) begin
           rx_aligned <= 1'b1;
         end
+      end
+      if (slot_start) begin
         lone_count0 <= !alone0 ? 2'd0 : flit_drop0 ? lone_count0 : lone_count0 + 2'd1;
         lone_count1 <= !alone1 ? 2'd0 : flit_drop1 ? lone_count1 : lone_count1 + 2'd1;
         read_in_slot <= flit_read;

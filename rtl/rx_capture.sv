@@ -6,7 +6,8 @@ module rx_capture (
   input  logic         rx_valid,
   output logic [255:0] beat_data,
   output logic         beat_valid,
-  output logic [1:0]   beat_index
+  output logic [1:0]   beat_index,
+  output logic         framed       // an empty beat was seen since reset
 );
 
   logic [255:0] capture_data;
@@ -26,9 +27,11 @@ module rx_capture (
   // BEAT COUNT
   always_ff @(posedge rx_clk) begin
     if (rst) begin
+      framed <= 1'b0;
       beat_valid <= 1'b0;
       beat_index <= 2'd0;
     end else begin
+      framed <= framed || !capture_valid;
       beat_valid <= capture_valid;
       if (capture_valid) begin
         beat_index <= beat_valid ? beat_index + 2'd1 : 2'd0;

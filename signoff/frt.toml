@@ -68,8 +68,8 @@ reason = "request and acknowledge toggles of the configuration copy and the coun
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_host_reset_sync.stages[1]_reg", "u_rx0_reset_sync.stages[1]_reg", "u_rx1_reset_sync.stages[1]_reg"]
-reason = "reset state of the host and receive domains, seen by the core side as a level"
+from = ["u_host_reset_sync.stages[1]_reg", "u_rx0_reset_sync.stages[1]_reg", "u_rx1_reset_sync.stages[1]_reg", "u_rx_capture0.framed_reg", "u_rx_capture1.framed_reg"]
+reason = "reset state of the host and receive domains and the receive domains' framing flags, seen by the core side as levels"
 
 [[crossing]]
 scheme = "qualified"
