@@ -14,8 +14,9 @@ ECO runs on its layout, rows R34 to R40 from the sign-off run SO3 on the rebuilt
 rows R41 to R43 from the first whole sign-off run on D8 (SO7) and the runs beside it, rows R44 to R46 from the
 ECO run E5 and the clock trees of D11, rows R47 and R48 from the sign-off run SO10 on D11 and D11's second
 detailed route (E6), row R49 from E6's ECO, row R50 from the sign-off run SO11 on D12, row R51 from D12R2, and rows R52 to R54 from probes of SO11's shift-mode
-miss, from D15's route and from the sign-off run SO12, row R55 from D18's route, and rows R56 to R60 from a reading of
-the reset behaviour at the ports, of the target scripts against the requirements, and from D20's route.
+miss, from D15's route and from the sign-off run SO12, row R55 from D18's route, rows R56 to R60 from a reading of
+the reset behaviour at the ports, of the target scripts against the requirements, and from D20's route, and row R61
+from bench runs that restart one stopped forwarded clock around the far end's empty slots.
 
 .. list-table::
    :header-rows: 1
@@ -510,3 +511,15 @@ the reset behaviour at the ports, of the target scripts against the requirements
      - A threshold-voltage ECO after the route (``flow/vt_eco.tcl``) moves the failing setup paths to SLVT and the
        failing hold paths to RVT, which changes no wire; hold is judged with the test controls free.
      - the stage: setup +0.9 ps, hold +1.1 ps on the route's extraction; SO14 and SO15 (setup met in both modes at every corner); its shift-mode pass met SO14's -12.0 ps crossing, and SO15 leaves -7.4 ps on scan_in[1]
+   * - R61
+     - After a core reset with one forwarded clock stopped, a restart near the far end's empty slots left that module
+       in reset, or numbering beats from mid-flit, at a slot start that found both buffers empty. ``rx_aligned`` rose
+       there, and the block went up on a wrongly paired answer flit and took no far-end payload after it. R30's rule
+       treats an empty buffer as drained, which it is not while its receive domain is in reset or not yet framed.
+     - high
+     - Each receive domain sets a framing flag at its first empty beat after reset, carried into the core domain
+       masked by the receive reset. ``rx_aligned`` stays low while either flag is low and rises only at a slot start
+       with both buffers empty after both flags were high at an earlier slot start.
+     - bench run ``stopclock``: restarts of either clock at every beat from inside the far end's empty slots to
+       after them, after a core reset in mid-traffic and from a clock idle since power-up, each with the far end's
+       payload checked at the host

@@ -416,8 +416,9 @@ Every other limit follows from these.
      - a new flit's ACK is decided L = 63 slots after it is sent, at most one slot later for a clock-compensation
        empty slot at the far end; twice that keeps replays from firing while ACKs are on their way
 
-The request state lasts at least 65 slots after a core reset, so the link is up about 65 + L slots after the later
-of the two resets ends, and one gap period later when a module pair must be realigned.
+The request state lasts at least 65 slots after a core reset, so the link is up about 65 + L slots after the later of
+the two resets ends, and one or two gap periods later when a module pair must be realigned, since a buffer that filled
+alone can still be draining through the first gap.
 
 An elastic buffer makes a flit visible to the read side only when all four of its beats are written. A beat 0 that
 arrives before beat 3 of the flit under way drops that partial flit. When one buffer has held a whole flit for two
@@ -426,12 +427,29 @@ that buffer stays alone, so that a buffer whose partner's clock has stopped drai
 take the partner of a flit that the other buffer publishes just after the slot start, which leaves the modules
 paired one flit apart. ``rx_align`` therefore clears ``rx_aligned`` at every discard and sets it at a slot start that
 finds both buffers empty, as in the answer state's empty slots, and the request and answer states go up on an answer
-flit only while it is set. NOP and payload flits need no such guard. Within the limit on stopped forwarded clocks (see Clocks, resets and
-modes) both modules see the same valid pattern in up, and the half flit of a reset that cut the two modules on
-different beats is drained during the far end's silence before its next flit arrives. In request and answer such a
-flit is drained during the empty slots of the answer state, and the modules are paired again from the first flit after
-them. The skew between the modules is well under one slot, so a flit of normal traffic never
-waits alone that long.
+flit only while it is set. NOP and payload flits need no such guard.
+
+A buffer is also empty while its receive domain is in reset, and a receive domain that leaves reset on its own while
+the far end sends, as it does when its forwarded clock restarts after a core reset, can number its beats from the
+middle of a flit or start one flit after its partner. A slot start with both buffers empty therefore counts only
+once both modules are framed:
+
+- ``rx_capture`` sets a framing flag at the first empty beat after its reset. From there on its beat 0 is a true
+  beat 0.
+- The flag crosses into the core domain through a synchroniser, masked by the receive reset, since a domain in reset
+  with its clock stopped keeps a stale flag.
+- ``rx_aligned`` is cleared while either flag is low, and a slot start with both buffers empty sets it only when both
+  flags were already high at an earlier slot start. The flag crosses one cycle ahead of the last flit finished before
+  its empty beat, and that flit must be visible at the slot start that judges the buffers.
+
+A module whose clock restarts in the far end's stream is therefore framed at the next empty slots, where both buffers
+drain, and the pairing is trusted from the first flit after them.
+
+Within the limit on stopped forwarded clocks (see Clocks, resets and modes) both modules see the same valid pattern in
+up, and the half flit of a reset that cut the two modules on different beats is drained during the far end's silence
+before its next flit arrives. In request and answer such a flit is drained during the empty slots of the answer state,
+and the modules are paired again from the first flit after them. The skew between the modules is well under one slot,
+so a flit of normal traffic never waits alone that long.
 
 Pipeline and latency
 --------------------
@@ -812,6 +830,11 @@ Changes after the freeze:
      - The bench run ``stopclock`` failed on every seed tried (1 to 8, run F2). With ``rx_clk1`` alone stopped
        during a core reset the modules were paired one to 16 flits apart after the restart, and the block went up
        on answer flits.
+   * - ``rx_aligned`` rises only while both receive domains are framed, each having seen an empty beat since its
+       reset.
+     - A forwarded clock that restarted after a core reset while the far end sent could leave its module numbering
+       beats from mid-flit or one flit after its partner, and a slot start that found both buffers empty took the
+       link up on that pairing.
 
 Verification
 ------------
