@@ -887,6 +887,12 @@ the link-reset rules. A loop bench connects two far-die models through delay lin
      - ``stopclock``
      - link up after the clocks restart, data in order, errors counted only for flits sent before the first empty
        slot after the restart; seeds 1 to 20 pass (run F2)
+   * - one forwarded clock stopped in traffic with a core reset inside the stop, or idle from power-up while the
+       far end requests, and restarted on each module at every beat from the third empty slot of the far end's
+       answer gap to the fourth slot after it
+     - ``stopclock``
+     - link up and the far end's payload at the host in order after every restart, errors counted only for flits
+       sent between a restart that misses the gap and the next gap
    * - link reset by the far end in traffic and during a replay
      - ``linkreset``
      - the block answers, four empty slots every 64, up on the far end's first flit

@@ -41,6 +41,8 @@ module frt_tb;
   realtime apb_phase = 0.0;
   bit rx_stopped0 = 0;
   bit rx_stopped1 = 0;
+  bit far_clk0 = 0;
+  bit far_clk1 = 0;
 
   // DUT PORTS
   bit [255:0] rx_data0 = 0;
@@ -108,8 +110,8 @@ module frt_tb;
   );
 
   far_die #(.TX_TAG(FAR_TAG), .RX_TAG(PL_TAG)) far (
-    .clk0        (rx_clk0),
-    .clk1        (rx_clk1),
+    .clk0        (far_clk0),
+    .clk1        (far_clk1),
     .lane_data0  (rx_data0),
     .lane_data1  (rx_data1),
     .lane_valid0 (rx_valid0),
@@ -129,12 +131,15 @@ module frt_tb;
     end
   end
 
-  // The two forwarded clocks share one period, so a ppm offset moves both modules together.
+  // The far die runs on far_clk0 and far_clk1, which pause only while its own clock is stopped (far.receive_off).
+  // Each forwarded clock of the DUT copies one of them and holds its level while stopped, so the far die keeps
+  // launching on a module whose clock is stopped. Both share one period, so a ppm offset moves both modules together.
   initial begin
     wait (clocks_on);
     #(rx_phase);
     forever begin
-      if (!rx_stopped0) rx_clk0 = !rx_clk0;
+      if (!far.receive_off) far_clk0 = !far_clk0;
+      if (!rx_stopped0) rx_clk0 = far_clk0;
       #(rx_period / 2.0);
     end
   end
@@ -143,7 +148,8 @@ module frt_tb;
     wait (clocks_on);
     #(rx_phase + rx_skew);
     forever begin
-      if (!rx_stopped1) rx_clk1 = !rx_clk1;
+      if (!far.receive_off) far_clk1 = !far_clk1;
+      if (!rx_stopped1) rx_clk1 = far_clk1;
       #(rx_period / 2.0);
     end
   end
@@ -452,20 +458,26 @@ module frt_tb;
   endtask
 
   // Flits still arriving when a short core reset ends are decoded out of step while the DUT is quiet, so the
-  // FEC counters may hold up to that many extra flits.
-  task automatic expect_counters();
+  // FEC counters may hold up to that many extra flits. Such a flit counts as uncorrectable, or as corrected, as a
+  // CRC error or as both.
+  task automatic expect_fec_counters();
     bit [31:0] corrected, uncorrectable, crc;
-    int extra;
+    int extra_corrected, extra_uncorrectable, extra_crc;
     read_reg(A_CORRECTED, corrected);
     read_reg(A_UNCORRECTABLE, uncorrectable);
     read_reg(A_CRC_ERROR, crc);
-    extra = int'(corrected + uncorrectable + crc) - far.expected("CORRECTED") - far.expected("UNCORRECTABLE") -
-            far.expected("CRC_ERROR");
-    if (corrected < far.expected("CORRECTED") || uncorrectable < far.expected("UNCORRECTABLE") ||
-        crc < far.expected("CRC_ERROR") || extra > far.stray_flits)
+    extra_corrected = int'(corrected) - far.expected("CORRECTED");
+    extra_uncorrectable = int'(uncorrectable) - far.expected("UNCORRECTABLE");
+    extra_crc = int'(crc) - far.expected("CRC_ERROR");
+    if (extra_corrected < 0 || extra_uncorrectable < 0 || extra_crc < 0 ||
+        extra_uncorrectable + extra_corrected > far.stray_flits || extra_uncorrectable + extra_crc > far.stray_flits)
       fail($sformatf("FEC counters %0d %0d %0d, expected %0d %0d %0d with at most %0d stray flits", corrected,
                      uncorrectable, crc, far.expected("CORRECTED"), far.expected("UNCORRECTABLE"),
                      far.expected("CRC_ERROR"), far.stray_flits));
+  endtask
+
+  task automatic expect_counters();
+    expect_fec_counters();
     expect_reg(A_NAK_SENT, far.expected("NAK_SENT"), "NAK_SENT");
     expect_reg(A_REPLAY, far.expected("REPLAY"), "REPLAY");
     expect_reg(A_DUPLICATE, far.expected("DUPLICATE"), "DUPLICATE");
@@ -528,7 +540,7 @@ module frt_tb;
   task automatic core_reset_to_flit_start(realtime length, int errors);
     realtime rise, after_apb;
     do begin
-      @(posedge rx_clk0);
+      @(posedge far_clk0);
       #(0.01);
     end while (far.own_phase != 3);
     // The extra 3 ps keeps both pin edges off the 10 ps grid of the clock phases, so they never meet a clock edge.
@@ -670,7 +682,8 @@ module frt_tb;
   int seed = 0;
   realtime watchdog_ns = 60000.0;
 
-  task automatic power_up();
+  // The far die starts up, or in reset and then requesting, as when both dies power up together.
+  task automatic power_up(bit far_requesting);
     // pins carry random values before the resets act
     pl_valid = $urandom;
     pl_data = {16{$urandom}};
@@ -678,11 +691,16 @@ module frt_tb;
     apb_psel = 0;
     apb_paddr = $urandom;
     far.hold_reset = 0;
-    far.state = far.S_UP;
+    if (!far_requesting) far.state = far.S_UP;
 
     // The pins start high and fall before the clocks start, so each synchroniser clears at once, as its clear does
     // from power-up in silicon. A simulator's asynchronous clear acts only on an edge.
     #(core_period);
+    power_up_resets();
+  endtask
+
+  // All reset pins fall together and rise in the order and at the lengths of a power-up
+  task automatic power_up_resets();
     core_reset_start();
     host_rst_n = 0;
     host_fall_time = $realtime;
@@ -1400,7 +1418,7 @@ module frt_tb;
   // A core reset in each cycle of a flit arriving at the elastic buffers
   task automatic core_reset_on_receive();
     for (int k = 0; k < 8; k++) begin
-      do @(posedge rx_clk0);
+      do @(posedge far_clk0);
       while (far.own_phase != 1);
       #(k * rx_period + 0.2 + 0.001 * ($urandom % 500));
       core_reset(CORE_RESET_MIN);
@@ -1408,8 +1426,8 @@ module frt_tb;
     end
   endtask
 
-  // A core reset while one or both forwarded clocks are stopped. The far die's launch queue of a stopped module is
-  // cut back to the other's on restart, as its PHY would restart the module.
+  // A core reset while one or both forwarded clocks are stopped. With rx_clk1 alone stopped the far die keeps
+  // sending, and with both stopped its own clock stops with them.
   task automatic core_reset_clock_stopped(bit both);
     bit [31:0] data;
     bit err;
@@ -1424,7 +1442,6 @@ module frt_tb;
     apb_access(0, A_STATUS, 0, data, err);
     if (!err && data[1:0] == 2'd2) fail("link up right after a core reset with a receive clock stopped");
     #(300.0 + 4.0 * ($urandom % 20));
-    while (far.drive_q1.size() > far.drive_q0.size()) void'(far.drive_q1.pop_front());
     rx_stopped0 = 0;
     rx_stopped1 = 0;
     far.receive_off = 0;
@@ -1436,6 +1453,152 @@ module frt_tb;
     far.misframe_possible = 1;
     far.stray_flits++;
     wait_up("after a core reset with a receive clock stopped");
+  endtask
+
+  // RESTARTS AT THE ANSWER GAP
+  // A restart beat counts the far die's launch edges on the module from the first beat of its answer gap, so beats 0
+  // to 15 are empty and beat 16 is beat 0 of the first answer. The stopped clock's first rising edge after the
+  // restart launches that beat.
+  localparam int RESTART_FIRST = 8;
+  localparam int RESTART_LAST = 31;
+
+  typedef struct {
+    int rx_module;
+    int beat;
+  } restart_t;
+
+  restart_t idle_restarts[$];
+  restart_t traffic_restarts[$];
+
+  // Both sweeps cover every beat on each module, in an order drawn from the seed.
+  task automatic plan_restarts();
+    restart_t restart;
+    for (int rx_module = 0; rx_module < 2; rx_module++)
+      for (int beat = RESTART_FIRST; beat <= RESTART_LAST; beat++) begin
+        restart.rx_module = rx_module;
+        restart.beat = beat;
+        idle_restarts.push_back(restart);
+        traffic_restarts.push_back(restart);
+      end
+    idle_restarts.shuffle();
+    traffic_restarts.shuffle();
+  endtask
+
+  task automatic set_stopped(int rx_module, bit stopped);
+    if (rx_module == 0) rx_stopped0 = stopped;
+    else rx_stopped1 = stopped;
+  endtask
+
+  // Stops a forwarded clock low between two flits. The far die keeps launching and marks its flits from the next
+  // slot on as lost, and the clock runs until the last beat of the flit before them is written.
+  task automatic stop_between_flits(int rx_module);
+    realtime slot_start;
+    do begin
+      @(posedge far_clk0);
+      #(0.01);
+    end while (far.own_phase != 0);
+    far.lanes_down = 1;
+    slot_start = $realtime - 0.01 + rx_period;
+    #(slot_start + (rx_module == 1 ? rx_skew : 0.0) + 1.75 * rx_period - $realtime);
+    set_stopped(rx_module, 1);
+  endtask
+
+  // The entry slot of the far die's answer state is found from its state after each edge of far_clk0.
+  task automatic restart_in_answer_gap(restart_t restart);
+    realtime limit, entry;
+    int entries;
+    limit = $realtime + 2000.0;
+    do begin
+      @(posedge far_clk0);
+      entry = $realtime;
+      #(0.01);
+    end while (!(far.state == far.S_ANSWER && far.state_slots == 0 && far.own_phase == 1) && $realtime < limit);
+    if ($realtime >= limit) begin
+      fail("the far die did not enter its answer state");
+      return;
+    end
+    entries = far.link_resets;
+    #(entry + (restart.rx_module == 1 ? rx_skew : 0.0) + (restart.beat - 0.25) * rx_period - $realtime);
+    if (far.state != far.S_ANSWER || far.link_resets != entries)
+      fail("the far die left its answer state before the restart");
+
+    // The receive domain leaves reset on the second rising edge, so the first beat that it counts is the one
+    // launched there. Only if that beat holds a flit can the module be misframed until the next gap.
+    far.lanes_down = 0;
+    far.misframe_possible = restart.beat + 1 >= 4 * far.ANSWER_GAP;
+    set_stopped(restart.rx_module, 0);
+  endtask
+
+  // Payload of the far die reaches the host after the link comes up, and the host port checks its order.
+  task automatic expect_far_payload();
+    longint target;
+    realtime limit;
+    target = far.tx_pos / 64 + 16;
+    limit = $realtime + 1500.0;
+    while (host_last < target && $realtime < limit) #(8.0);
+    if (host_last < target)
+      fail($sformatf("far die payload stalled after the link came up: host word %0d taken, word %0d never arrived",
+                     host_last, target));
+  endtask
+
+  task automatic check_restart();
+    wait_up("after a stopped forwarded clock restarted");
+    fork
+      expect_far_payload();
+      expect_fec_counters();
+    join
+  endtask
+
+  // The first restart of a forwarded clock that has been idle since power-up, while the far die requests
+  task automatic power_up_clock_idle();
+    restart_t restart;
+    restart = idle_restarts.pop_front();
+    current_trial = $sformatf("rx_clk%0d idle from power-up, restart at beat %0d", restart.rx_module, restart.beat);
+    $display("[%0.3f] %s", $realtime, current_trial);
+    set_stopped(restart.rx_module, 1);
+    far.lanes_down = 1;
+    power_up(1);
+    traffic(1, 0);
+    restart_in_answer_gap(restart);
+    check_restart();
+    current_trial = "";
+  endtask
+
+  // Each later trial repeats the power-up resets of every pin with the clock already stopped, which leaves its
+  // receive domain as a power-up with that clock idle does, except for the values of registers without a reset.
+  // The far die is reset too and released first, so it requests while the DUT leaves reset.
+  task automatic idle_clock_restart(restart_t restart);
+    current_trial = $sformatf("rx_clk%0d idle from power-up resets, restart at beat %0d", restart.rx_module,
+                              restart.beat);
+    $display("[%0.3f] %s", $realtime, current_trial);
+    stop_between_flits(restart.rx_module);
+    far.hold_reset = 1;
+    fork
+      power_up_resets();
+      begin
+        #(20.0);
+        far.hold_reset = 0;
+      end
+    join
+    cfg_correct = 1;
+    cfg_timeout = 128;
+    far.peer_correct_enable = 1;
+    far.peer_timeout = 128;
+    restart_in_answer_gap(restart);
+    check_restart();
+    current_trial = "";
+  endtask
+
+  // A core reset of tens of ns in traffic, inside the stop
+  task automatic traffic_clock_restart(restart_t restart);
+    current_trial = $sformatf("rx_clk%0d stopped in traffic, restart at beat %0d", restart.rx_module, restart.beat);
+    $display("[%0.3f] %s", $realtime, current_trial);
+    stop_between_flits(restart.rx_module);
+    #(4.0 + 0.001 * ($urandom % 8000));
+    core_reset(20.0 + 0.001 * ($urandom % 20000));
+    restart_in_answer_gap(restart);
+    check_restart();
+    current_trial = "";
   endtask
 
   task automatic test_minresets();
@@ -1463,6 +1626,13 @@ module frt_tb;
     core_reset_clock_stopped(1);
     core_reset_clock_stopped(0);
     drain("core resets with a receive clock stopped");
+    expect_counters();
+    expect_quiet_status();
+
+    traffic(1, 0);
+    foreach (idle_restarts[i]) idle_clock_restart(idle_restarts[i]);
+    foreach (traffic_restarts[i]) traffic_clock_restart(traffic_restarts[i]);
+    drain("restarts of a stopped forwarded clock");
     expect_counters();
     expect_quiet_status();
   endtask
@@ -1585,8 +1755,14 @@ module frt_tb;
     if (test == "workload") check_vectors();
     else build_tables();
 
-    power_up();
-    wait_up("after power-up");
+    // A stopclock run powers up with one forwarded clock idle, as the first of its restarts from power-up.
+    if (test == "stopclock") begin
+      plan_restarts();
+      power_up_clock_idle();
+    end else begin
+      power_up(0);
+      wait_up("after power-up");
+    end
     expect_reg(A_ID, ID_VALUE, "ID");
     expect_config();
 
@@ -1609,6 +1785,7 @@ module frt_tb;
   initial begin
     #(1.0);
     if (test == "ppm" || test == "linkreset") watchdog_ns = 100000.0;
+    if (test == "stopclock") watchdog_ns = 200000.0;
     #(watchdog_ns);
     fail("watchdog: run did not finish");
     $finish;
