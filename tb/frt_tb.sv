@@ -1746,6 +1746,8 @@ module frt_tb;
     far.peer_period = core_period;
     rx_phase = 0.05 * ($urandom % 20);
     rx_skew = 0.01 * ($urandom % 60);
+    // A module skew over a core cycle leaves module 0's flit alone at one slot start before its partner arrives.
+    void'($value$plusargs("skew_ns=%f", rx_skew));
     host_phase = 0.01 * ($urandom % 100);
     apb_phase = 0.1 * ($urandom % 100);
     far.valid_delay = 0.1 + 0.01 * ($urandom % 31);

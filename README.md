@@ -77,9 +77,13 @@ Closed since the first full pass, each with its run:
 - In shift mode the resets are held inactive, which removes the apb_rst_n to apb_pready miss at its cause, and a
   shift-mode hold repair after the tree covers the crossings (T11). SO2 found no setup miss in shift.
 - A core reset with `rx_clk1` alone stopped brings the link up with data in order: `rx_align` keeps discarding while
-  one buffer stays alone, and an answer flit takes the link up only once a slot start has found both buffers empty.
-  The bench run `stopclock` passes on seeds 1 to 20 and fails on seeds 1 to 8 with the earlier RTL (F2); the function sign-off
-  passes bench (25.5 s), coverage and mutants at f3e93e1.
+  one buffer stays alone, and an answer flit takes the link up only once a slot start has found both buffers empty
+  (F2). A forwarded clock that restarts after a core reset, or that has been idle since power-up, while the far end
+  sends can leave its module in reset or counting beats from mid-flit at such a slot start, so the slot start
+  counts only once both receive domains have seen an empty beat since their reset (R61). The bench run `stopclock`
+  restarts either clock at every beat from the third empty slot of the far end's answer gap to four slots after
+  it, from power-up and after a core reset in traffic, and checks that the far end's payload reaches the host.
+  It fails on the earlier RTL and passes on this one (F4).
 - The TX packer's arrays are packed, so the `rtl` check can pair its registers; the RTL checks wait for two edges in
   reset. SO3 passes rtl, structure, crossings, equivalence, the gate simulation of the final netlist, power, IR
   drop and parasitics, now that no cell is named like a net; its `rtl` check rests 252 of 60,677 compare points on
