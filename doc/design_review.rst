@@ -522,4 +522,5 @@ from bench runs that restart one stopped forwarded clock around the far end's em
        with both buffers empty after both flags were high at an earlier slot start.
      - bench run ``stopclock``: restarts of either clock at every beat from inside the far end's empty slots to
        after them, after a core reset in mid-traffic and from a clock idle since power-up, each with the far end's
-       payload checked at the host
+       payload checked at the host; it fails on the RTL before the mend and passes on the mended RTL (F4); SO17 on
+       layout D22 of the mended RTL

@@ -263,7 +263,9 @@ copies the whole configuration to the core domain again.
 Each minimum length covers four cycles of every clock that the reset reaches and the two-edge release, so it counts
 running clocks. A core reset with a receive clock stopped still resets that receive domain at once, and its logic
 clears on the first two edges after the clock restarts. A forwarded clock that stops while the far end sends must see
-``core_rst_n`` asserted before it restarts, or the receive direction stays down.
+``core_rst_n`` asserted before it restarts, or the receive direction stays down. After such a restart the link
+comes up one or two of the far end's gaps of four empty slots later, once both modules have seen an empty beat since
+their reset and a slot start has found both elastic buffers empty.
 
 Four-state simulation
 ~~~~~~~~~~~~~~~~~~~~~

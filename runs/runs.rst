@@ -1104,13 +1104,100 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      - 17,150
      - 53.99%
      - Closing runs D20, its route, VT1, SO14 and SO15
+   * - F4
+     - bench run stopclock with restarts of either forwarded clock at every beat around the far end's answer gap, from
+       power-up and after a core reset: fails on the RTL of bf0901c, all 12 runs pass on e1b34cd; mutants 30 of 30
+       and 19 of 20 (function runs at 4a529e9 and e1b34cd)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Closing runs F4, D21, SO16, D22 and SO17
+   * - D21
+     - the flow from synthesis at 1575676's RTL (framing flags; 12 threads): 98,260 cells at synthesis, placement
+       -17.7 ps (ideal clocks), tree +11.4 ps and hold -5.4 ps, global route -38.2 ps before its repair (figures
+       here after it)
+     - +11.0 (global route)
+     - 0
+     - -1.4
+     - 110
+     -
+     -
+     -
+     - Closing runs F4, D21, SO16, D22 and SO17
+   * - D21R
+     - D21's detailed route with the ECO and the threshold-voltage ECO (12 threads): first route 0 violations after
+       12 iterations (44 min), -80.6 ps before the ECO; the ECO added 10 slew and 218 hold buffers and resized 346
+       cells; second route 0 after 10 iterations (22 min), -90.3 ps and 19 slew pins after it; the threshold-voltage
+       ECO took 110 cells to SLVT and 294 to RVT (figures here after it), 14 slew pins, SLVT 21.40%
+     - +4.7
+     - 0
+     - +1.0
+     -
+     - 0
+     -
+     -
+     - Closing runs F4, D21, SO16, D22 and SO17
+   * - SO16
+     - make signoff at e1b34cd on D21 with its ECOs, recorded; the run ended, but its report and build folder were
+       lost with the machine before they were read; verdict and open items not known
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Closing runs F4, D21, SO16, D22 and SO17
+   * - D22
+     - the same flow again from synthesis at e1b34cd in an empty build folder (12 threads): equal to D21 through
+       the shift-mode hold repair; global route -52.4 ps before its repair (figures here after it)
+     - +10.0 (global route)
+     - 0
+     - +2.0
+     - 114
+     -
+     -
+     -
+     - Closing runs F4, D21, SO16, D22 and SO17
+   * - D22R
+     - D22's detailed route with the ECO and the threshold-voltage ECO (12 threads): first route 0 violations after
+       22 iterations (63 min), -70.4 ps before the ECO; the ECO added 7 slew and 170 hold buffers and resized 347
+       cells; second route 0 after 9 iterations (24 min), -121.3 ps and 25 slew pins (worst 481.4 ps, a BUFx4f
+       that the ECO's slew repair put on a CRC step net) after it; the threshold-voltage ECO took 229 cells to SLVT
+       and 120 to RVT (figures here after it), 17 slew pins, SLVT 21.42%
+     - +1.2
+     - 0
+     - +0.4
+     -
+     - 0
+     -
+     -
+     - Closing runs F4, D21, SO16, D22 and SO17
+   * - SO17
+     - make signoff at e1b34cd on D22 with its ECOs, recorded: 25 checks pass; slack fails on shift hold at TT
+       (-3.3 ps, no pending row stood for it) and misses at FF (-11.1 ps, 3 endpoints) on scan_in[1]; DRC 92
+       M4.S.2 inside five macros ('tool:'); 17 slew pins at SS, worst 471.6 ps; setup met in both modes at every
+       corner; every target passes (SLVT 21.4%, core_clk 328.4 ps, skew 62.9 ps); views_check passes; SIGNOFF FAIL
+     - +1.2
+     - 0
+     - -11.1 (shift)
+     -
+     - 0 (route check)
+     - 17,220
+     - 54.13%
+     - Closing runs F4, D21, SO16, D22 and SO17
 
 Records: ``trial-synthesis.rst``, ``placement-p1-p2.rst``, ``placement-p3.rst``, ``placement-p4.rst``,
 ``function-f1.rst``, ``model-m1.rst``, ``clock-tree-t1-t3.rst`` (P5, T1 to T4), ``global-route-g1.rst`` (G1, P6 to
 P9), ``route-g2-d1.rst`` (G2, G3, D1, D2), ``signoff-so1.rst`` (SO1), ``placement-p10-p11.rst`` (P10 to P12),
 ``clock-tree-t7.rst`` (T7 to T10), ``route-g4-d3.rst`` (T11, G4 to G6, D3, D4), ``views-v1.rst`` (V1),
 ``eco-e1-e2.rst`` (E1, E2, G7 to G9), ``signoff-so2.rst`` (SO2), ``signoff-so3.rst`` (SO3), ``closing-d6-d7.rst``
-(D6, P14, T13, G10, G10b, D7, SO5, D8, SO6), ``closing-so7-d9.rst`` (SO7, E4, T14, D9, SO8, D10), ``closing-e5-d11.rst`` (E5, SO9, D11a, D11), ``closing-so10.rst`` (SO10, FS1, MM1, E6, D12), ``closing-d12.rst`` (EL1, D12's route), ``closing-d15.rst`` (D15's route, D16, D17, D18, SO12, SO12b), ``closing-d18r.rst`` (R54a, D18R, D19, D19b, SO13), ``closing-d20.rst`` (D20, D20R, VT1, VT2, SO14, SO15). The pictures ``place.png`` and ``layout.png`` are placement P11 and the routed layout of D20 with its ECOs (SO15), with cells coloured by
-unit.
-``signoff.csv`` holds the main figures of SO15, written by ``signoff run --record`` through
+(D6, P14, T13, G10, G10b, D7, SO5, D8, SO6), ``closing-so7-d9.rst`` (SO7, E4, T14, D9, SO8, D10), ``closing-e5-d11.rst`` (E5, SO9, D11a, D11), ``closing-so10.rst`` (SO10, FS1, MM1, E6, D12), ``closing-d12.rst`` (EL1, D12's route), ``closing-d15.rst`` (D15's route, D16, D17, D18, SO12, SO12b), ``closing-d18r.rst`` (R54a, D18R, D19, D19b, SO13), ``closing-d20.rst`` (D20, D20R, VT1, VT2, SO14, SO15), ``closing-d21.rst`` (F4, D21, D21R, SO16, D22, D22R, SO17, CI).
+The pictures ``place.png`` and ``layout.png`` are placement P11 and the routed layout of D22 with its ECOs (SO17),
+with cells coloured by unit.
+``signoff.csv`` holds the main figures of SO17, written by ``signoff run --record`` through
 ``make signoff SIGNOFF_ARGS=--record``.
