@@ -237,6 +237,10 @@ passed; ``make signoff`` failed only on the command's step.
 The figures went into ``runs/signoff.csv``; ``signoff/pending`` now holds SO17's figures, with a row for shift-mode
 hold at TT and none for the views check, which passes.
 
+SO17b: ``signoff run signoff/frt.toml --only slack,electrical,drc`` into a folder of its own, on the same database
+with the new ``signoff/pending`` (commit 51cdfc8). The three checks read ``OPEN`` with the same figures, every miss
+under its row, and ``SIGNOFF PARTIAL``; the other checks were not run.
+
 
 CI
 --

@@ -1190,13 +1190,24 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      - 17,220
      - 54.13%
      - Closing runs F4, D21, SO16, D22 and SO17
+   * - SO17b
+     - signoff run --only slack,electrical,drc at 51cdfc8 on D22 with the new pending rows: all three OPEN with
+       SO17's figures; SIGNOFF PARTIAL
+     - +1.2
+     - 0
+     - -11.1 (shift)
+     -
+     -
+     -
+     -
+     - Closing runs F4, D21, SO16, D22 and SO17
 
 Records: ``trial-synthesis.rst``, ``placement-p1-p2.rst``, ``placement-p3.rst``, ``placement-p4.rst``,
 ``function-f1.rst``, ``model-m1.rst``, ``clock-tree-t1-t3.rst`` (P5, T1 to T4), ``global-route-g1.rst`` (G1, P6 to
 P9), ``route-g2-d1.rst`` (G2, G3, D1, D2), ``signoff-so1.rst`` (SO1), ``placement-p10-p11.rst`` (P10 to P12),
 ``clock-tree-t7.rst`` (T7 to T10), ``route-g4-d3.rst`` (T11, G4 to G6, D3, D4), ``views-v1.rst`` (V1),
 ``eco-e1-e2.rst`` (E1, E2, G7 to G9), ``signoff-so2.rst`` (SO2), ``signoff-so3.rst`` (SO3), ``closing-d6-d7.rst``
-(D6, P14, T13, G10, G10b, D7, SO5, D8, SO6), ``closing-so7-d9.rst`` (SO7, E4, T14, D9, SO8, D10), ``closing-e5-d11.rst`` (E5, SO9, D11a, D11), ``closing-so10.rst`` (SO10, FS1, MM1, E6, D12), ``closing-d12.rst`` (EL1, D12's route), ``closing-d15.rst`` (D15's route, D16, D17, D18, SO12, SO12b), ``closing-d18r.rst`` (R54a, D18R, D19, D19b, SO13), ``closing-d20.rst`` (D20, D20R, VT1, VT2, SO14, SO15), ``closing-d21.rst`` (F4, D21, D21R, SO16, D22, D22R, SO17, CI).
+(D6, P14, T13, G10, G10b, D7, SO5, D8, SO6), ``closing-so7-d9.rst`` (SO7, E4, T14, D9, SO8, D10), ``closing-e5-d11.rst`` (E5, SO9, D11a, D11), ``closing-so10.rst`` (SO10, FS1, MM1, E6, D12), ``closing-d12.rst`` (EL1, D12's route), ``closing-d15.rst`` (D15's route, D16, D17, D18, SO12, SO12b), ``closing-d18r.rst`` (R54a, D18R, D19, D19b, SO13), ``closing-d20.rst`` (D20, D20R, VT1, VT2, SO14, SO15), ``closing-d21.rst`` (F4, D21, D21R, SO16, D22, D22R, SO17, SO17b, CI).
 The pictures ``place.png`` and ``layout.png`` are placement P11 and the routed layout of D22 with its ECOs (SO17),
 with cells coloured by unit.
 ``signoff.csv`` holds the main figures of SO17, written by ``signoff run --record`` through

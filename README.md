@@ -18,7 +18,8 @@ the routers of D10 and D11 left their last violations.
 **Status: not signed off.** The last whole sign-off run, SO17 at commit e1b34cd, signs off layout D22: the RTL
 with `rx_align`'s framing flags (R61), built from synthesis, routed with its ECO and finished after the
 threshold-voltage ECO with its shift-mode pass. Its verdict is SIGNOFF FAIL, since the slack check failed on
-shift-mode hold at TT, for which no pending row stood before the run; that row is now in `signoff/pending`. What is
+shift-mode hold at TT, for which no pending row stood before the run; that row is now in `signoff/pending`, and
+a rerun of the slack, electrical and DRC checks with it reads all three open (SO17b). What is
 left:
 
 - hold in shift mode from `scan_in[1]` into one core register's scan input: -11.1 ps at FF (3 endpoints) and
