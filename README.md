@@ -15,7 +15,7 @@ elastic buffers over their lanes in the south band, delivery queue pairs along t
 The upright gaps from x 296 to 372 um are the placement strips that spread the CRC check and the FEC decoder where
 the routers of D10 and D11 left their last violations.
 
-**Status: not signed off.** The last whole sign-off run, SO17 at commit e1b34cd, signs off layout D22: the RTL
+**Status: not signed off.** The last whole sign-off run, SO17 at commit e1b34cd, ran on layout D22: the RTL
 with `rx_align`'s framing flags (R61), built from synthesis, routed with its ECO and finished after the
 threshold-voltage ECO with its shift-mode pass. Its verdict is SIGNOFF FAIL, since the slack check failed on
 shift-mode hold at TT, for which no pending row stood before the run; that row is now in `signoff/pending`, and
