@@ -6,7 +6,7 @@ module replay_ctrl (
 
   // receive path
   input  logic          rx_flit,
-  input  logic          rx_aligned,     // the two modules are paired, so an answer flit may take the link up
+  input  logic          rx_aligned,     // the two modules are paired, so a flit may change the link state
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [511:0]  fec_beat,       // only the header bits are read
   /* verilator lint_on UNUSEDSIGNAL */
@@ -115,11 +115,13 @@ module replay_ctrl (
   logic       answer_ready;               // good answer with our identifier would go up
   logic       first_ready;                // good NOP or payload in answer would go up
   logic       request_listening_ready;    // good flit would take request to answer or up
+  logic       realign_ready;              // good flit in answer would change the state, modules not paired
   logic       intact;
   logic       enter_request;
   logic       enter_answer;
   logic       enter_clear;
   logic       go_up;
+  logic       realign;
   logic       state_change;
   logic       data_after;
 
@@ -129,7 +131,8 @@ module replay_ctrl (
   assign enter_answer = intact & request_ready;
   assign enter_clear = enter_request | enter_answer;
   assign go_up = intact & (answer_ready | first_ready);
-  assign state_change = enter_clear | go_up;
+  assign realign = intact & realign_ready;
+  assign state_change = enter_clear | go_up | realign;
 
   // Request and answer states take flits only at the decision, so a flit
   // after it is handled as in up exactly when it will be up or answer.
@@ -151,6 +154,8 @@ module replay_ctrl (
       end else if (go_up) begin
         link_state <= LINK_UP;
         state_slots <= 7'd0;
+      end else if (realign) begin
+        link_state <= LINK_RESET;
       end else if (link_state == LINK_REQUEST) begin
         if (!listening) begin
           state_slots <= state_slots + 7'd1;
@@ -285,7 +290,9 @@ module replay_ctrl (
   assign active_good = replay_active & ~(pointer_bumped & (field_oldest == next));
   assign pointer_good = pointer_bumped ? field_oldest : replay_pointer;
 
-  logic        handle_ready;              // NOP or payload to handle in up or answer, not uncorrectable
+  logic        take_now;                  // up, or answer with the modules paired
+  logic        take_ready;
+  logic        handle_ready;              // NOP or payload to handle, not uncorrectable
   logic        flit_up_ready;
   logic        ahead_ready;
   logic        behind_ready;
@@ -303,22 +310,31 @@ module replay_ctrl (
   logic        start_bad_ready;
   logic [9:0]  replay_bad_sequence;
 
+  assign take_now = (link_state == LINK_UP) | ((link_state == LINK_ANSWER) & rx_aligned);
+
   always_ff @(posedge clk) begin
     flit_up_ready <= flit_held & (link_state == LINK_UP);
     intact_ready <= flit_held & ~uncorrectable_held;
-    handle_ready <= flit_held & ~uncorrectable_held & ~type_held[1] & link_state[1];
+    // A flit of an answer state whose modules are not paired is written to the delivery queue, as data_after
+    // cannot wait for rx_aligned, and then neither handled nor committed.
+    take_ready <= take_now;
+    handle_ready <= flit_held & ~uncorrectable_held & ~type_held[1] & take_now;
     data_ready <= link_state[1];
 
     // LINK STATE COMPARES
+    // Request and answer change state only on a flit whose halves come from the same flit. In request the far
+    // end answers, with its empty slots, and in answer a flit that would change the state while the modules are
+    // not paired sends this end back to request, since the far end then sends no empty slots.
     request_ready <= flit_held & ~uncorrectable_held & (type_held == FLIT_REQUEST)
-                   & ((link_state == LINK_UP) | ((link_state == LINK_REQUEST) & listening)
-                      | ((link_state == LINK_ANSWER) & (ident_held != answered)));
+                   & ((link_state == LINK_UP) | ((link_state == LINK_REQUEST) & listening & rx_aligned)
+                      | ((link_state == LINK_ANSWER) & (ident_held != answered) & rx_aligned));
     answer_ready <= flit_held & ~uncorrectable_held & (type_held == FLIT_ANSWER) & (ident_held == identifier)
                   & rx_aligned & (((link_state == LINK_REQUEST) & listening) | (link_state == LINK_ANSWER));
-    first_ready <= flit_held & ~uncorrectable_held & ~type_held[1] & (link_state == LINK_ANSWER);
-    request_listening_ready <= flit_held & ~uncorrectable_held & (link_state == LINK_REQUEST) & listening
-                             & ((type_held == FLIT_REQUEST) | ((type_held == FLIT_ANSWER) & (ident_held == identifier)
-                                                                & rx_aligned));
+    first_ready <= flit_held & ~uncorrectable_held & ~type_held[1] & (link_state == LINK_ANSWER) & rx_aligned;
+    realign_ready <= flit_held & ~uncorrectable_held & (link_state == LINK_ANSWER) & ~rx_aligned
+                   & (~type_held[1] | ((type_held == FLIT_REQUEST) & (ident_held != answered)));
+    request_listening_ready <= flit_held & ~uncorrectable_held & (link_state == LINK_REQUEST) & listening & rx_aligned
+                             & ((type_held == FLIT_REQUEST) | ((type_held == FLIT_ANSWER) & (ident_held == identifier)));
     ahead_ready <= ~sequence_offset[9] & (sequence_offset != 10'd0);
     behind_ready <= sequence_offset[9];
     ack_ready <= ack_valid;
@@ -367,7 +383,7 @@ module replay_ctrl (
   assign accept = decide & good & payload_held & in_sequence_held & room_held;
   assign duplicate = good & payload_held & behind_ready;
   assign queue_drop = good & payload_held & in_sequence_held & ~room_held;
-  assign commit = decide & written_held & crc_ok;
+  assign commit = decide & written_held & crc_ok & take_ready;
   assign field_used = good;
 
   assign replay_now = (field_used ? replay_good_ready : replay_bad_ready) & ~state_change;
