@@ -16,7 +16,8 @@ ECO run E5 and the clock trees of D11, rows R47 and R48 from the sign-off run SO
 detailed route (E6), row R49 from E6's ECO, row R50 from the sign-off run SO11 on D12, row R51 from D12R2, and rows R52 to R54 from probes of SO11's shift-mode
 miss, from D15's route and from the sign-off run SO12, row R55 from D18's route, rows R56 to R60 from a reading of
 the reset behaviour at the ports, of the target scripts against the requirements, and from D20's route, and row R61
-from bench runs that restart one stopped forwarded clock around the far end's empty slots.
+from bench runs that restart one stopped forwarded clock around the far end's empty slots, and row R62 from
+runs that restart it among the far end's requests.
 
 .. list-table::
    :header-rows: 1
@@ -524,3 +525,15 @@ from bench runs that restart one stopped forwarded clock around the far end's em
        after them, after a core reset in mid-traffic and from a clock idle since power-up, each with the far end's
        payload checked at the host; it fails on the RTL before the mend and passes on the mended RTL (F4); SO17 on
        layout D22 of the mended RTL
+   * - R62
+     - A forwarded clock that restarted among the far end's requests, after a core reset or from power-up, left its
+       receive domain unframed and its module paired two flits behind its partner. ``rx_aligned`` stayed low, but
+       the request state entered answer on a mispaired request, and the answer state went up on a mispaired NOP,
+       since those steps did not consult it. In up the far end sends no empty slots, so the modules stayed apart
+       and no far-end payload passed FEC and CRC again.
+     - high
+     - Request and answer change state only while ``rx_aligned`` is set. In answer, a NOP, payload or new request
+       while the modules are not paired takes the end back to request through reset, so that the far end answers
+       it with empty slots. Two ends of this design that are both unpaired in request still wait for each other.
+     - bench runs ``requestrestart`` and ``farlate``: they fail on the RTL before the mend and pass after it (F5);
+       the return from answer to request is reasoned, and no bench run reaches it

@@ -312,11 +312,12 @@ the identifier of the request that it answers. I has no reset, so its value afte
        slot in which it goes to request is empty and counts as an empty slot sent
    * - request
      - request(I)
-     - every flit ignored in the first 64 slots of the state, those of its first 64 request flits; after them:
+     - every flit ignored in the first 64 slots of the state, those of its first 64 request flits; after them, with
+       the modules paired:
 
        - request(x): to answer(x)
        - answer(I): to up
-       - any other flit ignored
+       - any other flit, and every flit while the modules are not paired, ignored
    * - answer(x)
      - answer(x), except that slots 0 to 3 of every 64 are empty, counted from the entry slot, which is slot 0
      - - request(x) ignored, as the same request still in flight
@@ -324,6 +325,9 @@ the identifier of the request that it answers. I has no reset, so its value afte
        - answer(I): to up
        - NOP or payload, the far end's first flit: to up, and the flit is handled as in up
        - answer(y) with y not I ignored
+
+       With the modules not paired, answers are ignored, and request(y) with y not x, NOP or payload take the end
+       to reset for one slot and from there to request, and the flit is not handled.
    * - up
      - NOP or payload, see Link rules
      - - request(x): to answer(x)
@@ -426,8 +430,7 @@ slots while the other held none, ``rx_align`` discards that flit, and it discard
 that buffer stays alone, so that a buffer whose partner's clock has stopped drains as fast as it fills. A discard can
 take the partner of a flit that the other buffer publishes just after the slot start, which leaves the modules
 paired one flit apart. ``rx_align`` therefore clears ``rx_aligned`` at every discard and sets it at a slot start that
-finds both buffers empty, as in the answer state's empty slots, and the request and answer states go up on an answer
-flit only while it is set. NOP and payload flits need no such guard.
+finds both buffers empty, as in the answer state's empty slots. The modules count as paired while it is set.
 
 A buffer is also empty while its receive domain is in reset, and a receive domain that leaves reset on its own while
 the far end sends, as it does when its forwarded clock restarts after a core reset, can number its beats from the
@@ -442,8 +445,23 @@ once both modules are framed:
   flags were already high at an earlier slot start. The flag crosses one cycle ahead of the last flit finished before
   its empty beat, and that flit must be visible at the slot start that judges the buffers.
 
-A module whose clock restarts in the far end's stream is therefore framed at the next empty slots, where both buffers
-drain, and the pairing is trusted from the first flit after them.
+A module whose clock restarts in the far end's stream is framed at the far end's next empty slots. Its partner can
+still hold flits that it received alone, and these take every slot start of those empty slots to drain, so
+``rx_aligned`` can rise only at the empty slots after them, one or two gap periods after the restart.
+
+Request and answer leave their state only on flits of paired modules, because requests, answers and NOP flits are
+each alike and pass FEC and CRC in any pairing. The far end sends empty slots only in answer, so the guard must never
+wait for empty slots from a far end in request or up:
+
+- In request, a far end in request or up whose own modules are paired answers this end's requests, and the empty
+  slots of its answer pair this end's modules. Two ends of this design that are both unpaired in request wait for
+  each other, since neither sends empty slots there. The testbench's far die has no modules to pair, so this case is not tested.
+- In answer, a NOP, a payload flit or a new request while the modules are not paired shows that the far end has
+  left its answer, or never entered it, and sends no empty slots. This end goes back to request through reset,
+  inverting I, so that the far end answers it. The far end's flits of the session it left are lost, as at any
+  link reset.
+- Up and the step out of up need no guard. Up is entered only with the modules paired, and within the limit on
+  stopped forwarded clocks they stay paired there.
 
 Within the limit on stopped forwarded clocks (see Clocks, resets and modes) both modules see the same valid pattern in
 up, and the half flit of a reset that cut the two modules on different beats is drained during the far end's silence
@@ -835,6 +853,11 @@ Changes after the freeze:
      - A forwarded clock that restarted after a core reset while the far end sent could leave its module numbering
        beats from mid-flit or one flit after its partner, and a slot start that found both buffers empty took the
        link up on that pairing.
+   * - Request and answer change state only while ``rx_aligned`` is set, and an answer state whose modules are not
+       paired goes back to request on a NOP, payload or new request.
+     - A forwarded clock that restarted in the far end's request stream left its module unframed and two flits
+       behind its partner. The block entered answer on a mispaired request and went up on a mispaired NOP, and no
+       far-end payload passed FEC and CRC again.
 
 Verification
 ------------
@@ -893,6 +916,15 @@ the link-reset rules. A loop bench connects two far-die models through delay lin
      - ``stopclock``
      - link up and the far end's payload at the host in order after every restart, errors counted only for flits
        sent between a restart that misses the gap and the next gap
+   * - one forwarded clock stopped in traffic with a core reset inside the stop, then a far reset while the block
+       listens in request, the clock restarting 20 to 200 ns into the far end's requests (8 trials, both modules)
+     - ``requestrestart``
+     - link up only after the far end's answer gap, and the far end's payload at the host in order after every
+       restart
+   * - one forwarded clock idle from power-up, the far die released 0.3 to 2 us after the block, the clock starting
+       20 to 200 ns into its requests (12 power-ups, both modules)
+     - ``farlate``
+     - as ``requestrestart``
    * - link reset by the far end in traffic and during a replay
      - ``linkreset``
      - the block answers, four empty slots every 64, up on the far end's first flit

@@ -682,15 +682,16 @@ module frt_tb;
   int seed = 0;
   realtime watchdog_ns = 60000.0;
 
-  // The far die starts up, or in reset and then requesting, as when both dies power up together.
-  task automatic power_up(bit far_requesting);
+  // The far die starts up, or in reset and then requesting, as when both dies power up together. With far_held it
+  // stays in reset until the test releases it.
+  task automatic power_up(bit far_requesting, bit far_held = 0);
     // pins carry random values before the resets act
     pl_valid = $urandom;
     pl_data = {16{$urandom}};
     host_ready = $urandom;
     apb_psel = 0;
     apb_paddr = $urandom;
-    far.hold_reset = 0;
+    far.hold_reset = far_held;
     if (!far_requesting) far.state = far.S_UP;
 
     // The pins start high and fall before the clocks start, so each synchroniser clears at once, as its clear does
@@ -1601,6 +1602,113 @@ module frt_tb;
     current_trial = "";
   endtask
 
+  // RESTARTS IN THE FAR END'S REQUESTS
+  // The far end requests in every slot without an empty one, so a receive domain that leaves reset among its
+  // requests is not framed and can pair with its partner two flits apart. All requests are alike, so such a pair
+  // passes FEC and CRC, and the DUT must wait in request until the far end's answer gap pairs the modules again.
+  localparam int FAR_RESETS = 8;
+  localparam int FAR_LATE_POWER_UPS = 12;
+
+  // The stopped clock restarts a set time after the far die's first request following its reset.
+  task automatic restart_in_far_requests(int rx_module, realtime delay);
+    realtime release_time, limit;
+    release_time = $realtime;
+    limit = $realtime + 100.0;
+    do begin
+      @(posedge far_clk0);
+      #(0.01);
+    end while (!(far.state == far.S_REQUEST && far.request_time[far.own_ident] >= release_time) && $realtime < limit);
+    if ($realtime >= limit) begin
+      fail("the far die sent no request after its reset");
+      return;
+    end
+    #(delay);
+    if (far.state != far.S_REQUEST) fail("the far die left request before the restart");
+
+    // The restarted module counts beats from wherever the far die is in its flit, so every flit until its next
+    // empty slot can decode as garbage. So can the flit on the lanes at the restart, launched while they were down.
+    far.lanes_down = 0;
+    far.misframe_possible = 1;
+    far.stray_flits++;
+    set_stopped(rx_module, 0);
+  endtask
+
+  // A core reset with a forwarded clock stopped in traffic, then a far reset while the DUT listens in request
+  task automatic far_reset_clock_restart(int trial, int rx_module);
+    realtime core_delay, core_length, far_delay, far_length, restart_delay;
+    core_delay = 100.0 + 0.001 * ($urandom % 400000);
+    core_length = 8.0 + 0.001 * ($urandom % 32000);
+    far_delay = 560.0 + 0.001 * ($urandom % 80000);
+    far_length = 8.0 + 0.001 * ($urandom % 22000);
+    restart_delay = 20.0 + 0.001 * ($urandom % 180000);
+    current_trial = {$sformatf("far reset %0d: rx_clk%0d stopped, core reset of %0.3f ns after %0.3f ns, ", trial,
+                               rx_module, core_length, core_delay),
+                     $sformatf("far reset of %0.3f ns after %0.3f ns, restart %0.3f ns into its requests", far_length,
+                               far_delay, restart_delay)};
+    $display("[%0.3f] %s", $realtime, current_trial);
+    stop_between_flits(rx_module);
+    #(core_delay);
+    core_reset(core_length);
+    #(far_delay);
+    far_reset(far_length);
+    restart_in_far_requests(rx_module, restart_delay);
+    check_restart();
+    current_trial = "";
+  endtask
+
+  // The DUT powers up with a forwarded clock idle and listens in request, and the far die leaves its reset 0.3 to
+  // 2 us later. Later trials repeat the power-up resets of every pin with the clock stopped and the far die held.
+  task automatic far_late_power_up(int trial, int rx_module);
+    realtime far_delay, restart_delay;
+    far_delay = 300.0 + 0.001 * ($urandom % 1700000);
+    restart_delay = 20.0 + 0.001 * ($urandom % 180000);
+    current_trial = {$sformatf("power-up %0d: rx_clk%0d idle, far die released %0.3f ns later, ", trial, rx_module,
+                               far_delay),
+                     $sformatf("restart %0.3f ns into its requests", restart_delay)};
+    $display("[%0.3f] %s", $realtime, current_trial);
+    if (trial == 1) begin
+      set_stopped(rx_module, 1);
+      far.lanes_down = 1;
+      power_up(1, 1);
+      traffic(1, 0);
+    end else begin
+      stop_between_flits(rx_module);
+      far.hold_reset = 1;
+      power_up_resets();
+      cfg_correct = 1;
+      cfg_timeout = 128;
+      far.peer_correct_enable = 1;
+      far.peer_timeout = 128;
+    end
+    #(far_delay);
+    far.hold_reset = 0;
+    restart_in_far_requests(rx_module, restart_delay);
+    check_restart();
+    current_trial = "";
+  endtask
+
+  int first_idle_module = 0;
+
+  task automatic test_requestrestart();
+    int modules[FAR_RESETS];
+    foreach (modules[i]) modules[i] = i % 2;
+    modules.shuffle();
+    traffic(1, 0);
+    foreach (modules[i]) far_reset_clock_restart(i + 1, modules[i]);
+    drain("far resets with a receive clock stopped");
+    expect_counters();
+    expect_quiet_status();
+  endtask
+
+  // The first power-up is the real one, made before the test starts.
+  task automatic test_farlate();
+    traffic(1, 0);
+    for (int k = 2; k <= FAR_LATE_POWER_UPS; k++) far_late_power_up(k, (first_idle_module + k - 1) % 2);
+    drain("power-ups with the far die released late");
+    expect_counters();
+    expect_quiet_status();
+  endtask
+
   task automatic test_minresets();
     int order[6] = '{0, 1, 2, 3, 6, 7};
     order.shuffle();
@@ -1761,6 +1869,9 @@ module frt_tb;
     if (test == "stopclock") begin
       plan_restarts();
       power_up_clock_idle();
+    end else if (test == "farlate") begin
+      first_idle_module = $urandom % 2;
+      far_late_power_up(1, first_idle_module);
     end else begin
       power_up(0);
       wait_up("after power-up");
@@ -1779,6 +1890,8 @@ module frt_tb;
       "minresets": test_minresets();
       "stopclock": test_stopclock();
       "linkreset": test_linkreset();
+      "requestrestart": test_requestrestart();
+      "farlate": test_farlate();
       default: fail({"unknown test ", test});
     endcase
     finish_run();
@@ -1786,7 +1899,7 @@ module frt_tb;
 
   initial begin
     #(1.0);
-    if (test == "ppm" || test == "linkreset") watchdog_ns = 100000.0;
+    if (test == "ppm" || test == "linkreset" || test == "requestrestart" || test == "farlate") watchdog_ns = 100000.0;
     if (test == "stopclock") watchdog_ns = 200000.0;
     #(watchdog_ns);
     fail("watchdog: run did not finish");
