@@ -43,7 +43,7 @@
     {"port": "apb_rst_n", "active": "low", "sync": false}
   ],
   "bench": {"top": "frt_tb", "files": ["tb/frt_report.sv", "tb/frt_codec.sv", "tb/far_die.sv", "tb/frt_tb.sv"], "inc": [], "data": ["tests/cases"], "timescale": "1ns/1fs", "seconds": 40,
-            "plusargs": ["+test=workload", "+test=errors", "+test=replay", "+test=backpressure", "+test=ppm +ppm=240 +seed=3", "+test=ppm +ppm=-240 +seed=6 +skew_ns=1.6", "+test=apb", "+test=resets +seed=1", "+test=resets +seed=2 +verilator+rand+reset+2", "+test=linkreset", "+test=minresets +seed=5 +verilator+rand+reset+2", "+test=stopclock +seed=6 +verilator+rand+reset+2", "+test=requestrestart +seed=7", "+test=farlate +seed=6 +verilator+rand+reset+2"]},
+            "plusargs": ["+test=workload", "+test=errors", "+test=replay", "+test=backpressure", "+test=ppm +ppm=240 +seed=3", "+test=ppm +ppm=-240 +seed=6 +skew_ns=1.6", "+test=apb", "+test=resets +seed=1", "+test=resets +seed=2 +verilator+rand+reset+2", "+test=linkreset", "+test=minresets +seed=5 +verilator+rand+reset+2", "+test=stopclock +seed=6 +verilator+rand+reset+2"]},
   "spec": "doc/specification.rst",
   "model": "model/frt_model.py",
   "macros": ["fakeram_256x128", "fakeregfile_64x64", "fakeregfile_128x64"],

@@ -535,5 +535,6 @@ runs that restart it among the far end's requests.
      - Request and answer change state only while ``rx_aligned`` is set. In answer, a NOP, payload or new request
        while the modules are not paired takes the end back to request through reset, so that the far end answers
        it with empty slots. Two ends of this design that are both unpaired in request still wait for each other.
-     - bench runs ``requestrestart`` and ``farlate``: they fail on the RTL before the mend and pass after it (F5);
-       the return from answer to request is reasoned, and no bench run reaches it
+     - bench tests ``requestrestart`` and ``farlate``, run alone (F5) and at the end of the bench run
+       ``stopclock`` (F5b): they fail on the RTL before the mend (F5, F5c) and pass after it; the return from answer
+       to request is reasoned, and no bench run reaches it

@@ -918,13 +918,13 @@ the link-reset rules. A loop bench connects two far-die models through delay lin
        sent between a restart that misses the gap and the next gap
    * - one forwarded clock stopped in traffic with a core reset inside the stop, then a far reset while the block
        listens in request, the clock restarting 20 to 200 ns into the far end's requests (8 trials, both modules)
-     - ``requestrestart``
+     - ``stopclock``, after its own trials; alone as ``+test=requestrestart``
      - link up only after the far end's answer gap, and the far end's payload at the host in order after every
        restart
    * - one forwarded clock idle from power-up, the far die released 0.3 to 2 us after the block, the clock starting
        20 to 200 ns into its requests (12 power-ups, both modules)
-     - ``farlate``
-     - as ``requestrestart``
+     - ``stopclock``, last; alone as ``+test=farlate``
+     - as for the restarts in the far end's requests above
    * - link reset by the far end in traffic and during a replay
      - ``linkreset``
      - the block answers, four empty slots every 64, up on the far end's first flit

@@ -1743,6 +1743,10 @@ module frt_tb;
     drain("restarts of a stopped forwarded clock");
     expect_counters();
     expect_quiet_status();
+
+    // The sign-off bench allows twelve runs, so this one also restarts clocks among the far end's requests.
+    test_requestrestart();
+    test_farlate();
   endtask
 
   task automatic test_linkreset();
