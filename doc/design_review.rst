@@ -537,4 +537,4 @@ runs that restart it among the far end's requests.
        it with empty slots. Two ends of this design that are both unpaired in request still wait for each other.
      - bench tests ``requestrestart`` and ``farlate``, run alone (F5) and at the end of the bench run
        ``stopclock`` (F5b): they fail on the RTL before the mend (F5, F5c) and pass after it; the return from answer
-       to request is reasoned, and no bench run reaches it
+       to request is reasoned, and no bench run reaches it; SO18 on layout D23, which holds this mend and R61's

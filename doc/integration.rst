@@ -265,7 +265,9 @@ running clocks. A core reset with a receive clock stopped still resets that rece
 clears on the first two edges after the clock restarts. A forwarded clock that stops while the far end sends must see
 ``core_rst_n`` asserted before it restarts, or the receive direction stays down. After such a restart the link
 comes up one or two of the far end's gaps of four empty slots later, once both modules have seen an empty beat since
-their reset and a slot start has found both elastic buffers empty.
+their reset and a slot start has found both elastic buffers empty. The block leaves request and answer only while its
+modules are paired, so after a restart among the far end's request flits, or with a forwarded clock idle since
+power-up, it stays in request until the far end answers it with those gaps.
 
 Four-state simulation
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1201,14 +1201,112 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      -
      -
      - Closing runs F4, D21, SO16, D22 and SO17
+   * - F5
+     - bench tests requestrestart (8 trials) and farlate (12 power-ups) as bench runs of their own, at 4bd896c:
+       every seed 1 to 12 of both fails on the RTL of f2f619b and seeds 1 to 30 pass on a56f28b's; bench 21 of 21,
+       coverage, mutants 30 of 30 and 19 of 20 pass; design fails on 14 bench runs (at most 12)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Closing runs F5, D23 and SO18
+   * - F5b
+     - function subset at abdea0d, where stopclock runs both tests after its own trials: lock, design (12
+       runs), bench 19 of 19, coverage and mutants (30 of 30, 19 of 20) pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Closing runs F5, D23 and SO18
+   * - F5c
+     - bench alone on the RTL of f2f619b with abdea0d's bench: stopclock seed 6 fails at 78.8 us in a far
+       reset with rx_clk1 restarting 42.9 ns into the requests; the other 11 runs pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Closing runs F5, D23 and SO18
+   * - D23
+     - the flow from synthesis at a56f28b's RTL (request-state guard; 12 threads): 98,442 cells at synthesis,
+       placement -48.8 ps (ideal clocks), tree +7.3 ps and hold -10.4 ps, shift hold +3.9 ps after its repair,
+       global route -99.3 ps before its repair (figures here after it)
+     - +23.9 (global route)
+     - 0
+     - +2.2
+     - 173
+     - 
+     - 
+     - 
+     - Closing runs F5, D23 and SO18
+   * - D23R
+     - D23's detailed route with the ECO and the threshold-voltage ECO (12 threads): first route 0 violations
+       after 14 iterations (56 min), -63.6 ps and hold -17.8 ps before the ECO; the ECO added 11 slew and 223 hold
+       buffers and resized 335 cells; second route 0 after 12 iterations (35 min), -71.4 ps and 11 slew pins after
+       it; the threshold-voltage ECO took 118 cells to SLVT and 386 to RVT (figures here after it), 8 slew pins,
+       SLVT 20.29%
+     - +4.1
+     - 0
+     - +0.6
+     - 
+     - 0
+     - 
+     - 
+     - Closing runs F5, D23 and SO18
+   * - SO18
+     - make signoff at abdea0d on D23 with its ECOs, recorded: 25 checks pass; slack open on shift hold from
+       scan_in[1] (-10.3 ps at FF, 3 endpoints; -3.4 ps at TT, 2); electrical open on 7 slew pins at SS, worst
+       377.2 ps at FF, all in the CRC step; DRC 80 M4.S.2 inside four macros ('tool:'); setup met in both modes at
+       every corner; every target passes (SLVT 20.3%, core_clk 346.0 ps, skew 75.1 ps); views_check passes;
+       SIGNOFF OPEN
+     - +4.1
+     - 0
+     - -10.3 (shift)
+     - 
+     - 0 (route check)
+     - 17,178
+     - 54.05%
+     - Closing runs F5, D23 and SO18
 
-Records: ``trial-synthesis.rst``, ``placement-p1-p2.rst``, ``placement-p3.rst``, ``placement-p4.rst``,
-``function-f1.rst``, ``model-m1.rst``, ``clock-tree-t1-t3.rst`` (P5, T1 to T4), ``global-route-g1.rst`` (G1, P6 to
-P9), ``route-g2-d1.rst`` (G2, G3, D1, D2), ``signoff-so1.rst`` (SO1), ``placement-p10-p11.rst`` (P10 to P12),
-``clock-tree-t7.rst`` (T7 to T10), ``route-g4-d3.rst`` (T11, G4 to G6, D3, D4), ``views-v1.rst`` (V1),
-``eco-e1-e2.rst`` (E1, E2, G7 to G9), ``signoff-so2.rst`` (SO2), ``signoff-so3.rst`` (SO3), ``closing-d6-d7.rst``
-(D6, P14, T13, G10, G10b, D7, SO5, D8, SO6), ``closing-so7-d9.rst`` (SO7, E4, T14, D9, SO8, D10), ``closing-e5-d11.rst`` (E5, SO9, D11a, D11), ``closing-so10.rst`` (SO10, FS1, MM1, E6, D12), ``closing-d12.rst`` (EL1, D12's route), ``closing-d15.rst`` (D15's route, D16, D17, D18, SO12, SO12b), ``closing-d18r.rst`` (R54a, D18R, D19, D19b, SO13), ``closing-d20.rst`` (D20, D20R, VT1, VT2, SO14, SO15), ``closing-d21.rst`` (F4, D21, D21R, SO16, D22, D22R, SO17, SO17b, CI).
-The pictures ``place.png`` and ``layout.png`` are placement P11 and the routed layout of D22 with its ECOs (SO17),
+The run records, in the order of their runs, are titled:
+
+- Trial synthesis (S1, S2)
+- Placement on the planned outline (P1, P2)
+- Placement on the outline sized from area (P3)
+- Placement with the builder's phase copy (P4)
+- Function runs (F1)
+- Protocol models (M1, M2)
+- Port buffers and the first clock trees (P5, T1 to T3)
+- Global routing overflows in the west half of the strip (G1, P6 to P9)
+- Global and detailed routing of the full design (G2, G3, D1)
+- First whole sign-off run (SO1)
+- Floorplan from the data flow (P10, P11)
+- Clock trunks for core_clk and host_clk (T7 to T10)
+- Routing the data-flow floorplan (T11, G4 to G6, D3, D4)
+- Hand-off views (V1)
+- ECO and repair at global route
+- Sign-off run on the closing layout (SO2)
+- Sign-off run on the rebuilt layout (SO3)
+- Closing runs D6 to D8
+- Closing runs SO7 to D9
+- Closing runs E5 to D11
+- Closing runs SO10, FS1, MM1, E6 and D12
+- Closing runs EL1 and D12's route
+- Closing runs D15's route, D16, D17, D18 and SO12
+- Closing runs R54a, D18's route, D19, D19b and SO13
+- Closing runs D20, its route, VT1, SO14 and SO15
+- Closing runs F4, D21, SO16, D22 and SO17
+- Closing runs F5, D23 and SO18
+
+The pictures ``place.png`` and ``layout.png`` are placement P11 and the routed layout of D23 with its ECOs (SO18),
 with cells coloured by unit.
-``signoff.csv`` holds the main figures of SO17, written by ``signoff run --record`` through
+``signoff.csv`` holds the main figures of SO18, written by ``signoff run --record`` through
 ``make signoff SIGNOFF_ARGS=--record``.

@@ -7,7 +7,7 @@ flow driven by make.
 
 ![routed layout, cells coloured by unit](runs/layout.png)
 
-The picture is layout D22 routed and finished with its ECOs (the database of run SO17), with cells coloured by
+The picture is layout D23 routed and finished with its ECOs (the database of run SO18), with cells coloured by
 unit.
 Transmit units stand in the west half (TX packer orange, replay controller with the flit builder red, `tx_merge` magenta) and receive units in the east half (FEC
 decoder green, CRC check olive, host packer purple, delivery queue blue). Macros are grey: replay pairs at both ends,
@@ -15,49 +15,47 @@ elastic buffers over their lanes in the south band, delivery queue pairs along t
 The upright gaps from x 296 to 372 um are the placement strips that spread the CRC check and the FEC decoder where
 the routers of D10 and D11 left their last violations.
 
-**Status: not signed off.** The last whole sign-off run, SO17 at commit e1b34cd, ran on layout D22: the RTL
-with `rx_align`'s framing flags (R61), built from synthesis, routed with its ECO and finished after the
-threshold-voltage ECO with its shift-mode pass. Its verdict is SIGNOFF FAIL, since the slack check failed on
-shift-mode hold at TT, for which no pending row stood before the run; that row is now in `signoff/pending`, and
-a rerun of the slack, electrical and DRC checks with it reads all three open (SO17b). What is
-left:
+**Status: not signed off.** The last whole sign-off run, SO18 at commit abdea0d, ran on layout D23: the RTL
+with `rx_align`'s framing flags (R61) and the request and answer states' guard on `rx_aligned` (R62), built from
+synthesis, routed with its ECO and finished after the threshold-voltage ECO with its shift-mode pass. Its verdict
+is SIGNOFF OPEN, with 25 checks passed and every miss under its row in `signoff/pending`. What is left:
 
-- hold in shift mode from `scan_in[1]` into one core register's scan input: -11.1 ps at FF (3 endpoints) and
-  -3.3 ps at TT (1 endpoint);
-- 17 pins over the 320 ps slew limit at SS (10 at TT and FF), worst 471.6 ps, the worst of them behind two buffers
-  that the route's ECO put on CRC step nets;
-- DRC's 92 M4.S.2 markers, all inside five macro abstracts ('tool:' row; `m4_spacing` passes on the block's own
+- hold in shift mode from `scan_in[1]` into one core register's scan input: -10.3 ps at FF (3 endpoints) and
+  -3.4 ps at TT (2 endpoints);
+- 7 pins over the 320 ps slew limit at SS and FF (8 at TT), worst 377.2 ps at FF, all in the CRC check's step
+  logic;
+- DRC's 80 M4.S.2 markers, all inside four macro abstracts ('tool:' row; `m4_spacing` passes on the block's own
   M4).
 
-Setup is met in both modes at every corner (+1.2 ps at SS), every functional hold is met, the route check and LVS
+Setup is met in both modes at every corner (+4.1 ps at SS), every functional hold is met, the route check and LVS
 pass with no short or open, every target of `make targets` passes, the views check passes, the four-state
 simulation brings the link up with no unknown control output, and the run's figures are recorded in
-`runs/signoff.csv`. Every open item stands in `signoff/pending` with its figure and cause. Release 1.0 is not made.
+`runs/signoff.csv`. Release 1.0 is not made.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV | setup +1.2 ps at SS into the CRC check's `crc_ok` (met) on D22 after the threshold-voltage ECO; -121.3 ps after the route's ECO, -70.4 ps before it; D20 +0.9 ps | SO17, D22R, SO15 |
-| hold at SS, TT and FF, both modes | no violation | func met (+0.4 ps at FF); shift -11.1 ps at FF and -3.3 ps at TT from `scan_in[1]` into a core register's scan input (3 and 1 endpoints; miss) on D22; D20 -7.4 ps at FF | SO17, SO15 |
-| throughput, TX and RX | at most 4.0 core cycles per flit | 4.00 and 4.00, each over 1,100 flits | bench run `workload`, SO17 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV | setup +4.1 ps at SS into the flit builder's CRC register (met) on D23 after the threshold-voltage ECO; -71.4 ps after the route's ECO, -63.6 ps before it; D22 +1.2 ps | SO18, D23R, SO17 |
+| hold at SS, TT and FF, both modes | no violation | func met (+0.6 ps at FF); shift -10.3 ps at FF and -3.4 ps at TT from `scan_in[1]` into a core register's scan input (3 and 2 endpoints; miss) on D23; D22 -11.1 ps at FF | SO18, SO17 |
+| throughput, TX and RX | at most 4.0 core cycles per flit | 4.00 and 4.00, each over 1,100 flits | bench run `workload`, SO18 |
 | ACK/NAK and replay latency | at most 10 core cycles | 10 by construction; RTL assertion and bench check at a fixed offset | F1 |
-| cells | about 50,000 in the plan; at most 100,000 planned cells by the sign-off limits | 98,181 at synthesis, 116,636 standard cells on D22 with its ECOs | SO17 |
-| standard-cell area | | 17,220.2 um2 on D22 with its ECOs | SO17 |
-| macro area | | 9,737.7 um2 (20 macros) | SO17 |
-| SLVT share | at most 25% of cells | 21.4% on D22 with its ECOs (met) | SO17 |
-| outline | 5:1, die at most 52,174 um2 | die 507.6 x 101.52 um (5.000:1, 51,532 um2), core 505.44 x 99.36 um | SO17 |
-| utilisation | 53% on the final layout | 54.13% on D22 with its ECOs | SO17 |
-| routing | M1 to M7, no violation | M2 to M7; no router violation, the route check and LVS pass on D22 with its ECOs; DRC markers only inside the kit's macro abstracts (92 of M4.S.2; 'tool:' row, own check `m4_spacing` passes) | SO17 |
-| static IR drop | at most 3% per rail | 1.49% worst rail, 10.5 mV on D22 (estimate: macro power from Liberty) | SO17 |
-| power | | 244.4 mW at TT on the workload run on D22 (estimate) | SO17 |
-| core_clk insertion, skew | 350 ps, 80 ps, over registers and macro clock pins | 328.4 ps and 62.9 ps at SS, 230.1 ps and 50.0 ps at FF on D22 (met); D20 348.3 ps | SO17, SO15 |
-| host_clk insertion, skew | 350 ps, 80 ps, over registers and macro clock pins | 247.9 ps and 42.9 ps at SS, 164.0 ps and 34.4 ps at FF on D22 | SO17 |
-| forwarded clocks | 350 ps insertion; 30 ps per lane, 80 ps per module | rx_clk0 146.9 ps, worst lane 9.2 ps, module 15.4 ps; rx_clk1 207.6 ps, worst lane 19.1 ps, module 29.5 ps, at SS on D22 | SO17 |
-| per-lane interface slack | met at SS and FF | 32 of 32 lanes met at SS and FF on D22 (SO17), D20 (SO14) and D18 (SO13); "Savaiite-FRT per-lane interface timing" tables D18's | SO17, SO14, SO13 |
-| coverage | 90% of lines and branches | 99.33% of lines, 99.02% of branches | SO17 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | SO17 |
-| bench time | 40 s for all runs | 25.3 s, beside the other sign-off steps | SO17 |
+| cells | about 50,000 in the plan; at most 100,000 planned cells by the sign-off limits | 98,363 at synthesis, 116,378 standard cells on D23 with its ECOs | SO18 |
+| standard-cell area | | 17,177.8 um2 on D23 with its ECOs | SO18 |
+| macro area | | 9,737.7 um2 (20 macros) | SO18 |
+| SLVT share | at most 25% of cells | 20.3% on D23 with its ECOs (met) | SO18 |
+| outline | 5:1, die at most 52,174 um2 | die 507.6 x 101.52 um (5.000:1, 51,532 um2), core 505.44 x 99.36 um | SO18 |
+| utilisation | 53% on the final layout | 54.05% on D23 with its ECOs | SO18 |
+| routing | M1 to M7, no violation | M2 to M7; no router violation, the route check and LVS pass on D23 with its ECOs; DRC markers only inside the kit's macro abstracts (80 of M4.S.2; 'tool:' row, own check `m4_spacing` passes) | SO18 |
+| static IR drop | at most 3% per rail | 1.49% worst rail, 10.5 mV on D23 (estimate: macro power from Liberty) | SO18 |
+| power | | 243.8 mW at TT on the workload run on D23 (estimate) | SO18 |
+| core_clk insertion, skew | 350 ps, 80 ps, over registers and macro clock pins | 346.0 ps and 75.1 ps at SS, 247.6 ps and 64.4 ps at FF on D23 (met); D22 328.4 ps and 62.9 ps | SO18, SO17 |
+| host_clk insertion, skew | 350 ps, 80 ps, over registers and macro clock pins | 280.9 ps and 78.6 ps at SS, 173.1 ps and 44.3 ps at FF on D23 (met) | SO18 |
+| forwarded clocks | 350 ps insertion; 30 ps per lane, 80 ps per module | rx_clk0 150.5 ps, worst lane 12.9 ps, module 16.1 ps; rx_clk1 206.4 ps, worst lane 14.6 ps, module 28.6 ps, at SS on D23 | SO18 |
+| per-lane interface slack | met at SS and FF | 32 of 32 lanes met at SS and FF on D23 (SO18), D22 (SO17) and D18 (SO13); "Savaiite-FRT per-lane interface timing" tables D18's | SO18, SO17, SO13 |
+| coverage | 90% of lines and branches | 99.11% of lines, 98.77% of branches | SO18 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | SO18 |
+| bench time | 40 s for all runs | 21.3 s, beside the other sign-off steps | SO18 |
 
 Runs are recorded in [runs/](runs/runs.rst). Figures that rest on the macros' typical-only timing views are
 estimates.
@@ -84,7 +82,16 @@ Closed since the first full pass, each with its run:
   counts only once both receive domains have seen an empty beat since their reset (R61). The bench run `stopclock`
   restarts either clock at every beat from the third empty slot of the far end's answer gap to four slots after
   it, from power-up and after a core reset in traffic, and checks that the far end's payload reaches the host.
-  It fails on the earlier RTL and passes on this one (F4).
+  It fails on the earlier RTL and passes on this one (F4, in the run record "Closing runs F4, D21, SO16, D22 and
+  SO17").
+- Request and answer change state only while the modules are paired (R62). A forwarded clock that restarts among
+  the far end's request flits, after a core reset or from a clock idle since power-up, leaves its module paired two
+  flits behind its partner with `rx_aligned` low; the request state no longer enters answer, and the answer state
+  no longer goes up, on such pairs, and a NOP, payload or new request seen in answer while unpaired takes the end
+  back to request through reset, so that the far end answers with its empty slots. The bench run `stopclock` ends
+  with 8 such restarts after a core reset and a far reset and 12 power-ups with the far die released late, each
+  checking that the far end's payload reaches the host in order; they fail on the RTL before the guard (F5, F5c)
+  and pass on this one (F5b, SO18), in the run record "Closing runs F5, D23 and SO18".
 - The TX packer's arrays are packed, so the `rtl` check can pair its registers; the RTL checks wait for two edges in
   reset. SO3 passes rtl, structure, crossings, equivalence, the gate simulation of the final netlist, power, IR
   drop and parasitics, now that no cell is named like a net; its `rtl` check rests 252 of 60,677 compare points on
@@ -121,6 +128,10 @@ Closed since the first full pass, each with its run:
   ECO's route in 9; the threshold-voltage ECO takes setup from -121.3 ps to +1.2 ps (D22R). SO17 passes the route
   check, LVS, every target of `make targets` and the views check, on which D20 had missed by 19.7 ps at
   `rx_valid1` (D22: -3.9 ps in setup and +6.3 ps in hold at SS); why D20 missed was not traced.
+- D23, the RTL with both mends of the receive pairing (R61, R62) built from synthesis, routes with no violation in
+  14 iterations and 56 minutes, and its ECO's route in 12; the threshold-voltage ECO takes setup from -71.4 ps to
+  +4.1 ps (D23R). SO18 reads every check pass or open under its row, none failed: the route check, LVS, every
+  target of `make targets` and the views check pass.
 
 Open: everything in `signoff/pending` and the items below.
 
@@ -177,8 +188,9 @@ sign-off: only its verdict SIGNOFF PASS counts as signed off.
   `signoff run signoff/frt.toml --only lock,design,bench,mutants,coverage`, the four-state simulation and its bad
   input, the flow through global placement, `signoff run --early` on the global placement, and the floorplan check,
   which legalises the global placement in memory, with its bad input. The last local run of `.ci/run` from a clean
-  clone with an empty HOME (commit e1b34cd) passed its 9 steps in 14 min 4 s on 4 threads, beside the flow's
-  synthesis and placement on 12 threads; at commit be34c64, on an otherwise idle machine, it took 14 min 21 s, and
+  clone with an empty HOME (commit abdea0d) passed its 9 steps in 12 min 22 s on 4 threads, beside the stream,
+  the views and the start of SO18 on 11 threads; at commit e1b34cd, beside the flow's synthesis and placement, it
+  took 14 min 4 s; at commit be34c64, on an otherwise idle machine, it took 14 min 21 s, and
   at commit 7c9bbec, beside a detailed route on 12 threads, 20 min 12 s. Synthesis maps its modules side by side, one process a module on the
   flow's threads, which gives the same netlist byte for byte: 173 s in a scratch run beside a detailed route,
   against 404 s in one process (commit cf911af). The floorplan check looks each net's driver up once: 50 to 60 s,
@@ -188,36 +200,42 @@ sign-off: only its verdict SIGNOFF PASS counts as signed off.
 ## Open items
 
 Every miss of the last whole sign-off run stands in `signoff/pending` with its figure, the sign-off command's under
-its own keys, item by item, and the project's scripts under keys without a colon (none of them misses on SO17).
+its own keys, item by item, and the project's scripts under keys without a colon (none of them misses on SO18).
 
 - DRC, the tool's part: the command's M4.S.2 markers inside the kit's fakeram and fakeregfile abstracts, between a
-  pin at the macro edge and a supply pin of the same macro 24 nm inside it (92 on D22, all in delivery queue macros
-  1 and 3 and replay macros 0, 1 and 2, by an own count against the macros' boxes). No change in the block can
+  pin at the macro edge and a supply pin of the same macro 24 nm inside it (80 on D23, all in delivery queue macros
+  1 and 3 and replay macros 1 and 2, by an own count against the macros' boxes). No change in the block can
   remove them, so the pending row starts with 'tool:', and the project's own `make m4_spacing` stands in: it holds
   the block's M4 line ends to 40 nm against each other and the macros' pins, passes on D22 (SO17), fails on a
-  planted stub, and failed on D15 with its ECO (SO12, R54).
-- Hold in shift mode misses by 11.1 ps at FF (3 endpoints) and 3.3 ps at TT (1 endpoint) from `scan_in[1]`
+  planted stub, and failed on D15 with its ECO (SO12, R54). It passes on D23 too (SO18).
+- Hold in shift mode misses by 10.3 ps at FF (3 endpoints) and 3.4 ps at TT (2 endpoints) from `scan_in[1]`
   through a hold buffer, an input buffer and the LVT gate `scan_in_gate_1` into
-  `u_core_regs/counter[7][28]_reg/SI` (SO17; D20 -7.4 ps at FF on the same port, SO15). The threshold-voltage
-  ECO's shift-mode pass read 0.0 ps after its third round and did not list this path; its view of shift hold
-  differs from the command's by several ps (-17.1 ps against -12.0 ps on SO14's worst path).
-- Slew: 17 pins over 320 ps at SS and 10 at TT and FF, worst 471.6 ps, in both modes (SO17). The worst six are
-  loads of a BUFx4f and a BUFx3 that the route's ECO put on CRC step nets: it times a net that it creates with no
-  wire, so a BUFx4f behind the BUFx10 of a 117 um net of eight loads looked enough to it, and the worst slew went
-  from 355.5 ps before the ECO to 481.4 ps after it (D22R; D15 and D21 showed the same). 13 of the 17 pins lie in
-  the CRC check's step logic, whose long nets route mostly on M2 to M4 inside the crowded CRC patch (R53). A
-  larger driver changes the layout and needs the route's ECO; the threshold-voltage ECO can only make drivers
-  SLVT.
-- The per-lane document still tables D18 (SO13); SO17 met all 32 lanes at SS and FF on D22.
+  `u_core_regs/counter[5][31]_reg/SI` (SO18; D22 -11.1 ps at FF on the same port, SO17). The threshold-voltage
+  ECO's shift-mode pass read -5.3 ps after its third round; its view of shift hold differs from the command's by
+  several ps. A delay cell on the scan input path changes the layout and needs the route's ECO.
+- Slew: 7 pins over 320 ps at SS and FF and 8 at TT, worst 377.2 ps at FF, in both modes, all in the CRC check's
+  step logic, whose long nets route mostly on M2 to M4 inside the crowded CRC patch (R53). Three are loads of a
+  BUFx12f with nine XNOR inputs and three of a BUFx3 with four (SO18). The route's ECO times a net that it creates
+  with no wire, and on D23 it again raised the worst slew (345.2 to 378.3 ps, D23R; D15, D21 and D22 showed the
+  same). A larger driver or a split net changes the layout and needs the route's ECO; the threshold-voltage ECO can
+  only make drivers SLVT.
+- Two ends of this design that are both unpaired in request wait for each other, since neither sends empty slots
+  there (R62); the bench's far die has no modules to pair, so no run tests it. The return from answer to request
+  on an unpaired NOP, payload or request is reasoned, and no bench run reaches it.
+- The per-lane document still tables D18 (SO13); SO18 met all 32 lanes at SS and FF on D23.
+- The clock targets hold with little margin on D23: core_clk insertion 346.0 ps against 350 ps and host_clk skew
+  78.6 ps against 80 ps at SS (SO18); D22 had 328.4 ps and 42.9 ps. Not traced.
 - One mutant survives in control: the elastic buffer's read pointer freed at the first read beat instead of the
   last. It changes behaviour only when a beat 0 meets a full buffer, which no specified operation reaches: the
   write count peaked at 6 of 16 over every bench run, 20 `stopclock` seeds, +-244 ppm and an 8 us stop of
   `rx_clk1`; only a stopped core clock, which the specification does not allow, fills the buffer (scratch probe
   run MP1). That is an argument with measurements, not a proof.
-- The `rtl` check rests 250 of 60,698 compare points on 20,000 random cycles rather than a proof (SO17; 257 in SO7).
+- The `rtl` check rests 248 of 60,704 compare points on 20,000 random cycles rather than a proof (SO18; 257 in SO7).
 - The cycle-8 replay decision still spans the strip (about 800 um, 18 ps of slack on D2).
 - Global routing does not repeat exactly at a fixed thread count: G4 and G6 differ by 8 ps, and D21 and D22, from
   the same commit on 12 threads and equal through the shift-mode hold repair, read -38.2 and -52.4 ps before the
   global route's repair, so every later stage differs.
+- No ECO script or patch of an earlier layout stands outside the flow: the route's ECO and the threshold-voltage ECO
+  are stages of the flow from synthesis, and D23 ran both.
 - The design is about twice the planned cell count; the two packers hold most of the excess.
 - The macros are streamed as their LEF outlines and pins, since the platform has no layout for them.
