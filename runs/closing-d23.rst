@@ -194,4 +194,5 @@ CI
 ``.ci/run`` from a clean clone of commit abdea0d with an empty HOME passed its 9 steps in 742 s (12 min 22 s),
 beside the stream, the hand-off views and the first minutes of SO18 on 11 threads. The function run inside it
 passed lock, design, bench, coverage and mutants in 224 s. The commits after abdea0d change documents, run records,
-``signoff/pending`` and the layout picture only.
+``signoff/pending`` and the layout picture only. A second run from a clean clone of commit 50f74fa, on an
+otherwise idle machine, passed its 9 steps in 766 s (12 min 46 s).

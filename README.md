@@ -188,8 +188,9 @@ sign-off: only its verdict SIGNOFF PASS counts as signed off.
   `signoff run signoff/frt.toml --only lock,design,bench,mutants,coverage`, the four-state simulation and its bad
   input, the flow through global placement, `signoff run --early` on the global placement, and the floorplan check,
   which legalises the global placement in memory, with its bad input. The last local run of `.ci/run` from a clean
-  clone with an empty HOME (commit abdea0d) passed its 9 steps in 12 min 22 s on 4 threads, beside the stream,
-  the views and the start of SO18 on 11 threads; at commit e1b34cd, beside the flow's synthesis and placement, it
+  clone with an empty HOME (commit 50f74fa) passed its 9 steps in 12 min 46 s on 4 threads on an otherwise idle
+  machine; at commit abdea0d, beside the stream, the views and the start of SO18 on 11 threads, in 12 min 22 s; at
+  commit e1b34cd, beside the flow's synthesis and placement, it
   took 14 min 4 s; at commit be34c64, on an otherwise idle machine, it took 14 min 21 s, and
   at commit 7c9bbec, beside a detailed route on 12 threads, 20 min 12 s. Synthesis maps its modules side by side, one process a module on the
   flow's threads, which gives the same netlist byte for byte: 173 s in a scratch run beside a detailed route,
