@@ -51,8 +51,13 @@ set_output_delay {*}$test_outside -min -10 [get_ports {host_data[*] host_ecc[*] 
 # the tree's estimate: the inputs missed hold by 24.7 ps at FF (SO10, 281 endpoints) where this stage had left them
 # met. Their repair here holds them to 30 ps more than the SDC asks (a minimum input delay of -30 ps in place of 0).
 # In the functional mode those registers have 350 ps of setup slack at SS on D11. The SDC itself is unchanged.
+# The scan inputs take the same allowance. They enter through an input buffer and the AND gate of each chain's
+# head, and the chains' first flops lie anywhere on the trees. With no allowance, on D23, this stage's worst shift
+# hold slack after repair was +3.9 ps, and sign-off found scan_in[1] 10.3 ps short at FF and 3.4 ps at TT on the
+# routed layout (SO18). Shift inputs have
+# 2 us of setup time on a 10 ns test clock.
 set input_hold_allowance 30
-set late_inputs [get_ports {pl_data[*] pl_valid}]
+set late_inputs [get_ports {pl_data[*] pl_valid scan_in[*]}]
 set_input_delay {*}$test_outside -min [expr {-$input_hold_allowance}] $late_inputs
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -57,7 +57,7 @@ module replay_ctrl (
   localparam logic [1:0] FIELD_NAK = 2'd2;
 
   localparam logic [6:0] IGNORE_SLOTS = 7'd64;  // request slots that ignore every flit, at least the loop of 63
-  localparam logic [5:0] ANSWER_GAP = 6'd4;     // empty slots at the start of every 64 in answer
+  localparam logic [5:0] STATE_GAP = 6'd4;      // empty slots at the start of every 64 in request and answer
 
   logic decide;                           // phase 0, cycle 8 of the paired receive slot
 
@@ -67,7 +67,7 @@ module replay_ctrl (
   logic [1:0]  link_state;
   logic        identifier;                // own request identifier, kept through a core reset
   logic        answered;                  // identifier of the request being answered
-  logic [6:0]  state_slots;               // ignoring slots in request, answer period position
+  logic [6:0]  state_slots;               // request: listening flag and period position; answer: period position
 
   logic [9:0]  expected;
   logic [9:0]  expected_plus;
@@ -125,7 +125,9 @@ module replay_ctrl (
   logic       state_change;
   logic       data_after;
 
-  assign listening = (state_slots == IGNORE_SLOTS);
+  // In request the count runs to the 64 ignoring slots and then only its low six bits, the period of the empty
+  // slots, move on.
+  assign listening = (state_slots >= IGNORE_SLOTS);
   assign intact = crc_ok & intact_ready;
   assign enter_request = (link_state == LINK_RESET);
   assign enter_answer = intact & request_ready;
@@ -157,9 +159,7 @@ module replay_ctrl (
       end else if (realign) begin
         link_state <= LINK_RESET;
       end else if (link_state == LINK_REQUEST) begin
-        if (!listening) begin
-          state_slots <= state_slots + 7'd1;
-        end
+        state_slots <= listening ? {1'b1, state_slots[5:0] + 6'd1} : state_slots + 7'd1;
       end else if (link_state == LINK_ANSWER) begin
         state_slots <= {1'b0, state_slots[5:0] + 6'd1};
       end
@@ -257,7 +257,7 @@ module replay_ctrl (
   logic        pointer_bumped;
   logic        timer_due;
   logic        compensation_now;
-  logic        answer_gap;
+  logic        state_gap;
   logic        flit_out_now;
   logic        timer_fire_good;
   logic        active_good;
@@ -283,8 +283,10 @@ module replay_ctrl (
                    & ({1'b0, replay_timer} + 13'd1 >= {1'b0, cfg_replay_timeout});
 
   assign compensation_now = (link_state != LINK_RESET) & ~rx_slot & (compensation_count == 12'hFFF);
-  assign answer_gap = (link_state == LINK_ANSWER) & (state_slots[5:0] < ANSWER_GAP);
-  assign flit_out_now = (link_state != LINK_RESET) & ~compensation_now & ~answer_gap;
+  // Request and answer both send empty slots every 64, so that an end in either state frames and pairs the far
+  // end's modules whatever state the far end is in.
+  assign state_gap = ((link_state == LINK_REQUEST) | (link_state == LINK_ANSWER)) & (state_slots[5:0] < STATE_GAP);
+  assign flit_out_now = (link_state != LINK_RESET) & ~compensation_now & ~state_gap;
 
   assign timer_fire_good = timer_due & ~field_moves & ~nak_restart;
   assign active_good = replay_active & ~(pointer_bumped & (field_oldest == next));
@@ -322,9 +324,9 @@ module replay_ctrl (
     data_ready <= link_state[1];
 
     // LINK STATE COMPARES
-    // Request and answer change state only on a flit whose halves come from the same flit. In request the far
-    // end answers, with its empty slots, and in answer a flit that would change the state while the modules are
-    // not paired sends this end back to request, since the far end then sends no empty slots.
+    // Request and answer change state only on a flit whose halves come from the same flit. A far end in request
+    // or answer sends the empty slots that pair the modules, one in up sends none, so in answer a flit that would
+    // change the state while the modules are not paired sends this end back to request.
     request_ready <= flit_held & ~uncorrectable_held & (type_held == FLIT_REQUEST)
                    & ((link_state == LINK_UP) | ((link_state == LINK_REQUEST) & listening & rx_aligned)
                       | ((link_state == LINK_ANSWER) & (ident_held != answered) & rx_aligned));
