@@ -97,7 +97,8 @@ Clocks
 ------
 
 All five clocks are asynchronous to each other. A forwarded clock may stop only while the far end sends no flit,
-from before the stop until after the restart, or with ``core_rst_n`` asserted between the stop and the restart. The
+from before the last two rising edges ahead of the stop until after the restart, or with ``core_rst_n`` asserted
+between the stop and the restart. The
 block has its own clock trees, so the chiplet delivers each
 clock to its pin and allows for the block's insertion delay. The arrival in the table is the mean latency from the
 pin to the block's registers, which is the point from which the port budgets count.

@@ -565,8 +565,8 @@ Clocks, resets and modes
      - 10 ns
      - APB registers
 
-A forwarded clock may stop only while the far end sends no flit, from before the stop until after the restart, or
-with ``core_rst_n`` asserted between the stop and the restart.
+A forwarded clock may stop only while the far end sends no flit, from before the last two rising edges ahead of the
+stop until after the restart, or with ``core_rst_n`` asserted between the stop and the restart.
 
 All five clocks are asynchronous to each other. The crossings are the Gray pointers of the three two-clock buffers,
 the reset synchronisers, the configuration handshake from ``apb_clk`` to ``core_clk`` and the counter snapshot
