@@ -15,10 +15,11 @@ const
   ROUND_TRIP_MAX: 2;       -- 63 slots of loop in the block
   IGNORE_SLOTS: 2;         -- 64, at least the longest loop
   REALIGN_RUN: 2;          -- empty receive slots that frame a misframed end again
+  GAP_PERIOD: 3;           -- 64, from the entry slot of request and of answer
   ANSWER_GAP: 2;           -- 4, empty slots at the start of every answer period
-  ANSWER_PERIOD: 3;        -- 64
+  REQUEST_GAP: 2;          -- 4, empty slots after the first slot of every request period
   REPLAY_TIMEOUT: 2 * ROUND_TRIP_MAX;  -- 128, twice the loop; only once calm
-  SLOTS_MAX: IGNORE_SLOTS + ANSWER_PERIOD;
+  SLOTS_MAX: IGNORE_SLOTS + GAP_PERIOD;
 
 -- RULE SWITCHES
 -- A zero limit or a false flag removes that rule, to show what it prevents.
@@ -55,7 +56,7 @@ type
     link: link_t;
     ident: boolean;        -- own identifier, never reset
     answered: boolean;     -- identifier of the request being answered
-    slots: 0..SLOTS_MAX;   -- ignoring slots in request, answer period position
+    slots: 0..SLOTS_MAX;   -- request slots since entry, answer period position
     framed: boolean;       -- false until a gap frames the end, undefined once framed
     realign: 0..REALIGN_RUN;
 
@@ -189,6 +190,31 @@ begin
   station[s].link := ANSWERING;
   station[s].answered := x;
   station[s].slots := 0;
+end;
+
+-- The entry slot is slot 0, the last slot in reset. Past the ignoring slots
+-- only the place in the gap period is kept, and without a request gap not
+-- even that.
+procedure next_request_slot(var st: station_t);
+begin
+  st.slots := st.slots + 1;
+  if st.slots = IGNORE_SLOTS + GAP_PERIOD | REQUEST_GAP = 0 & st.slots > IGNORE_SLOTS then
+    st.slots := IGNORE_SLOTS;
+  end;
+end;
+
+function request_gap(slots: 0..SLOTS_MAX): boolean;
+begin
+  return slots % GAP_PERIOD >= 1 & slots % GAP_PERIOD <= REQUEST_GAP;
+end;
+
+-- Checker only. The slot just received is request slot slots - waiting of
+-- the far end, and it closes a run of realign slots that all lie in one gap.
+function closes_request_gap(slots: 0..SLOTS_MAX; waiting: 0..ROUND_TRIP_MAX): boolean;
+begin
+  return slots >= waiting
+         & (slots - waiting) % GAP_PERIOD >= REALIGN_RUN
+         & (slots - waiting) % GAP_PERIOD <= REQUEST_GAP;
 end;
 
 procedure enter_up(var st: station_t);
@@ -407,6 +433,9 @@ begin
         station[s].realign := station[s].realign + 1;
         if station[s].realign = REALIGN_RUN then
           cover station[far(s)].link = ANSWERING "misframed end framed by the answer gap";
+          cover station[far(s)].link = REQUESTING
+                & closes_request_gap(station[far(s)].slots, channel[far(s)].count)
+            "misframed end framed by a request gap";
           station[s].framed := true;
           undefine station[s].realign;
         end;
@@ -433,16 +462,19 @@ begin
   case RESET:
 
   case REQUESTING:
-    if station[s].slots < IGNORE_SLOTS then
-      station[s].slots := station[s].slots + 1;
-    elsif rx.kind = REQUEST then
-      enter_answer(s, rx.ident);
-    elsif rx.kind = ANSWER & rx.ident = station[s].ident then
-      enter_up(station[s]);
+    if station[s].slots >= IGNORE_SLOTS then
+      if rx.kind = REQUEST then
+        enter_answer(s, rx.ident);
+      elsif rx.kind = ANSWER & rx.ident = station[s].ident then
+        enter_up(station[s]);
+      end;
     end;
     if station[s].link = REQUESTING then
-      tx.kind := REQUEST;
-      tx.ident := station[s].ident;
+      next_request_slot(station[s]);
+      if !request_gap(station[s].slots) then
+        tx.kind := REQUEST;
+        tx.ident := station[s].ident;
+      end;
     end;
 
   case ANSWERING:
@@ -482,7 +514,7 @@ begin
       tx.kind := (ANSWER_TYPE ? ANSWER : REQUEST);
       tx.ident := station[s].answered;
     end;
-    station[s].slots := (station[s].slots + 1) % ANSWER_PERIOD;
+    station[s].slots := (station[s].slots + 1) % GAP_PERIOD;
   end;
 
   -- The slot paired with a change of link state is empty.
@@ -582,11 +614,12 @@ ruleset s: side_t do
     undefine station[far(s)].realign;
   end;
 
-  -- An end that leaves reset while the far end sends can start misframed.
+  -- An end that leaves reset can start misframed, whatever the far end's
+  -- state. A receive clock that is idle or stopped across the reset starts its
+  -- module later, among the far end's flits.
   ruleset framed: boolean do
     rule "core reset released"
       station[s].link = RESET
-      & (framed | station[far(s)].link != RESET)
     ==>
     begin
       station[s].link := REQUESTING;
@@ -597,11 +630,23 @@ ruleset s: side_t do
       else
         station[s].framed := false;
         station[s].realign := 0;
+        cover !isundefined(station[far(s)].framed) & station[far(s)].link = REQUESTING
+          "both ends misframed in request";
       end;
       if calm then
         drops := 0;
       end;
     end;
+  end;
+
+  -- A forwarded clock that stops and restarts in request leaves the end
+  -- misframed at any slot of the state, also after the far end's first gap.
+  rule "receive clock restarts in request"
+    !calm & station[s].link = REQUESTING & isundefined(station[s].framed)
+  ==>
+  begin
+    station[s].framed := false;
+    station[s].realign := 0;
   end;
 
   -- A burst lasts any number of slots, in one direction at a time.
