@@ -214,6 +214,8 @@ CI_STEPS := \
 	"$(SIGNOFF) run signoff/frt.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function" \
 	"$(MAKE) --no-print-directory xcheck" \
 	"$(MAKE) --no-print-directory xcheck_bad_input" \
+	"$(MAKE) --no-print-directory two_ends" \
+	"$(MAKE) --no-print-directory two_ends_bad_input" \
 	"$(MAKE) --no-print-directory THREADS=$(CI_THREADS) global_place && mkdir -p $(CI_CHECK_DIR) \
 	    && ln -sfn ../4_global_place.odb $(CI_CHECK_DIR)/4_place.odb" \
 	wait \
@@ -255,6 +257,8 @@ SIGNOFF_STEPS := \
 	"$(MAKE) --no-print-directory scan_shift_bad_input" \
 	"$(MAKE) --no-print-directory xcheck" \
 	"$(MAKE) --no-print-directory xcheck_bad_input" \
+	"$(MAKE) --no-print-directory two_ends" \
+	"$(MAKE) --no-print-directory two_ends_bad_input" \
 	"$(MAKE) --no-print-directory xcheck_gates" \
 	"$(MAKE) --no-print-directory targets" \
 	"$(MAKE) --no-print-directory targets_bad_input" \
@@ -298,6 +302,10 @@ include model/Makefile.model
 # LOOP BENCH
 # Two far-die models back to back through delay lines, for the link rules at long loops (make loop).
 include tb/loop.mk
+
+# TWO-END BENCH
+# Two instances of the block linked back to back, for start-ups and restarts with both ends in request.
+include tb/two_ends.mk
 
 clean:
 	rm -rf $(BUILD_DIR)
