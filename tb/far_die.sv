@@ -32,8 +32,9 @@ module far_die #(
 
   // LINK RESET LIMITS
   localparam int IGNORE_SLOTS = 64;
-  localparam int ANSWER_PERIOD = 64;
+  localparam int GAP_PERIOD = 64;
   localparam int ANSWER_GAP = 4;
+  localparam int REQUEST_GAP = 4;     // slots 1 to 4 of every period of request
 
   // INJECTED ERRORS
   localparam int INJ_CORRECTABLE = 1;
@@ -110,7 +111,7 @@ module far_die #(
   longint last_empty_slot = -100000;
   bit own_ident = 0;
   bit answer_ident = 0;
-  int state_slots = 0;            // ignoring slots in request, position in the answer period
+  int state_slots = 0;            // slots since the entry into request or answer
   bit state_entered = 0;          // a link reset started outside a slot
   bit answered_once = 0;
   int link_resets = 0;
@@ -238,7 +239,8 @@ module far_die #(
   bit peer_ident_known = 0;
   bit peer_ident = 0;             // identifier of the peer's requests
   bit peer_answer_ident = 0;
-  realtime peer_request_start = 0.0;
+  longint peer_request_entry = 0;     // entry slot of the peer's request state
+  longint peer_request_due = 0;       // next slot of that state due to carry a request
   int peer_answer_run = 0;
   bit peer_gaps_unknown = 0;      // a loss hid some slots of the current state
   int peer_link_entries = 0;      // entries into request or answer, which LINK_RESET counts
@@ -297,6 +299,13 @@ module far_die #(
 
   task automatic peer_reset(bit active);
     if (active) begin
+      // A core reset that follows the last one within five slots of the peer's entry into request leaves no request
+      // on the wire, but the entry has still inverted the identifier. The peer enters request a few cycles after
+      // its release, so the inversion is taken as unseen only after 16 cycles and is unknown before.
+      if (peer_ident_known && after_peer_reset && !peer_in_reset) begin
+        if ($realtime - peer_release_time >= 16.0 * peer_period) peer_ident = !peer_ident;
+        else peer_ident_known = 0;
+      end
       peer_in_reset = 1;
       shadow_on = 0;
       own_log.delete();
@@ -653,6 +662,8 @@ module far_die #(
         end else if (good && kind_rx == T_ANSWER && flit_ident(rx) == own_ident) begin
           go_up();
           changed = 1;
+        end else begin
+          state_slots++;
         end
       end
       S_ANSWER: begin
@@ -690,7 +701,8 @@ module far_die #(
       bit compensation;
       compensation = !have_rx && slot_index - last_empty_slot >= 4096;
       send = !force_empty && !compensation && !changed &&
-             !(state == S_ANSWER && state_slots % ANSWER_PERIOD < ANSWER_GAP);
+             !(state == S_ANSWER && state_slots % GAP_PERIOD < ANSWER_GAP) &&
+             !(state == S_REQUEST && state_slots % GAP_PERIOD >= 1 && state_slots % GAP_PERIOD <= REQUEST_GAP);
       if (compensation && !force_empty && !changed) own_compensation++;
       if (verbose && compensation)
         $display("[%0.3f] %m: compensation slot (last empty %0d slots ago)", $realtime, slot_index - last_empty_slot);
@@ -1140,17 +1152,27 @@ module far_die #(
     endcase
   endfunction
 
+  // First slot after the given one in which the peer's request state sends a request
+  function automatic longint request_due_after(longint slot);
+    return (slot + 1 - peer_request_entry) % GAP_PERIOD == 1 ? slot + 1 + REQUEST_GAP : slot + 1;
+  endfunction
+
   // PEER LINK RULES
-  // Format, identifiers, ignoring slots and answer gaps of the peer's requests and answers, and the reason for each
-  // change of its link state, as far as the wire shows them.
+  // Format, identifiers, ignoring slots, request gaps and answer gaps of the peer's requests and answers, and the
+  // reason for each change of its link state, as far as the wire shows them. A change out of request falls in a
+  // request gap or in the first slot after the last request that was due, and its own empty slots follow.
   task automatic peer_link_step(realtime t0, bit is_flit, const ref flit_t f);
     bit [1:0] kind;
     bit ident;
+    longint change_slot;
     if (t0 <= peer_loss_until) peer_gaps_unknown = 1;
     if (!is_flit) begin
       peer_gap++;
       if (peer_class == T_ANSWER && peer_gap > ANSWER_GAP + 1 && !peer_gaps_unknown)
         fail($sformatf("peer left a gap of %0d empty slots while answering", peer_gap));
+      if (peer_class == T_REQUEST && peer_slot > peer_request_due + ANSWER_GAP && !peer_gaps_unknown)
+        fail($sformatf("peer left a gap of %0d empty slots while requesting, up to slot %0d of its request state",
+                       peer_gap, peer_slot - peer_request_entry));
       return;
     end
     kind = flit_type(f);
@@ -1179,22 +1201,38 @@ module far_die #(
           if (peer_ident_known && ident == peer_ident) fail("peer request identifier not inverted by its core reset");
           peer_ident_known = 1;
           peer_ident = ident;
-          peer_request_start = t0;
-          peer_gaps_unknown = 0;
+          // The entry slot and the request gap before this first request are empty, like the reset state, so the
+          // entry is placed five slots back.
+          peer_request_entry = peer_slot - REQUEST_GAP - 1;
+          peer_request_due = peer_slot;
+          peer_gaps_unknown = t0 <= peer_loss_until;
           peer_link_entries++;
           own_answers_to_peer = 0;
           if (verbose) $display("[%0.3f] %m: peer requests %0d", $realtime, ident);
         end else if (ident != peer_ident) begin
           fail("peer changed its request identifier without a core reset");
         end
+        if (peer_slot != peer_request_due && !peer_gaps_unknown)
+          fail($sformatf("peer sent a request in slot %0d of its request state after %0d empty slots, not in slot %0d",
+                         peer_slot - peer_request_entry, peer_gap, peer_request_due - peer_request_entry));
+        peer_request_due = request_due_after(peer_slot);
         after_peer_reset = 0;
       end
       T_ANSWER: begin
         if (ident != own_ident && t0 - request_time[ident] > 600.0 * peer_period)
           fail($sformatf("peer answers identifier %0d, which the far die has not requested lately", ident));
         if (peer_class != T_ANSWER || ident != peer_answer_ident) begin
-          if (peer_gap != ANSWER_GAP && !peer_gaps_unknown)
+          if (peer_class == T_REQUEST) begin
+            change_slot = peer_slot - ANSWER_GAP;
+            if ((peer_gap < ANSWER_GAP || change_slot > peer_request_due) && !peer_gaps_unknown)
+              fail($sformatf("peer entered answer after %0d empty slots, from slot %0d of its request state", peer_gap,
+                             peer_slot - peer_gap - 1 - peer_request_entry));
+            if (change_slot - peer_request_entry <= IGNORE_SLOTS)
+              fail($sformatf("peer entered answer in slot %0d of its request state, inside its ignoring slots",
+                             change_slot - peer_request_entry));
+          end else if (peer_gap != ANSWER_GAP && !peer_gaps_unknown) begin
             fail($sformatf("peer entered answer after %0d empty slots", peer_gap));
+          end
           peer_gaps_unknown = t0 <= peer_loss_until;
           peer_answer_ident = ident;
           peer_answer_run = 0;
@@ -1202,7 +1240,7 @@ module far_die #(
           own_data_flits = 0;
           if (verbose) $display("[%0.3f] %m: peer answers %0d", $realtime, ident);
         end else if (peer_gap > 0) begin
-          if ((peer_answer_run != ANSWER_PERIOD - ANSWER_GAP || peer_gap != ANSWER_GAP) && !peer_gaps_unknown)
+          if ((peer_answer_run != GAP_PERIOD - ANSWER_GAP || peer_gap != ANSWER_GAP) && !peer_gaps_unknown)
             fail($sformatf("peer answer gap of %0d slots after %0d answers", peer_gap, peer_answer_run));
           peer_answer_run = 0;
         end
@@ -1212,14 +1250,20 @@ module far_die #(
         if (peer_class != 0) begin
           if (peer_class == -1) fail("peer sent a NOP or payload flit before its request after a core reset");
           // up from the first slot after an answer gap leaves the gap and the paired slot empty
-          if ((peer_gap < 1 || peer_gap > ANSWER_GAP + 1) && !peer_gaps_unknown)
-            fail($sformatf("peer went up after %0d empty slots, not in the slot paired with the change", peer_gap));
           if (peer_class == T_REQUEST) begin
-            // From request straight to up leaves one empty slot, so more means an answer state with no answer sent.
-            if (peer_gap > 2) peer_link_entries++;
-            if (t0 - peer_request_start < 4.0 * (IGNORE_SLOTS + 1) * peer_period - 0.01)
-              fail($sformatf("peer went up %0.3f ns after its first request, inside its ignoring slots",
-                             t0 - peer_request_start));
+            if ((peer_gap < 1 || peer_slot > peer_request_due + ANSWER_GAP + 1) && !peer_gaps_unknown)
+              fail($sformatf("peer went up after %0d empty slots, from slot %0d of its request state", peer_gap,
+                             peer_slot - peer_gap - 1 - peer_request_entry));
+          end else if ((peer_gap < 1 || peer_gap > ANSWER_GAP + 1) && !peer_gaps_unknown) begin
+            fail($sformatf("peer went up after %0d empty slots, not in the slot paired with the change", peer_gap));
+          end
+          if (peer_class == T_REQUEST) begin
+            // From request straight to up leaves one empty slot after the last request due, so more means an answer
+            // state with no answer sent. Inside a request gap the two look alike, and up straight is taken.
+            if (peer_slot - 1 > peer_request_due) peer_link_entries++;
+            if (peer_slot - peer_request_entry < IGNORE_SLOTS + 2)
+              fail($sformatf("peer went up in slot %0d of its request state, inside its ignoring slots",
+                             peer_slot - peer_request_entry));
             if (own_answers_to_peer == 0) fail("peer went up from request without an answer to its identifier");
           end else if (peer_class == T_ANSWER && own_data_flits == 0 && own_answers_to_peer == 0) begin
             fail("peer went up from answer without a NOP, payload or answer from the far die");
@@ -1244,6 +1288,7 @@ module far_die #(
       if (!whole) begin
         shadow_on = 0;
         own_log.delete();
+        peer_gaps_unknown = 1;
       end
       void'(fec_decode(f, 1));
     end

@@ -1603,15 +1603,18 @@ module frt_tb;
   endtask
 
   // RESTARTS IN THE FAR END'S REQUESTS
-  // The far end requests in every slot without an empty one, so a receive domain that leaves reset among its
-  // requests is not framed and can pair with its partner two flits apart. All requests are alike, so such a pair
-  // passes FEC and CRC, and the DUT must wait in request until the far end's answer gap pairs the modules again.
+  // The far end leaves only slots 1 to 4 of every 64 of its request state empty, so a receive domain that leaves
+  // reset among its requests is not framed until the next of those gaps and can pair with its partner two flits
+  // apart. All requests are alike, so such a pair passes FEC and CRC, and the DUT must wait in request until the
+  // far end's next request gap, or an answer gap if the far end has entered answer by then, pairs the modules again.
   localparam int FAR_RESETS = 8;
   localparam int FAR_LATE_POWER_UPS = 12;
 
   // The stopped clock restarts a set time after the far die's first request following its reset.
   task automatic restart_in_far_requests(int rx_module, realtime delay);
     realtime release_time, limit;
+    longint restart_slot, request_entry;
+    string gap_state;
     release_time = $realtime;
     limit = $realtime + 100.0;
     do begin
@@ -1624,6 +1627,7 @@ module frt_tb;
     end
     #(delay);
     if (far.state != far.S_REQUEST) fail("the far die left request before the restart");
+    request_entry = far.slot_index - far.state_slots;
 
     // The restarted module counts beats from wherever the far die is in its flit, so every flit until its next
     // empty slot can decode as garbage. So can the flit on the lanes at the restart, launched while they were down.
@@ -1631,6 +1635,21 @@ module frt_tb;
     far.misframe_possible = 1;
     far.stray_flits++;
     set_stopped(rx_module, 0);
+
+    // first far-die gap after the restart
+    restart_slot = far.slot_index;
+    limit = $realtime + 4.0 * (far.GAP_PERIOD + 1) * rx_period;
+    do begin
+      @(posedge far_clk0);
+      #(0.01);
+    end while (far.last_empty_slot <= restart_slot && $realtime < limit);
+    if (far.last_empty_slot <= restart_slot) begin
+      fail("the far die sent no empty slot in the 65 slots after the restart");
+      return;
+    end
+    gap_state = far.state == far.S_ANSWER ? "where it entered answer" : "still in request";
+    $display("[%0.3f] first far-die empty slot after the restart: slot %0d of its request state, %s", $realtime,
+             far.last_empty_slot - request_entry, gap_state);
   endtask
 
   // A core reset with a forwarded clock stopped in traffic, then a far reset while the DUT listens in request
