@@ -54,8 +54,7 @@ set_output_delay {*}$test_outside -min -10 [get_ports {host_data[*] host_ecc[*] 
 # The scan inputs take the same allowance. They enter through an input buffer and the AND gate of each chain's
 # head, and the chains' first flops lie anywhere on the trees. With no allowance, on D23, this stage's worst shift
 # hold slack after repair was +3.9 ps, and sign-off found scan_in[1] 10.3 ps short at FF and 3.4 ps at TT on the
-# routed layout (SO18). Shift inputs have
-# 2 us of setup time on a 10 ns test clock.
+# routed layout (SO18). The allowance costs shift setup nothing that matters on the 10 ns test clock.
 set input_hold_allowance 30
 set late_inputs [get_ports {pl_data[*] pl_valid scan_in[*]}]
 set_input_delay {*}$test_outside -min [expr {-$input_hold_allowance}] $late_inputs

@@ -37,7 +37,8 @@ slack_summary "routed layout, before the threshold-voltage ECO:"
 utl::teeFileEnd
 
 # SWAPS
-# Only logic cells of the data paths change: clock buffers and clock gates stay as the tree built them.
+# The setup, slew and hold swaps change only logic cells of the data paths. A clock buffer changes only in the
+# capture clock step, and clock gates stay as the tree built them.
 proc vt_of {inst} {
     if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} {
         return $vt
@@ -105,12 +106,15 @@ proc slvt_share {} {
 }
 
 # SETUP
-# The failing endpoints' worst paths move to SLVT, at most 24.5% of the cells, while hold stays where it was.
+# The failing endpoints' ten worst paths move to SLVT, at most 24.5% of the cells, while hold stays where it was.
+# Taking one path an endpoint left D24's CRC check endpoint at -10.7 ps after twelve rounds, since its XOR tree
+# has many paths within a picosecond of each other.
 set slvt_limit 24.5
 set setup_swaps 0
 set hold_floor [expr {min(0.0, [worst_hold])}]
-for {set round 0} {$round < 12} {incr round} {
-    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
+for {set round 0} {$round < 30} {incr round} {
+    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 10 \
+        -slack_max 0]
     if {![llength $paths] || [slvt_share] > $slvt_limit} {
         break
     }
@@ -136,6 +140,53 @@ for {set round 0} {$round < 12} {incr round} {
     incr setup_swaps [llength $changed]
     puts [format "setup round %d: %d cells to SLVT, worst setup %.1f ps" $round [llength $changed] [sta::worst_slack -max]]
 }
+
+# CAPTURE CLOCK
+# An endpoint whose failing path is SLVT throughout can only gain from a later clock. The clock buffer that drives
+# its register moves to LVT, then RVT, and the swap is kept only if the endpoint gains, no setup path falls below
+# the worst before it and hold stays where it was. On D24 the flit builder's CRC register stayed 2.9 ps short with
+# every cell of its path SLVT.
+set clock_swaps 0
+for {set round 0} {$round < 4} {incr round} {
+    set failing {}
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+            -slack_max 0] {
+        lappend failing [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+    }
+    set kept 0
+    foreach entry $failing {
+        lassign $entry endpoint_name slack
+        set endpoint [get_pins [string map {[ \\[ ] \\]} $endpoint_name]]
+        set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "name == CLK"]
+        if {$clock_pin eq ""} {
+            continue
+        }
+        set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+        set buffer [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]] || [vt_of $buffer] ne "SL"} {
+            continue
+        }
+        set before [sta::worst_slack -max]
+        foreach vt {L R} {
+            swap_vt $buffer $vt
+            set endpoint_slack [get_property [lindex [find_timing_paths -to $endpoint -path_delay max -corner slow] 0] \
+                slack]
+            if {$endpoint_slack > $slack && [sta::worst_slack -max] >= $before && [worst_hold] >= $hold_floor} {
+                puts [format "capture clock round %d: %s to %s, endpoint %s %.1f ps" $round [$buffer getName] $vt \
+                    $endpoint_name $endpoint_slack]
+                incr clock_swaps
+                incr kept
+                break
+            }
+            swap_vt $buffer SL
+        }
+    }
+    if {!$kept} {
+        break
+    }
+}
+puts [format "after the capture clock swaps: worst setup %.1f ps, worst hold %.1f ps" [sta::worst_slack -max] \
+    [worst_hold]]
 
 # SLEW
 # The driver of a pin over its slew limit moves to SLVT, for its stronger output.
@@ -266,6 +317,7 @@ file delete $build/vt_eco_shift.odb
 utl::teeFileAppendBegin $build/vt_eco.rpt
 puts "cells to RVT for shift-mode hold: $shift_swaps"
 puts "cells to SLVT for setup: $setup_swaps, for slew: $slew_swaps; cells to RVT for hold: $hold_swaps"
+puts "clock buffers moved off SLVT for a later capture: $clock_swaps"
 puts [format "SLVT share %.2f%%" [slvt_share]]
 slack_summary "after the threshold-voltage ECO:"
 report_check_types -max_slew -max_capacitance -violators
