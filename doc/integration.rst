@@ -267,8 +267,9 @@ clears on the first two edges after the clock restarts. A forwarded clock that s
 ``core_rst_n`` asserted before it restarts, or the receive direction stays down. After such a restart the link
 comes up one or two of the far end's gaps of four empty slots later, once both modules have seen an empty beat since
 their reset and a slot start has found both elastic buffers empty. The block leaves request and answer only while its
-modules are paired, so after a restart among the far end's request flits, or with a forwarded clock idle since
-power-up, it stays in request until the far end answers it with those gaps.
+modules are paired. Both states send such gaps every 64 slots, so after a restart among the far end's request
+flits, or with a forwarded clock idle since power-up, the block is paired at the far end's next gaps, whether the
+far end requests or answers.
 
 Four-state simulation
 ~~~~~~~~~~~~~~~~~~~~~

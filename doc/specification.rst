@@ -220,8 +220,8 @@ The core domain has one free-running slot counter of four cycles. Each TX slot c
 valid beat after an empty slot is beat 0. A receive slot holds a flit when ``rx_align`` reads a whole flit from both
 elastic buffers at its start.
 
-The transmitter sends a flit in every slot outside the reset state, in up a NOP flit when it has nothing else (see
-Link reset for the other states), with one exception for clock compensation: a slot is sent empty when its paired
+The transmitter sends a flit in every slot of up, a NOP flit when it has nothing else (see Link reset for the other
+states and their empty slots), with one exception for clock compensation: a slot is sent empty when its paired
 receive slot held no flit and no empty slot was sent in the 4,095 slots before it. The paired receive slot is the
 one whose ACK/NAK falls into this TX slot (see Pipeline). Both ends follow the same rule. The end with the faster
 clock sees its elastic buffer run short, so it gets receive slots without a flit at about the rate at which the far
@@ -311,9 +311,8 @@ the identifier of the request that it answers. I has no reset, so its value afte
      - every flit ignored; when the synchronised core reset ends, I is inverted and the end goes to request; the TX
        slot in which it goes to request is empty and counts as an empty slot sent
    * - request
-     - request(I)
-     - every flit ignored in the first 64 slots of the state, those of its first 64 request flits; after them, with
-       the modules paired:
+     - request(I), except that slots 1 to 4 of every 64 are empty, counted from the entry slot, which is slot 0
+     - every flit ignored in the 64 slots after the entry slot; after them, with the modules paired:
 
        - request(x): to answer(x)
        - answer(I): to up
@@ -336,7 +335,7 @@ the identifier of the request that it answers. I has no reset, so its value afte
 
 A flit that fails FEC or CRC is ignored in request and answer, and handled as in Link rules in up. The TX slot paired
 with a decision that changes the link state is empty. Clock compensation follows the same rule in request, answer and
-up, and the empty slots of the answer state count as empty slots sent.
+up, and the empty slots of request and answer count as empty slots sent.
 
 Entering request or answer, also answer(y) from answer(x), clears both sequence numbers, the NAK-pending flag, both
 generations, the replay buffer's contents and the replay timer, and discards a flit being queued. ``LINK_RESET``
@@ -371,8 +370,9 @@ Why the rules hold
 - ``rx_capture`` numbers beats from the first valid beat after its reset, so an end that leaves core reset while the
   far end is sending can start in the middle of a flit, and its two modules can start on different flits. Four empty
   slots give each module a beat 0 and let ``rx_align`` discard a flit that one module holds alone (three slot
-  starts). The answer state sends them at its start and again every 64 slots, because an end that answers the same
-  request cannot see whether the requester needs them.
+  starts). Request and answer both send them near their start and again every 64 slots, because neither end can see
+  whether the far end's modules need them, and two ends that both waited for the other's empty slots would wait for
+  ever.
 - A far end that stays in reset, or a burst that takes all its flits, leaves an end in up. Its replay timer fires
   every ``REPLAY_TIMEOUT`` slots while flits are unacknowledged, which is harmless, and the link needs no reset for it.
 
@@ -412,7 +412,7 @@ Every other limit follows from these.
    * - request slots that ignore every flit
      - 64
      - at least L = 63, the window size
-   * - empty slots at the start of answer and every 64 slots
+   * - empty slots at the start of request and answer and every 64 slots
      - 4
      - ``rx_align`` discards a lone flit at its third slot start, plus one slot for the phase of the arrival
    * - ``REPLAY_TIMEOUT`` default
@@ -430,7 +430,7 @@ slots while the other held none, ``rx_align`` discards that flit, and it discard
 that buffer stays alone, so that a buffer whose partner's clock has stopped drains as fast as it fills. A discard can
 take the partner of a flit that the other buffer publishes just after the slot start, which leaves the modules
 paired one flit apart. ``rx_align`` therefore clears ``rx_aligned`` at every discard and sets it at a slot start that
-finds both buffers empty, as in the answer state's empty slots. The modules count as paired while it is set.
+finds both buffers empty, as in the empty slots of request and answer. The modules count as paired while it is set.
 
 A buffer is also empty while its receive domain is in reset, and a receive domain that leaves reset on its own while
 the far end sends, as it does when its forwarded clock restarts after a core reset, can number its beats from the
@@ -450,23 +450,22 @@ still hold flits that it received alone, and these take every slot start of thos
 ``rx_aligned`` can rise only at the empty slots after them, one or two gap periods after the restart.
 
 Request and answer leave their state only on flits of paired modules, because requests, answers and NOP flits are
-each alike and pass FEC and CRC in any pairing. The far end sends empty slots only in answer, so the guard must never
-wait for empty slots from a far end in request or up:
+each alike and pass FEC and CRC in any pairing. A far end in request or answer sends four empty slots every 64 slots,
+and one in up sends none, so the guard must never wait for empty slots from a far end in up:
 
-- In request, a far end in request or up whose own modules are paired answers this end's requests, and the empty
-  slots of its answer pair this end's modules. Two ends of this design that are both unpaired in request wait for
-  each other, since neither sends empty slots there. The testbench's far die has no modules to pair, so this case is not tested.
-- In answer, a NOP, a payload flit or a new request while the modules are not paired shows that the far end has
-  left its answer, or never entered it, and sends no empty slots. This end goes back to request through reset,
-  inverting I, so that the far end answers it. The far end's flits of the session it left are lost, as at any
+- In request, the far end's empty slots pair this end's modules while the far end requests or answers. A far end in
+  up whose own modules are paired answers this end's requests, and the empty slots of its answer then pair them.
+- In answer, a NOP or a payload flit while the modules are not paired shows a far end in up, which sends no empty
+  slots. This end goes back to request through reset, inverting I, so that the far end answers it, and a new request
+  while the modules are not paired does the same. The far end's flits of the session it left are lost, as at any
   link reset.
 - Up and the step out of up need no guard. Up is entered only with the modules paired, and within the limit on
   stopped forwarded clocks they stay paired there.
 
 Within the limit on stopped forwarded clocks (see Clocks, resets and modes) both modules see the same valid pattern in
 up, and the half flit of a reset that cut the two modules on different beats is drained during the far end's silence
-before its next flit arrives. In request and answer such a flit is drained during the empty slots of the answer state,
-and the modules are paired again from the first flit after them. The skew between the modules is well under one slot,
+before its next flit arrives. In request and answer such a flit is drained during the far end's empty slots, and the
+modules are paired again from the first flit after them. The skew between the modules is well under one slot,
 so a flit of normal traffic never waits alone that long.
 
 Pipeline and latency
@@ -858,6 +857,10 @@ Changes after the freeze:
      - A forwarded clock that restarted in the far end's request stream left its module unframed and two flits
        behind its partner. The block entered answer on a mispaired request and went up on a mispaired NOP, and no
        far-end payload passed FEC and CRC again.
+   * - Request sends four empty slots every 64 slots, as answer does.
+     - Two ends of this design whose receive modules were both unframed in request, after a start-up with one
+       forwarded clock idle or after core resets with stopped clocks, each waited for the other's empty slots and
+       requested for ever.
 
 Verification
 ------------
@@ -919,21 +922,23 @@ the link-reset rules. A loop bench connects two far-die models through delay lin
    * - one forwarded clock stopped in traffic with a core reset inside the stop, then a far reset while the block
        listens in request, the clock restarting 20 to 200 ns into the far end's requests (8 trials, both modules)
      - ``stopclock``, after its own trials; alone as ``+test=requestrestart``
-     - link up only after the far end's answer gap, and the far end's payload at the host in order after every
-       restart
+     - link up once the far end's next request gap or answer gap has paired the modules, and the far end's payload
+       at the host in order after every restart
    * - one forwarded clock idle from power-up, the far die released 0.3 to 2 us after the block, the clock starting
        20 to 200 ns into its requests (12 power-ups, both modules)
      - ``stopclock``, last; alone as ``+test=farlate``
      - as for the restarts in the far end's requests above
    * - link reset by the far end in traffic and during a replay
      - ``linkreset``
-     - the block answers, four empty slots every 64, up on the far end's first flit
+     - the block answers, four empty slots every 64, up on the far end's first flit; the block's requests sent in
+       every slot of request outside its entry slot and slots 1 to 4 of every 64 after it
    * - requests and answers of either end lost
      - ``linkreset``
      - the requester keeps requesting and the answerer keeps answering until the link is up
    * - core reset and far reset longer than the loop, both ends together, far end released later
      - ``linkreset``
-     - identifier inverted by each core reset, no NOP or payload within 65 slots of the first request
+     - identifier inverted by each core reset (taken as inverted where a second core reset comes before the first
+       request reaches the wire), no NOP or payload before slot 66 of request, counted from the entry slot
    * - stale answers (other identifier), two core resets while the far end answers
      - ``linkreset``
      - ignored, and up only on an answer with the block's own identifier after its ignoring slots
@@ -941,6 +946,13 @@ the link-reset rules. A loop bench connects two far-die models through delay lin
        and the three cases that livelocked the run-based rules
      - ``make loop``
      - link up and data in order with no gap or duplicate after every fault
+   * - two instances of the block linked back to back, flights of 2 to 20 ns and module skew up to 0.3 ns: 12
+       start-ups with one of A's forwarded clocks idle until B, released 0.3 to 2 us after A, has requested for 20
+       to 200 ns, and 12 restarts of module 0's stopped clocks after core resets of both ends in traffic, with
+       both ends in request
+     - ``make two_ends``
+     - link up within 65 + L + 136 slots of the later event (two gap periods and 8 slots of margin), STATUS up at
+       both ends, and each end's payload at the other's host in order with no gap or duplicate
 
 The case with ``rx_clk1`` alone stopped failed on the frozen RTL: ``rx_align`` discarded a lone flit only at every
 third slot start while one arrived in every slot, so elastic buffer 0 filled, the modules were paired up to 16 flits
@@ -954,11 +966,12 @@ Model checking
 The link rules are checked in two Murphi models (``make model``, which runs outside CI). The message model has two
 link ends over a channel that keeps order and holds one or two slots in flight, the round trip being chosen by the
 start state. The channel loses flits in bursts of any length, and corrupts them. The model has ACK, NAK and
-generation, go-back-N, the replay timer, the link reset with its request and answer types, identifier, ignoring
-slots and answer gaps, and core resets of either end at any time and for any length. An end leaving core reset can
-start misframed, and then takes every flit as bad until it sees a gap. The pipeline model steps the replay
-controller cycle by cycle from cycle 0 to cycle 10 with its stage registers, the TX slot phase, the replay-over-new
-priority, a NAK restarting a replay, the delivery queue commit and the empty-slot rule.
+generation, go-back-N, the replay timer, the link reset with its request and answer types, identifier, ignoring slots
+and the empty slots of request and answer, and core resets of either end at any time and for any length. An end
+leaving core reset can start misframed whatever the far end's state, and a forwarded clock that restarts while an end
+requests can leave it misframed again. A misframed end takes every flit as bad until it sees a gap. The pipeline model
+steps the replay controller cycle by cycle from cycle 0 to cycle 10 with its stage registers, the TX slot phase, the
+replay-over-new priority, a NAK restarting a replay, the delivery queue commit and the empty-slot rule.
 
 The models check that delivered data stay in order with no gap or duplicate, that every payload flit handled in up
 comes from the far end's session joined to this one, that the replay buffer holds exactly flits A to N-1, the window
@@ -966,8 +979,8 @@ bound, that once faults stop every path brings both ends up with data moving wit
 first replayed beat is at the TX output register at cycle 10, that the replay macro never sees a read and a write in
 one cycle, and that a queued flit is resolved before the next flit's first write. Covers show that the message model
 reaches an answer arriving at an end already up and at an end still in reset (the two failing cases of the previous
-rules), an answer with the end's own identifier and a request inside the ignoring slots, and a misframed end framed
-by the answer gap.
+rules), an answer with the end's own identifier and a request inside the ignoring slots, a misframed end framed by
+the answer gap and by a request gap, and both ends misframed in request.
 
 .. list-table::
    :header-rows: 1
@@ -977,33 +990,39 @@ by the answer gap.
      - time
      - result
    * - message model
-     - 9,967,480
-     - 125 s
+     - 13,051,444
+     - 101 s
      - no error, every cover hit
    * - message model, no ignoring slots
-     - 602,219
-     - 5 s
+     - 1,067,806
+     - 6 s
      - a payload flit of an older far session is handled in up after two resets of one end in a row
    * - message model, no answer gap
-     - 6,057,830
-     - 74 s
+     - 8,243,178
+     - 59 s
      - a misframed end never comes up
+   * - message model, no request gap
+     - 4,802,613
+     - 33 s
+     - both ends stay misframed in request and request for ever
    * - message model, answers sent as requests
-     - 36,411
+     - 111,859
      - under 1 s
-     - both ends request for ever
+     - both ends answer each other for ever
    * - previous message model, round trip of 6 slots
      - 3,298,961
      - 30 s
      - a flit of an earlier session is delivered
    * - pipeline model
      - 89,324
-     - 1 s
+     - under 1 s
      - no error
 
-The runs used four threads. The last three message model rows are the model with one constant changed, and show
-that each rule is needed. The previous model had the run thresholds scaled to 3, 6, 7 and 8 slots and a round trip of
-2, and it fails once the round trip is raised above the run of 3 with only loss bursts as faults.
+The runs used four threads (run M3). The four message model rows after the first are the model with one constant
+changed, and show that each rule is needed. With the request gap sent only once after the entry slot, the model fails
+on a forwarded clock restart in request, so the gap must repeat. The previous model had the run thresholds scaled to
+3, 6, 7 and 8 slots and a round trip of 2, and it fails once the round trip is raised above the run of 3 with only
+loss bursts as faults.
 
 The pipeline model found two faults in the first version of the rules, each now fixed above:
 
@@ -1014,9 +1033,10 @@ The pipeline model found two faults in the first version of the rules, each now 
 Their writer had to settle these points, which the rules above now state: stale ACK/NAK fields are ignored silently,
 an ACK that passes the replay pointer moves it up, and the TX slot paired with a change of link state is empty.
 
-The message model scales the limits down and keeps their relations: a loop of 2 slots for 63, 2 ignoring slots for
-64, 2 empty slots in every 3 for 4 in every 64, and a replay timeout of twice the loop. Before faults stop the replay
-timer fires at any time, afterwards it counts. It leaves out the following:
+The message model scales the limits down and keeps their relations: a loop of 2 slots for 63, 2 ignoring slots for 64,
+2 empty slots in every 3 for 4 in every 64 in both request and answer, counted from the entry slot, and a replay
+timeout of twice the loop. Before faults stop the replay timer fires at any time, afterwards it counts. It leaves out
+the following:
 
 - Payload goes in one direction only, since both directions did not finish within the time limit, so two replays at
   once are not checked.
@@ -1027,3 +1047,7 @@ timer fires at any time, afterwards it counts. It leaves out the following:
 - With the round trip at 2 slots, one ignoring slot is already enough, so the model does not show that the ignoring
   slots must cover the whole loop. That relation rests on the argument under Link reset.
 - Session ages saturate at 2, so a payload flit of a session more than two back can pass the session check.
+- A forwarded clock restart that leaves an end misframed is modelled only while that end requests, not in answer
+  or up.
+- A core reset can end with no slot stepped in reset, so the empty entry slot of request may be missing. The model
+  is harsher there than the block.
