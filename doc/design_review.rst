@@ -16,8 +16,9 @@ ECO run E5 and the clock trees of D11, rows R47 and R48 from the sign-off run SO
 detailed route (E6), row R49 from E6's ECO, row R50 from the sign-off run SO11 on D12, row R51 from D12R2, and rows R52 to R54 from probes of SO11's shift-mode
 miss, from D15's route and from the sign-off run SO12, row R55 from D18's route, rows R56 to R60 from a reading of
 the reset behaviour at the ports, of the target scripts against the requirements, and from D20's route, and row R61
-from bench runs that restart one stopped forwarded clock around the far end's empty slots, and row R62 from
-runs that restart it among the far end's requests.
+from bench runs that restart one stopped forwarded clock around the far end's empty slots, row R62 from runs that
+restart it among the far end's requests, row R63 from start-ups and restarts of two instances of the block linked
+back to back, and row R64 from the sign-off run SO18.
 
 .. list-table::
    :header-rows: 1
@@ -534,7 +535,27 @@ runs that restart it among the far end's requests.
      - high
      - Request and answer change state only while ``rx_aligned`` is set. In answer, a NOP, payload or new request
        while the modules are not paired takes the end back to request through reset, so that the far end answers
-       it with empty slots. Two ends of this design that are both unpaired in request still wait for each other.
+       it with empty slots.
      - bench tests ``requestrestart`` and ``farlate``, run alone (F5) and at the end of the bench run
        ``stopclock`` (F5b): they fail on the RTL before the mend (F5, F5c) and pass after it; the return from answer
        to request is reasoned, and no bench run reaches it; SO18 on layout D23, which holds this mend and R61's
+   * - R63
+     - Two ends of this design that both had a module unframed in request waited for each other for ever. A framing
+       flag rises only at an empty beat, and in request an end sent a flit in every slot, so only the answer gaps
+       of a far end could frame the module. This came with a forwarded clock idle from power-up while the far end
+       left its reset later, and with both cores reset while one forwarded clock of each direction was stopped.
+     - high
+     - The request state sends empty slots as the answer state does: slots 1 to 4 of every 64 after its entry slot.
+       The ignoring slots keep their length, and the empty slots count for clock compensation. An end in request
+       or answer now frames and pairs the far end's modules whatever state the far end is in.
+     - ``make two_ends``, two instances of the block linked back to back (12 start-ups with one forwarded clock idle
+       and 12 restarts after core resets of both ends in traffic): all 24 trials hang with both ends in request on
+       a copy without the request gaps (``two_ends_bad_input``, and on the RTL of abdea0d) and pass on the mended
+       RTL (F6b); the message model with the request gap passes and fails without it (M3); SO19 on layout D24
+   * - R64
+     - In shift mode ``scan_in[1]`` missed hold into a core register's scan input by 10.3 ps at FF and 3.4 ps at TT
+       on D23 (SO18), where the shift-mode hold stage after the clock trees had left it +3.9 ps. The chains' first
+       flops lie anywhere on the trees, so the routed clock arrivals moved against the stage's estimate.
+     - medium
+     - The shift-mode hold stage gives the scan inputs the 30 ps input hold allowance that ``pl_data`` has.
+     - D24's shift-mode hold stage (worst +1.8 ps after its repair); shift-mode hold met at SS, TT and FF in SO19

@@ -1213,6 +1213,7 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      - 
      - 
      - Closing runs F5, D23 and SO18
+- Closing runs F6, D24 and SO19
    * - F5b
      - function subset at abdea0d, where stopclock runs both tests after its own trials: lock, design (12
        runs), bench 19 of 19, coverage and mutants (30 of 30, 19 of 20) pass
@@ -1224,6 +1225,7 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      - 
      - 
      - Closing runs F5, D23 and SO18
+- Closing runs F6, D24 and SO19
    * - F5c
      - bench alone on the RTL of f2f619b with abdea0d's bench: stopclock seed 6 fails at 78.8 us in a far
        reset with rx_clk1 restarting 42.9 ns into the requests; the other 11 runs pass
@@ -1235,6 +1237,7 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      - 
      - 
      - Closing runs F5, D23 and SO18
+- Closing runs F6, D24 and SO19
    * - D23
      - the flow from synthesis at a56f28b's RTL (request-state guard; 12 threads): 98,442 cells at synthesis,
        placement -48.8 ps (ideal clocks), tree +7.3 ps and hold -10.4 ps, shift hold +3.9 ps after its repair,
@@ -1247,6 +1250,7 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      - 
      - 
      - Closing runs F5, D23 and SO18
+- Closing runs F6, D24 and SO19
    * - D23R
      - D23's detailed route with the ECO and the threshold-voltage ECO (12 threads): first route 0 violations
        after 14 iterations (56 min), -63.6 ps and hold -17.8 ps before the ECO; the ECO added 11 slew and 223 hold
@@ -1261,6 +1265,7 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      - 
      - 
      - Closing runs F5, D23 and SO18
+- Closing runs F6, D24 and SO19
    * - SO18
      - make signoff at abdea0d on D23 with its ECOs, recorded: 25 checks pass; slack open on shift hold from
        scan_in[1] (-10.3 ps at FF, 3 endpoints; -3.4 ps at TT, 2); electrical open on 7 slew pins at SS, worst
@@ -1275,6 +1280,102 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      - 17,178
      - 54.05%
      - Closing runs F5, D23 and SO18
+- Closing runs F6, D24 and SO19
+   * - F6
+     - function subset at 075b4c7, after the request gaps (ea1957c) and the bench that checks them: lock,
+       design (12 runs), bench 19 of 19 (18.7 s), coverage 99.11% and 98.77%, mutants 30 of 30 and 19 of 20
+       pass; SIGNOFF PARTIAL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Closing runs F6, D24 and SO19
+   * - F6b
+     - make two_ends and two_ends_bad_input at ea8b4b7: 12 start-ups and 12 restarts pass on the mended RTL;
+       all 24 hang with both ends in request on a copy without the request gaps, and on abdea0d's replay_ctrl
+       (seeds 1 to 6)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Closing runs F6, D24 and SO19
+   * - F6c
+     - bench on abdea0d's replay_ctrl (scratch): linkreset fails on a request in slot 65 of request, where
+       slot 69 was due
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Closing runs F6, D24 and SO19
+   * - M3
+     - make model with the request gap: 13,051,444 states, no error, every cover hit; without the gap both
+       ends stay misframed in request (4,802,613 states)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Closing runs F6, D24 and SO19
+   * - D24
+     - the flow from synthesis at ea1957c (request gaps; scan inputs held to 30 ps in the shift-mode hold
+       stage; 12 threads): 98,341 cells, placement -75.4 ps, tree -22.9 ps, shift hold +1.8 ps after its
+       repair (figures here after the global route's repair)
+     - -5.8 (global route)
+     - -7.5
+     - +2.0
+     - 213
+     - 
+     - 
+     - 
+     - Closing runs F6, D24 and SO19
+   * - D24R
+     - D24's detailed route with the ECO and the threshold-voltage ECO of ea1957c: first route 0 violations
+       after 11 iterations, -72.0 ps before the ECO; the ECO added 3 slew and 254 hold buffers and resized 217
+       cells; second route 0 after 8 iterations, -24.7 ps; the threshold-voltage ECO stopped after 12 rounds
+       (figures here after it); the command's slack check alone read the same and shift hold met
+     - -10.7
+     - -14.0
+     - +1.1
+     - 
+     - 0
+     - 
+     - 
+     - Closing runs F6, D24 and SO19
+   * - VT2
+     - the threshold-voltage ECO of cf85c7a on D24's route (8 threads): ten paths an endpoint reach -2.9 ps,
+       then two capture clock buffers to LVT; SLVT 23.07%, 6 slew pins
+     - +1.1
+     - 0
+     - +0.4
+     - 
+     - 0
+     - 
+     - 
+     - Closing runs F6, D24 and SO19
+   * - SO19
+     - make signoff at cf85c7a on D24 with VT2, recorded: 25 checks pass, slack among them (shift hold met at
+       every corner); clocks fail on 2 far clock sinks of rx_clk1 at TT (95.7 ps); electrical fails on 6 slew
+       pins at SS and on the two emptied pending rows; DRC 92 M4.S.2 ('tool:'); every target passes (SLVT
+       23.1%, core_clk 341.5 ps, skew 67.9 ps); SIGNOFF FAIL
+     - +1.1
+     - 0
+     - +0.4
+     - 
+     - 0 (route check)
+     - 17,240
+     - 54.18%
+     - Closing runs F6, D24 and SO19
 
 The run records, in the order of their runs, are titled:
 
@@ -1305,8 +1406,9 @@ The run records, in the order of their runs, are titled:
 - Closing runs D20, its route, VT1, SO14 and SO15
 - Closing runs F4, D21, SO16, D22 and SO17
 - Closing runs F5, D23 and SO18
+- Closing runs F6, D24 and SO19
 
-The pictures ``place.png`` and ``layout.png`` are placement P11 and the routed layout of D23 with its ECOs (SO18),
+The pictures ``place.png`` and ``layout.png`` are placement P11 and the routed layout of D24 with its ECOs (SO19),
 with cells coloured by unit.
-``signoff.csv`` holds the main figures of SO18, written by ``signoff run --record`` through
+``signoff.csv`` holds the main figures of SO19, written by ``signoff run --record`` through
 ``make signoff SIGNOFF_ARGS=--record``.

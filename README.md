@@ -7,7 +7,7 @@ flow driven by make.
 
 ![routed layout, cells coloured by unit](runs/layout.png)
 
-The picture is layout D23 routed and finished with its ECOs (the database of run SO18), with cells coloured by
+The picture is layout D24 routed and finished with its ECOs (the database of run SO19), with cells coloured by
 unit.
 Transmit units stand in the west half (TX packer orange, replay controller with the flit builder red, `tx_merge` magenta) and receive units in the east half (FEC
 decoder green, CRC check olive, host packer purple, delivery queue blue). Macros are grey: replay pairs at both ends,
@@ -15,47 +15,52 @@ elastic buffers over their lanes in the south band, delivery queue pairs along t
 The upright gaps from x 296 to 372 um are the placement strips that spread the CRC check and the FEC decoder where
 the routers of D10 and D11 left their last violations.
 
-**Status: not signed off.** The last whole sign-off run, SO18 at commit abdea0d, ran on layout D23: the RTL
-with `rx_align`'s framing flags (R61) and the request and answer states' guard on `rx_aligned` (R62), built from
-synthesis, routed with its ECO and finished after the threshold-voltage ECO with its shift-mode pass. Its verdict
-is SIGNOFF OPEN, with 25 checks passed and every miss under its row in `signoff/pending`. What is left:
+**Status: not signed off.** The last whole sign-off run, SO19 at commit cf85c7a, ran on layout D24: the RTL whose
+request state sends four empty slots every 64 slots (R63), built from synthesis with the scan inputs held in the
+shift-mode hold stage (R64), routed with its ECO and finished after the threshold-voltage ECO. Its verdict is
+SIGNOFF FAIL, with 25 checks passed, DRC open under its 'tool:' row, and two checks failed:
 
-- hold in shift mode from `scan_in[1]` into one core register's scan input: -10.3 ps at FF (3 endpoints) and
-  -3.4 ps at TT (2 endpoints);
-- 7 pins over the 320 ps slew limit at SS and FF (8 at TT), worst 377.2 ps at FF, all in the CRC check's step
-  logic;
-- DRC's 80 M4.S.2 markers, all inside four macro abstracts ('tool:' row; `m4_spacing` passes on the block's own
-  M4).
+- clocks: two clock pins of `rx_clk1` over the 60 ps clock slew limit at TT, 95.7 ps at
+  `u_rx_capture1/beat_data[85]_reg/CLK` and 61.3 ps at `u_elastic_buffer1/write_gray[1]_reg/CLK`, each put by the
+  tree builder on a leaf 80 to 100 um away; they now stand under pending rows;
+- electrical: 6 pins over the 320 ps slew limit at SS (none at TT or FF), worst 335.5 ps, five in the CRC check's
+  step logic; and the pending rows for TT and FF, which SO18 needed and SO19 left empty. Those rows are removed.
 
-Setup is met in both modes at every corner (+4.1 ps at SS), every functional hold is met, the route check and LVS
-pass with no short or open, every target of `make targets` passes, the views check passes, the four-state
-simulation brings the link up with no unknown control output, and the run's figures are recorded in
-`runs/signoff.csv`. Release 1.0 is not made.
+A run of the clocks and electrical checks alone with the rewritten rows was started and had not ended when this
+was written, so the rewritten `signoff/pending` is not yet shown to give SIGNOFF OPEN.
+
+Setup and hold are met in both modes at every corner (setup +1.1 ps at SS, hold +0.4 ps at FF), shift-mode hold
+from `scan_in` included, which SO18 missed. The route check and LVS pass with no short or open, every target of
+`make targets` passes, the views check passes, the four-state simulation brings the link up with no unknown control
+output, the two-end bench passes and fails on its bad input, and the run's figures are recorded in
+`runs/signoff.csv`. Release 1.0 is not made. The last layout before D24 is D23 (SO18 at commit abdea0d, SIGNOFF
+OPEN); its ECO scripts are the stages `detail_route` and `vt_eco` of that commit.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV | setup +4.1 ps at SS into the flit builder's CRC register (met) on D23 after the threshold-voltage ECO; -71.4 ps after the route's ECO, -63.6 ps before it; D22 +1.2 ps | SO18, D23R, SO17 |
-| hold at SS, TT and FF, both modes | no violation | func met (+0.6 ps at FF); shift -10.3 ps at FF and -3.4 ps at TT from `scan_in[1]` into a core register's scan input (3 and 2 endpoints; miss) on D23; D22 -11.1 ps at FF | SO18, SO17 |
-| throughput, TX and RX | at most 4.0 core cycles per flit | 4.00 and 4.00, each over 1,100 flits | bench run `workload`, SO18 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV | setup +1.1 ps at SS (met) on D24 after the threshold-voltage ECO with two capture clock buffers moved to LVT; -24.7 ps after the route's ECO, -72.0 ps before it; D23 +4.1 ps | SO19, VT2, D24R, SO18 |
+| hold at SS, TT and FF, both modes | no violation | met in both modes at every corner, +0.4 ps at FF on D24; D23 missed shift hold from `scan_in[1]` by 10.3 ps at FF | SO19, SO18 |
+| throughput, TX and RX | at most 4.0 core cycles per flit | 4.00 and 4.00, each over 1,100 flits | bench run `workload`, SO19 |
 | ACK/NAK and replay latency | at most 10 core cycles | 10 by construction; RTL assertion and bench check at a fixed offset | F1 |
-| cells | about 50,000 in the plan; at most 100,000 planned cells by the sign-off limits | 98,363 at synthesis, 116,378 standard cells on D23 with its ECOs | SO18 |
-| standard-cell area | | 17,177.8 um2 on D23 with its ECOs | SO18 |
-| macro area | | 9,737.7 um2 (20 macros) | SO18 |
-| SLVT share | at most 25% of cells | 20.3% on D23 with its ECOs (met) | SO18 |
-| outline | 5:1, die at most 52,174 um2 | die 507.6 x 101.52 um (5.000:1, 51,532 um2), core 505.44 x 99.36 um | SO18 |
-| utilisation | 53% on the final layout | 54.05% on D23 with its ECOs | SO18 |
-| routing | M1 to M7, no violation | M2 to M7; no router violation, the route check and LVS pass on D23 with its ECOs; DRC markers only inside the kit's macro abstracts (80 of M4.S.2; 'tool:' row, own check `m4_spacing` passes) | SO18 |
-| static IR drop | at most 3% per rail | 1.49% worst rail, 10.5 mV on D23 (estimate: macro power from Liberty) | SO18 |
-| power | | 243.8 mW at TT on the workload run on D23 (estimate) | SO18 |
-| core_clk insertion, skew | 350 ps, 80 ps, over registers and macro clock pins | 346.0 ps and 75.1 ps at SS, 247.6 ps and 64.4 ps at FF on D23 (met); D22 328.4 ps and 62.9 ps | SO18, SO17 |
-| host_clk insertion, skew | 350 ps, 80 ps, over registers and macro clock pins | 280.9 ps and 78.6 ps at SS, 173.1 ps and 44.3 ps at FF on D23 (met) | SO18 |
-| forwarded clocks | 350 ps insertion; 30 ps per lane, 80 ps per module | rx_clk0 150.5 ps, worst lane 12.9 ps, module 16.1 ps; rx_clk1 206.4 ps, worst lane 14.6 ps, module 28.6 ps, at SS on D23 | SO18 |
-| per-lane interface slack | met at SS and FF | 32 of 32 lanes met at SS and FF on D23 (SO18), D22 (SO17) and D18 (SO13); "Savaiite-FRT per-lane interface timing" tables D18's | SO18, SO17, SO13 |
-| coverage | 90% of lines and branches | 99.11% of lines, 98.77% of branches | SO18 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | SO18 |
-| bench time | 40 s for all runs | 21.3 s, beside the other sign-off steps | SO18 |
+| cells | about 50,000 in the plan; at most 100,000 planned cells by the sign-off limits | 98,262 at synthesis by the command's count, 117,034 standard cells on D24 with its ECOs | SO19 |
+| standard-cell area | | 17,240.4 um2 on D24 with its ECOs | SO19 |
+| macro area | | 9,737.7 um2 (20 macros) | SO19 |
+| SLVT share | at most 25% of cells | 23.1% on D24 with its ECOs (met) | SO19 |
+| outline | 5:1, die at most 52,174 um2 | die 507.6 x 101.52 um (5.000:1, 51,532 um2), core 505.44 x 99.36 um | SO19 |
+| utilisation | 53% on the final layout | 54.18% on D24 with its ECOs | SO19 |
+| routing | M1 to M7, no violation | M2 to M7; no router violation, the route check and LVS pass on D24 with its ECOs; DRC 92 markers of M4.S.2 ('tool:' row, not counted against the macros' boxes on D24; on D23 all 80 lay inside macro abstracts); own check `m4_spacing` passes | SO19, SO18 |
+| static IR drop | at most 3% per rail | 1.47% worst rail, 10.3 mV on D24 (estimate: macro power from Liberty) | SO19 |
+| power | | 244.4 mW at TT on the workload run on D24 (estimate) | SO19 |
+| core_clk insertion, skew | 350 ps, 80 ps, over registers and macro clock pins | 341.5 ps and 67.9 ps at SS, 243.1 ps and 62.1 ps at FF on D24 (met) | SO19 |
+| host_clk insertion, skew | 350 ps, 80 ps, over registers and macro clock pins | 248.0 ps and 50.6 ps at SS, 168.9 ps and 38.3 ps at FF on D24 (met) | SO19 |
+| forwarded clocks | 350 ps insertion; 30 ps per lane, 80 ps per module | rx_clk0 154.4 ps, worst lane 9.5 ps, module 10.8 ps; rx_clk1 228.3 ps, worst lane 15.6 ps, module 29.5 ps, at SS on D24 | SO19 |
+| clock slew | 60 ps at every clock pin (the command's limit) | 95.7 ps at TT at `u_rx_capture1/beat_data[85]_reg/CLK`, 61.3 ps at `u_elastic_buffer1/write_gray[1]_reg/CLK` (2 of 18,892 pins; miss) on D24; met on D23 | SO19, SO18 |
+| per-lane interface slack | met at SS and FF | 32 of 32 lanes met at SS and FF on D24 (SO19), D23 (SO18) and D18 (SO13); "Savaiite-FRT per-lane interface timing" tables D18's | SO19, SO18, SO13 |
+| coverage | 90% of lines and branches | 99.11% of lines, 98.77% of branches | F6, SO19 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | F6, SO19 |
+| bench time | 40 s for all runs | 18.7 s | F6 |
 
 Runs are recorded in [runs/](runs/runs.rst). Figures that rest on the macros' typical-only timing views are
 estimates.
@@ -92,6 +97,13 @@ Closed since the first full pass, each with its run:
   with 8 such restarts after a core reset and a far reset and 12 power-ups with the far die released late, each
   checking that the far end's payload reaches the host in order; they fail on the RTL before the guard (F5, F5c)
   and pass on this one (F5b, SO18), in the run record "Closing runs F5, D23 and SO18".
+- Request sends four empty slots every 64 slots, as answer does (R63), so two ends of this design that both have a
+  module unframed in request pair each other's modules and come up. `make two_ends` links two instances of the
+  block and runs 12 start-ups with one forwarded clock idle until the later end requests, and 12 restarts of
+  stopped clocks after core resets of both ends in traffic; every trial hangs with both ends in request on a copy
+  of `replay_ctrl` without the request gaps and passes on this RTL (F6b). The message model with the request gap
+  passes, and fails without it (M3). The bench's far die sends the same gaps and checks the block's slot for slot
+  (F6), in the run record "Closing runs F6, D24 and SO19".
 - The TX packer's arrays are packed, so the `rtl` check can pair its registers; the RTL checks wait for two edges in
   reset. SO3 passes rtl, structure, crossings, equivalence, the gate simulation of the final netlist, power, IR
   drop and parasitics, now that no cell is named like a net; its `rtl` check rests 252 of 60,677 compare points on
@@ -132,6 +144,11 @@ Closed since the first full pass, each with its run:
   14 iterations and 56 minutes, and its ECO's route in 12; the threshold-voltage ECO takes setup from -71.4 ps to
   +4.1 ps (D23R). SO18 reads every check pass or open under its row, none failed: the route check, LVS, every
   target of `make targets` and the views check pass.
+- D24, the RTL with the request gaps (R63) built from synthesis with the scan inputs held in the shift-mode hold
+  stage (R64), routes with no violation in 11 iterations and its ECO's route in 8. The threshold-voltage ECO now
+  takes ten paths an endpoint and, where a failing path is SLVT throughout, moves the capture register's clock
+  buffer off SLVT: setup from -24.7 ps to +1.1 ps (VT2). SO19 meets every slack item in both modes at every corner,
+  shift-mode hold from `scan_in` included.
 
 Open: everything in `signoff/pending` and the items below.
 
@@ -184,12 +201,16 @@ sign-off: only its verdict SIGNOFF PASS counts as signed off.
 - `make check` holds the placed design to the floorplan and scan targets; `make check_bad_input` shows that the
   check fails on planted misses.
 - `make model` runs the Murphi models (needs Debian's `rumur`) and `make loop` the loop bench; neither is part of CI.
+  `make two_ends` runs the two-end bench and `make two_ends_bad_input` shows it failing on a request state without
+  empty slots; both are CI and sign-off steps.
 - The test command is `make ci` (`.ci/run`). It runs, side by side on pinned threads, the reference-model checks,
   `signoff run signoff/frt.toml --only lock,design,bench,mutants,coverage`, the four-state simulation and its bad
-  input, the flow through global placement, `signoff run --early` on the global placement, and the floorplan check,
-  which legalises the global placement in memory, with its bad input. The last local run of `.ci/run` from a clean
-  clone with an empty HOME (commit 50f74fa) passed its 9 steps in 12 min 46 s on 4 threads on an otherwise idle
-  machine; at commit abdea0d, beside the stream, the views and the start of SO18 on 11 threads, in 12 min 22 s; at
+  input, the two-end bench and its bad input, the flow through global placement, `signoff run --early` on the
+  global placement, and the floorplan check, which legalises the global placement in memory, with its bad input.
+  The last local run of `.ci/run` from a clean clone with an empty HOME (commit b9c2795) passed its 11 steps in
+  15 min 32 s on 4 threads, beside SO19 on 10 threads. Earlier runs: commit 50f74fa, 9 steps in 12 min 46 s on an
+  otherwise idle machine; at commit abdea0d, beside the stream, the views and the start of SO18 on 11 threads, in
+  12 min 22 s; at
   commit e1b34cd, beside the flow's synthesis and placement, it
   took 14 min 4 s; at commit be34c64, on an otherwise idle machine, it took 14 min 21 s, and
   at commit 7c9bbec, beside a detailed route on 12 threads, 20 min 12 s. Synthesis maps its modules side by side, one process a module on the
@@ -201,42 +222,50 @@ sign-off: only its verdict SIGNOFF PASS counts as signed off.
 ## Open items
 
 Every miss of the last whole sign-off run stands in `signoff/pending` with its figure, the sign-off command's under
-its own keys, item by item, and the project's scripts under keys without a colon (none of them misses on SO18).
+its own keys, item by item, and the project's scripts under keys without a colon (none of them misses on SO19).
 
 - DRC, the tool's part: the command's M4.S.2 markers inside the kit's fakeram and fakeregfile abstracts, between a
   pin at the macro edge and a supply pin of the same macro 24 nm inside it (80 on D23, all in delivery queue macros
   1 and 3 and replay macros 1 and 2, by an own count against the macros' boxes). No change in the block can
   remove them, so the pending row starts with 'tool:', and the project's own `make m4_spacing` stands in: it holds
   the block's M4 line ends to 40 nm against each other and the macros' pins, passes on D22 (SO17), fails on a
-  planted stub, and failed on D15 with its ECO (SO12, R54). It passes on D23 too (SO18).
-- Hold in shift mode misses by 10.3 ps at FF (3 endpoints) and 3.4 ps at TT (2 endpoints) from `scan_in[1]`
-  through a hold buffer, an input buffer and the LVT gate `scan_in_gate_1` into
-  `u_core_regs/counter[5][31]_reg/SI` (SO18; D22 -11.1 ps at FF on the same port, SO17). The threshold-voltage
-  ECO's shift-mode pass read -5.3 ps after its third round; its view of shift hold differs from the command's by
-  several ps. A delay cell on the scan input path changes the layout and needs the route's ECO.
-- Slew: 7 pins over 320 ps at SS and FF and 8 at TT, worst 377.2 ps at FF, in both modes, all in the CRC check's
-  step logic, whose long nets route mostly on M2 to M4 inside the crowded CRC patch (R53). Three are loads of a
-  BUFx12f with nine XNOR inputs and three of a BUFx3 with four (SO18). The route's ECO times a net that it creates
-  with no wire, and on D23 it again raised the worst slew (345.2 to 378.3 ps, D23R; D15, D21 and D22 showed the
-  same). A larger driver or a split net changes the layout and needs the route's ECO; the threshold-voltage ECO can
-  only make drivers SLVT.
-- Two ends of this design that are both unpaired in request wait for each other, since neither sends empty slots
-  there (R62); the bench's far die has no modules to pair, so no run tests it. The return from answer to request
-  on an unpaired NOP, payload or request is reasoned, and no bench run reaches it.
-- The per-lane document still tables D18 (SO13); SO18 met all 32 lanes at SS and FF on D23.
-- The clock targets hold with little margin on D23: core_clk insertion 346.0 ps against 350 ps and host_clk skew
-  78.6 ps against 80 ps at SS (SO18); D22 had 328.4 ps and 42.9 ps. Not traced.
+  planted stub, and failed on D15 with its ECO (SO12, R54). It passes on D23 (SO18) and D24 (SO19). SO19's 92
+  markers on D24 were not counted against the macros' boxes.
+- Clock slew at TT: two sinks of `rx_clk1` on far leaves (SO19; see the status above). The project's clock targets
+  count insertion and skew, not slew. Moving each sink to a near leaf changes the clock wiring and needs the
+  route's ECO, which was not run.
+- Slew: 6 pins over 320 ps at SS in both modes, none at TT or FF, worst 335.5 ps at the D pin of
+  `u_delivery_queue/write_beat[376]_reg`, the other five in the CRC check's step logic, whose long nets route
+  mostly on M2 to M4 inside the crowded CRC patch (R53) (SO19; SO18 had 7 at SS, worst 377.2 ps at FF). A larger
+  driver or a split net changes the layout and needs the route's ECO; the threshold-voltage ECO can only make
+  drivers SLVT.
+- The return from answer to request on an unpaired NOP, payload or request is reasoned, and no bench run reaches
+  it (R62).
+- The two-end bench restarts module 0 only, with B's core reset after A's, runs every clock at exactly 1.0 GHz, and
+  judges the pairing by STATUS and by the payload arriving intact and in order, not by reading the modules' pairing.
+  Its link-up bound (65 + L + 136 slots of the later event) is looser than the specification's wording; the
+  longest link-up used about 60% of it (F6b).
+- When the block leaves request inside one of its request gaps, a change straight to up and an answer state that
+  sent no answer look the same on the wire, and the bench's monitor takes the first, so `LINK_RESET` could be
+  under-counted there; no bench run produces it. Where a second core reset comes before the block's first request
+  reaches the wire, the monitor takes the identifier's inversion as unseen rather than checked.
+- The message model restarts a forwarded clock only in request, and can end a core reset with no slot stepped in
+  reset (M3).
+- The per-lane document still tables D18 (SO13); SO19 met all 32 lanes at SS and FF on D24.
+- Setup and hold hold with little margin on D24: +1.1 ps at SS and +0.4 ps at FF (SO19). Two clock buffers of
+  `core_clk` were moved to LVT to make their leaves later (VT2).
 - One mutant survives in control: the elastic buffer's read pointer freed at the first read beat instead of the
   last. It changes behaviour only when a beat 0 meets a full buffer, which no specified operation reaches: the
   write count peaked at 6 of 16 over every bench run, 20 `stopclock` seeds, +-244 ppm and an 8 us stop of
   `rx_clk1`; only a stopped core clock, which the specification does not allow, fills the buffer (scratch probe
   run MP1). That is an argument with measurements, not a proof.
-- The `rtl` check rests 248 of 60,704 compare points on 20,000 random cycles rather than a proof (SO18; 257 in SO7).
+- The `rtl` check rests 252 of 60,704 compare points on 20,000 random cycles rather than a proof (SO19; 257 in SO7).
 - The cycle-8 replay decision still spans the strip (about 800 um, 18 ps of slack on D2).
 - Global routing does not repeat exactly at a fixed thread count: G4 and G6 differ by 8 ps, and D21 and D22, from
   the same commit on 12 threads and equal through the shift-mode hold repair, read -38.2 and -52.4 ps before the
   global route's repair, so every later stage differs.
 - No ECO script or patch of an earlier layout stands outside the flow: the route's ECO and the threshold-voltage ECO
-  are stages of the flow from synthesis, and D23 ran both.
+  are stages of the flow from synthesis, and D24 ran both. D24's threshold-voltage ECO ran on 8 threads (VT2), its
+  earlier stages on 12.
 - The design is about twice the planned cell count; the two packers hold most of the excess.
 - The macros are streamed as their LEF outlines and pins, since the platform has no layout for them.
