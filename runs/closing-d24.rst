@@ -215,9 +215,9 @@ off): 25 passed; failed: clocks, electrical; open: drc``. The 13 project steps p
 The project's clock targets count insertion and skew, not slew, so the two far sinks were seen only by the
 command. Moving each to a near leaf changes the clock wiring and needs the route's ECO, which was not run in this
 session: both clock slew items stand under new pending rows, the TT and FF slew rows were removed, and the SS rows
-and the DRC row carry SO19's figures. A run of the command's clocks and electrical checks alone with the rewritten
-rows (``--only clocks,electrical``, SO19b) was started when the records were written and had not ended when they
-were committed, so the rewritten rows are not yet shown to give OPEN.
+and the DRC row carry SO19's figures. SO19b ran the command's clocks and electrical checks alone with the
+rewritten rows (``signoff run --only clocks,electrical``, 20:47 to 21:16): ``OPEN electrical 11 of 13 items
+passed`` and ``OPEN clocks 20 of 22 items passed``, verdict SIGNOFF PARTIAL. The whole command was not run again.
 
 The figures went into ``runs/signoff.csv``.
 

@@ -1376,6 +1376,17 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      - 17,240
      - 54.18%
      - Closing runs F6, D24 and SO19
+   * - SO19b
+     - signoff run --only clocks,electrical on D24 with the rewritten pending rows: both OPEN (clock slew at
+       TT on 2 pins, 6 slew pins at SS), SIGNOFF PARTIAL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Closing runs F6, D24 and SO19
 
 The run records, in the order of their runs, are titled:
 

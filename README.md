@@ -26,8 +26,8 @@ SIGNOFF FAIL, with 25 checks passed, DRC open under its 'tool:' row, and two che
 - electrical: 6 pins over the 320 ps slew limit at SS (none at TT or FF), worst 335.5 ps, five in the CRC check's
   step logic; and the pending rows for TT and FF, which SO18 needed and SO19 left empty. Those rows are removed.
 
-A run of the clocks and electrical checks alone with the rewritten rows was started and had not ended when this
-was written, so the rewritten `signoff/pending` is not yet shown to give SIGNOFF OPEN.
+The clocks and electrical checks, run again alone with the rewritten rows (SO19b, `--only clocks,electrical`),
+both read OPEN, so every miss of SO19 now stands under its row; the whole command was not run again.
 
 Setup and hold are met in both modes at every corner (setup +1.1 ps at SS, hold +0.4 ps at FF), shift-mode hold
 from `scan_in` included, which SO18 missed. The route check and LVS pass with no short or open, every target of
