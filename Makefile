@@ -6,8 +6,8 @@ SHELL := /bin/bash
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/frt
 THREADS ?= 8
-# Global route overflow that detailed routing may start from. D8's global route left 214, 207 of it on M6 where the
-# clock nets above the leaves run; D9, whose core_clk trunk joins its taps in pairs without repeaters, ends with none.
+# Global route overflow that detailed routing may start from: none. A run may set a bound of its own on make's
+# command line, and its record then says so.
 GRT_MAX_OVERFLOW ?= 0
 YOSYS ?= yosys
 OPENROAD ?= openroad

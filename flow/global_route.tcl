@@ -13,14 +13,15 @@ set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.0
 
 # GLOBAL ROUTE
-# With the transmit and receive halves apart, three rip-up passes leave 116 of overflow, most of it on M4 and M6
-# over a module 1 elastic buffer column in the south band, and thirty passes leave the same (runs G4, G5).
+# Detailed routing starts only from a global route without overflow (the make rule's bound is 0), so the router
+# gets its default of 50 rip-up passes. On D24's clock trees, three passes leave 213 of layer overflow, 180 of it
+# on M6; 50 passes end without overflow after ten, with or without the resistance cost below (run G11).
 # LAYERS FOR CRITICAL NETS
 # FastRoute's layer assignment favours the lower layers. On D15 the CRC check's slowest nets, 117 to 135 um long,
 # routed mostly on M2 to M4 inside the crowded CRC patch, and setup went from -19.6 ps at global route to -103.2 ps
 # routed (R53). The tenth of the nets with the worst slack on placement parasitics are routed with a cost for each
 # layer's resistance, which draws them to the upper layers.
-set congestion_iterations 3
+set congestion_iterations 50
 set critical_nets_percentage 10
 set_wire_rc -clock -layer $clock_rc_layer
 estimate_parasitics -placement
