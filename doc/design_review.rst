@@ -18,7 +18,8 @@ miss, from D15's route and from the sign-off run SO12, row R55 from D18's route,
 the reset behaviour at the ports, of the target scripts against the requirements, and from D20's route, and row R61
 from bench runs that restart one stopped forwarded clock around the far end's empty slots, row R62 from runs that
 restart it among the far end's requests, row R63 from start-ups and restarts of two instances of the block linked
-back to back, and row R64 from the sign-off run SO18.
+back to back, row R64 from the sign-off run SO18, and row R65 from a clean ``make signoff`` that stopped at the
+global route.
 
 .. list-table::
    :header-rows: 1
@@ -559,3 +560,13 @@ back to back, and row R64 from the sign-off run SO18.
      - medium
      - The shift-mode hold stage gives the scan inputs the 30 ps input hold allowance that ``pl_data`` has.
      - D24's shift-mode hold stage (worst +1.8 ps after its repair); shift-mode hold met at SS, TT and FF in SO19
+   * - R65
+     - From a clean checkout, ``make signoff`` stopped at the global route: the flow's three rip-up passes left 213
+       of layer overflow on D24's trees, 180 of it on M6, over the Makefile's bound of 0, before detailed routing.
+       Every layout since D11 had been built with the bound raised on make's command line, which a clean run
+       does not give.
+     - high
+     - The global route takes the router's default of 50 rip-up passes, and the bound stays at 0.
+     - G11: 50 passes end without overflow after ten on D24's trees; D25: ``make signoff`` with the Makefile's
+       settings passes the bound (setup +6.5 ps after the global route's repair); its detailed route had 82
+       violations in one window after 10 iterations when recorded, and the run had not ended

@@ -1387,6 +1387,31 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      - 
      - 
      - Closing runs F6, D24 and SO19
+   * - G11
+     - the flow from synthesis at e897e0f in an empty build folder to the global route, on 8 threads and on 4
+       (equal to D24 of 12 threads at every stage: 213 of overflow, 180 on M6, over the bound of 0); then four
+       scratch global routes of its shift-hold database: 50 rip-up passes end without overflow after ten, three
+       leave 213, with or without the resistance cost
+     - -7.1 (50 passes, before repair)
+     - -7.1
+     - -4.7
+     - 0 (50 passes); 213 (3)
+     - 
+     - 
+     - 
+     - Closing runs G11 and D25
+   * - D25
+     - make signoff at 8033ff0 with the Makefile's settings (8 threads, bound 0) on G11's stages: global route
+       with 50 passes, then the detailed route, still running at iteration 11 when recorded (82 violations after
+       iteration 10, all at x 340 to 360 um, y 20 to 40 um); no sign-off result
+     - +6.5 (global route)
+     - 0
+     - +2.3
+     - 0
+     - 82 (iteration 10)
+     - 
+     - 54%
+     - Closing runs G11 and D25
 
 The run records, in the order of their runs, are titled:
 
@@ -1418,6 +1443,7 @@ The run records, in the order of their runs, are titled:
 - Closing runs F4, D21, SO16, D22 and SO17
 - Closing runs F5, D23 and SO18
 - Closing runs F6, D24 and SO19
+- Closing runs G11 and D25
 
 The pictures ``place.png`` and ``layout.png`` are placement P11 and the routed layout of D24 with its ECOs (SO19),
 with cells coloured by unit.

@@ -15,7 +15,16 @@ elastic buffers over their lanes in the south band, delivery queue pairs along t
 The upright gaps from x 296 to 372 um are the placement strips that spread the CRC check and the FEC decoder where
 the routers of D10 and D11 left their last violations.
 
-**Status: not signed off.** The last whole sign-off run, SO19 at commit cf85c7a, ran on layout D24: the RTL whose
+**Status: not signed off.** From a clean checkout, `make signoff` at commit e897e0f stopped at the global route,
+whose three rip-up passes left 213 of layer overflow over the Makefile's bound of 0 (G11); the layouts since D11
+had been routed with that bound raised on make's command line. The global route now takes the router's default of
+50 passes and ends without overflow, and `make signoff` with the Makefile's settings passes the bound (D25: setup
++6.5 ps and hold +2.3 ps after the global route's repair). D25's detailed route was still running when this was
+written, with 82 violations after 10 iterations, all in one window of the CRC check beside elastic buffer 1's
+macro 1, so a clean `make signoff` has not been seen to end, and SO20, its sign-off run, has no result (run record
+"Closing runs G11 and D25").
+
+The last whole sign-off run, SO19 at commit cf85c7a, ran on layout D24 (built on 12 threads with the global route's bound raised to 250 on make's command line): the RTL whose
 request state sends four empty slots every 64 slots (R63), built from synthesis with the scan inputs held in the
 shift-mode hold stage (R64), routed with its ECO and finished after the threshold-voltage ECO. Its verdict is
 SIGNOFF FAIL, with 25 checks passed, DRC open under its 'tool:' row, and two checks failed:
@@ -177,8 +186,9 @@ sign-off: only its verdict SIGNOFF PASS counts as signed off.
   into `build/frt/` (synthesis, floorplan, power grid, scan, global and detailed placement, clock trees,
   shift-mode hold repair, global and detailed routing with the ECO, fill). A stage reruns only when the content of
   its inputs changes. Global and detailed placement write a cut count (`global_place_cuts.rpt`,
-  `place_cuts.rpt`). Global routing repairs slew, setup and hold on global-route parasitics before detailed
-  routing. The detailed-route stage routes, reroutes the nets that the router's last markers name, writes the
+  `place_cuts.rpt`). Global routing gives the router 50 rip-up passes, and detailed routing starts only from a
+  global route without overflow (make's bound `GRT_MAX_OVERFLOW` is 0). Global routing repairs slew, setup and
+  hold on global-route parasitics before detailed routing. The detailed-route stage routes, reroutes the nets that the router's last markers name, writes the
   routed layout (`7_route_before_eco.odb`), extracts it in a session of its own, repairs slew, hold and (by sizing
   only) setup in the functional mode on that extraction, and routes the changed nets again in the same session,
   since the router tells the changed nets only there (runs E5, FS1); `ECO=0` stops at the route. `make vt_eco` then
@@ -207,8 +217,9 @@ sign-off: only its verdict SIGNOFF PASS counts as signed off.
   `signoff run signoff/frt.toml --only lock,design,bench,mutants,coverage`, the four-state simulation and its bad
   input, the two-end bench and its bad input, the flow through global placement, `signoff run --early` on the
   global placement, and the floorplan check, which legalises the global placement in memory, with its bad input.
-  The last local run of `.ci/run` from a clean clone with an empty HOME (commit b9c2795) passed its 11 steps in
-  15 min 32 s on 4 threads, beside SO19 on 10 threads. Earlier runs: commit 50f74fa, 9 steps in 12 min 46 s on an
+  The last local run of `.ci/run` from a clean clone with an empty HOME (commit 8033ff0) passed its 11 steps in
+  25 min 49 s on 4 threads, beside D25's global-route stage on 8 threads. Earlier runs: commit b9c2795, 11 steps
+  in 15 min 32 s beside SO19 on 10 threads; commit 50f74fa, 9 steps in 12 min 46 s on an
   otherwise idle machine; at commit abdea0d, beside the stream, the views and the start of SO18 on 11 threads, in
   12 min 22 s; at
   commit e1b34cd, beside the flow's synthesis and placement, it
@@ -261,9 +272,14 @@ its own keys, item by item, and the project's scripts under keys without a colon
   run MP1). That is an argument with measurements, not a proof.
 - The `rtl` check rests 252 of 60,704 compare points on 20,000 random cycles rather than a proof (SO19; 257 in SO7).
 - The cycle-8 replay decision still spans the strip (about 800 um, 18 ps of slack on D2).
-- Global routing does not repeat exactly at a fixed thread count: G4 and G6 differ by 8 ps, and D21 and D22, from
+- A clean `make signoff` has not been seen to end. D25's detailed route, from the 50-pass global route without
+  overflow, had 82 violations after 10 iterations, all at x 340 to 360 um, y 20 to 40 um (33 shorts and 18
+  end-of-line keep-outs on M6 among them, in the CRC check's step logic beside elastic buffer 1's macro 1), and
+  each later iteration took about 12 minutes on one window; D24's route from the 3-pass global route had reached
+  0 after 11 iterations. Its ECOs, the finishing stage and SO20 had not run.
+- Global routing does not always repeat at a fixed thread count: G4 and G6 differ by 8 ps, and D21 and D22, from
   the same commit on 12 threads and equal through the shift-mode hold repair, read -38.2 and -52.4 ps before the
-  global route's repair, so every later stage differs.
+  global route's repair, so every later stage differs. G11's global routes on 8 and 4 threads equalled D24's on 12.
 - No ECO script or patch of an earlier layout stands outside the flow: the route's ECO and the threshold-voltage ECO
   are stages of the flow from synthesis, and D24 ran both. D24's threshold-voltage ECO ran on 8 threads (VT2), its
   earlier stages on 12.
