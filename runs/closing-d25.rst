@@ -108,6 +108,13 @@ on V5 and 25 others on M3 to M6, among the nets ``u_crc_check/u_step/net23651`` 
 times.
 
 
+In that window the global route's M6 guides span 4,492 um on D25's global-route database, against 3,538 um in
+G11's 3-pass route (before its repair; 4,547 um in G11's 50-pass route), counting each guide box by its longer side
+clipped to the window (a scratch reading, not a committed script); M2 to M5 change by less than a sixth. The extra
+passes moved about a thousand microns of that window's wiring onto M6, where the router now fails. Whether fewer
+critical nets drawn to the upper layers, a placement strip over that window, or a cap on M6 there would let the
+route converge was not tried. Iteration 11 started at 06:50 and had not ended at 07:08.
+
 Where the run stands
 --------------------
 

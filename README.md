@@ -24,9 +24,10 @@ written, with 82 violations after 10 iterations, all in one window of the CRC ch
 macro 1, so a clean `make signoff` has not been seen to end, and SO20, its sign-off run, has no result (run record
 "Closing runs G11 and D25").
 
-The last whole sign-off run, SO19 at commit cf85c7a, ran on layout D24 (built on 12 threads with the global route's bound raised to 250 on make's command line): the RTL whose
-request state sends four empty slots every 64 slots (R63), built from synthesis with the scan inputs held in the
-shift-mode hold stage (R64), routed with its ECO and finished after the threshold-voltage ECO. Its verdict is
+The last whole sign-off run, SO19 at commit cf85c7a, ran on layout D24: the RTL whose request state sends four
+empty slots every 64 slots (R63), built from synthesis on 12 threads with the scan inputs held in the shift-mode
+hold stage (R64) and the global route's bound raised to 250 on make's command line, routed with its ECO and
+finished after the threshold-voltage ECO. Its verdict is
 SIGNOFF FAIL, with 25 checks passed, DRC open under its 'tool:' row, and two checks failed:
 
 - clocks: two clock pins of `rx_clk1` over the 60 ps clock slew limit at TT, 95.7 ps at
@@ -275,8 +276,9 @@ its own keys, item by item, and the project's scripts under keys without a colon
 - A clean `make signoff` has not been seen to end. D25's detailed route, from the 50-pass global route without
   overflow, had 82 violations after 10 iterations, all at x 340 to 360 um, y 20 to 40 um (33 shorts and 18
   end-of-line keep-outs on M6 among them, in the CRC check's step logic beside elastic buffer 1's macro 1), and
-  each later iteration took about 12 minutes on one window; D24's route from the 3-pass global route had reached
-  0 after 11 iterations. Its ECOs, the finishing stage and SO20 had not run.
+  iterations 10 and 11 took 12 and more than 18 minutes on that window; the global route's M6 guides there span
+  about a thousand microns more than with 3 passes (run record "Closing runs G11 and D25"). D24's route from the
+  3-pass global route had reached 0 after 11 iterations. D25's ECOs, finishing stage and SO20 had not run.
 - Global routing does not always repeat at a fixed thread count: G4 and G6 differ by 8 ps, and D21 and D22, from
   the same commit on 12 threads and equal through the shift-mode hold repair, read -38.2 and -52.4 ps before the
   global route's repair, so every later stage differs. G11's global routes on 8 and 4 threads equalled D24's on 12.
