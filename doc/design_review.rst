@@ -568,5 +568,5 @@ global route.
      - high
      - The global route takes the router's default of 50 rip-up passes, and the bound stays at 0.
      - G11: 50 passes end without overflow after ten on D24's trees; D25: ``make signoff`` with the Makefile's
-       settings passes the bound (setup +6.5 ps after the global route's repair); its detailed route had 82
-       violations in one window after 10 iterations when recorded, and the run had not ended
+       settings passes the bound (setup +6.5 ps after the global route's repair); its detailed route had 57
+       violations in one window after 11 iterations when it was ended, so the run has no sign-off result

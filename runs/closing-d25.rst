@@ -95,8 +95,8 @@ repair have the same inputs and were kept. The global-route stage ran again (04:
 The rule's bound of 0 passed and the run went on into the detailed route, which converges slowly. Its
 violations after each iteration::
 
-    iteration   0      1     2     3    4    5    6    7    8    9   10
-    violations  40,554 8,884 7,174 653  207  171  145  113  111  106  82
+    iteration   0      1     2     3    4    5    6    7    8    9   10  11
+    violations  40,554 8,884 7,174 653  207  171  145  113  111  106  82  57
 
 Iterations 0 to 3 took 28, 31, 23 and 11 minutes, iterations 4 to 8 three to four minutes each, and iterations 9 and
 10 eight and twelve minutes, mostly on one thread, since every violation left lies in one window. The router's
@@ -108,21 +108,22 @@ on V5 and 25 others on M3 to M6, among the nets ``u_crc_check/u_step/net23651`` 
 times.
 
 
-In that window the global route's M6 guides span 4,492 um on D25's global-route database, against 3,538 um in
-G11's 3-pass route (before its repair; 4,547 um in G11's 50-pass route), counting each guide box by its longer side
+In that window the global route's M6 guides span 4,492 um on D25's global-route database, against 3,538 um in G11's
+3-pass route (before its repair; 4,547 um in G11's 50-pass route), counting each guide box by its longer side
 clipped to the window (a scratch reading, not a committed script); M2 to M5 change by less than a sixth. The extra
-passes moved about a thousand microns of that window's wiring onto M6, where the router now fails. Whether fewer
-critical nets drawn to the upper layers, a placement strip over that window, or a cap on M6 there would let the
-route converge was not tried. Iteration 11 started at 06:50 and had not ended at 07:08.
+passes moved about a thousand microns of that window's wiring onto M6, where the router's markers now lie. Whether
+fewer critical nets drawn to the upper layers, a placement strip over that window, or a cap on M6 there would let
+the route converge was not tried. Iteration 11 took 41 minutes on one thread and left 57 violations. The run was
+ended at 07:37, in iteration 12, since it could not reach sign-off within the session.
 
 Where the run stands
 --------------------
 
-At this record's commit the detailed route of D25 was still running (iteration 11 from 06:50), so SO20, the
-sign-off command and the project's steps on D25, has no result: the route's ECO, the threshold-voltage ECO, the
-finishing stage, the stream, the views and the steps of ``make signoff`` had not started. Nothing here shows that a
-clean ``make signoff`` now ends, or with which verdict; it shows that it passes the global route's bound, which
-stopped it before. The last whole sign-off run stays SO19 on D24, whose global route had 213 of overflow.
+The detailed route of D25 was ended in iteration 12, so SO20, the sign-off command and the project's steps on D25,
+has no result: the route's ECO, the threshold-voltage ECO, the finishing stage, the stream, the views and the steps
+of ``make signoff`` had not started. Nothing here shows that a clean ``make signoff`` now ends, or with which
+verdict; it shows that it passes the global route's bound, which stopped it before. The last whole sign-off run
+stays SO19 on D24, whose global route had 213 of overflow.
 
 If the route ends with markers left after its reroutes, the command's ``routing`` check reads them, and they are a
 miss with their count.

@@ -1402,13 +1402,13 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      - Closing runs G11 and D25
    * - D25
      - make signoff at 8033ff0 with the Makefile's settings (8 threads, bound 0) on G11's stages: global route
-       with 50 passes, then the detailed route, still running at iteration 11 when recorded (82 violations after
-       iteration 10, all at x 340 to 360 um, y 20 to 40 um); no sign-off result
+       with 50 passes, then the detailed route, ended in iteration 12 (57 violations after iteration 11, 82
+       after 10, all at x 340 to 360 um, y 20 to 40 um); no sign-off result
      - +6.5 (global route)
      - 0
      - +2.3
      - 0
-     - 82 (iteration 10)
+     - 57 (iteration 11)
      - 
      - 54%
      - Closing runs G11 and D25

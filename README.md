@@ -19,8 +19,8 @@ the routers of D10 and D11 left their last violations.
 whose three rip-up passes left 213 of layer overflow over the Makefile's bound of 0 (G11); the layouts since D11
 had been routed with that bound raised on make's command line. The global route now takes the router's default of
 50 passes and ends without overflow, and `make signoff` with the Makefile's settings passes the bound (D25: setup
-+6.5 ps and hold +2.3 ps after the global route's repair). D25's detailed route was still running when this was
-written, with 82 violations after 10 iterations, all in one window of the CRC check beside elastic buffer 1's
++6.5 ps and hold +2.3 ps after the global route's repair). D25's detailed route was ended in its twelfth
+iteration, with 57 violations after 11 iterations, all in one window of the CRC check beside elastic buffer 1's
 macro 1, so a clean `make signoff` has not been seen to end, and SO20, its sign-off run, has no result (run record
 "Closing runs G11 and D25").
 
@@ -276,9 +276,10 @@ its own keys, item by item, and the project's scripts under keys without a colon
 - A clean `make signoff` has not been seen to end. D25's detailed route, from the 50-pass global route without
   overflow, had 82 violations after 10 iterations, all at x 340 to 360 um, y 20 to 40 um (33 shorts and 18
   end-of-line keep-outs on M6 among them, in the CRC check's step logic beside elastic buffer 1's macro 1), and
-  iterations 10 and 11 took 12 and more than 18 minutes on that window; the global route's M6 guides there span
-  about a thousand microns more than with 3 passes (run record "Closing runs G11 and D25"). D24's route from the
-  3-pass global route had reached 0 after 11 iterations. D25's ECOs, finishing stage and SO20 had not run.
+  iterations 10 and 11 took 12 and 41 minutes on that window (57 violations after 11), and the run was ended in
+  iteration 12; the global route's M6 guides there span about a thousand microns more than with 3 passes (run
+  record "Closing runs G11 and D25"). D24's route from the 3-pass global route had reached 0 after 11 iterations.
+  D25's ECOs, finishing stage and SO20 did not run.
 - Global routing does not always repeat at a fixed thread count: G4 and G6 differ by 8 ps, and D21 and D22, from
   the same commit on 12 threads and equal through the shift-mode hold repair, read -38.2 and -52.4 ps before the
   global route's repair, so every later stage differs. G11's global routes on 8 and 4 threads equalled D24's on 12.
