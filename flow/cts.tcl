@@ -622,6 +622,142 @@ for {set round 0} {$round < 3} {incr round} {
     }
 }
 
+# FAR SINKS
+# The tree builder's sink clustering can hang a register on a leaf whose buffer stands far from it, and the leaf
+# wire to that one sink then sets its clock slew: 80 to 100 um of it gave 61 to 96 ps at TT, over the sign-off limit
+# of 60 ps at every clock pin. Each sink more than far_sink_distance from its leaf buffer moves to the nearest
+# leaf buffer of the same subtree (the same net above the tree builder's buffers: a port, a trunk, a tap or a clock
+# gate), among those whose output arrives within far_sink_window of its own leaf's, so that its clock time stays.
+# Where no such leaf is near enough, the sink gets a buffer of its own beside it, of its leaf buffer's type and fed
+# from its leaf buffer's input, at the same depth. Every clock is treated, and the stage reports the sinks over the
+# distance before and after.
+set far_sink_distance 40.0
+set far_sink_window 10.0
+
+proc centre_um {inst} {
+    set box [$inst getBBox]
+    return [list [dbu_um [expr {([$box xMin] + [$box xMax]) / 2}]] [dbu_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc is_tree_buffer {inst} {
+    return [expr {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}]
+}
+
+# The net above the tree builder's buffers that feed a leaf.
+proc subtree_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+# Every register clock pin on a leaf that a tree buffer drives: sink, leaf buffer, distance in um.
+proc leaf_sinks {} {
+    global block
+    set sinks {}
+    foreach inst [$block getInsts] {
+        if {![is_flop $inst]} {
+            continue
+        }
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        set driver [driver_of [$pin getNet]]
+        if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} {
+            continue
+        }
+        lassign [centre_um $inst] x y
+        lassign [centre_um [$driver getInst]] driver_x driver_y
+        lappend sinks [list $pin [$driver getInst] [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    }
+    return $sinks
+}
+
+proc far_sink_report {title} {
+    global far_sink_distance
+    set counts {20 0 30 0 40 0 60 0 80 0}
+    set far {}
+    foreach sink [leaf_sinks] {
+        lassign $sink pin buffer distance
+        foreach limit [dict keys $counts] {
+            if {$distance > $limit} {
+                dict incr counts $limit
+            }
+        }
+        if {$distance > $far_sink_distance} {
+            lappend far [format "  %s/CLK %.1f um from %s" [[$pin getInst] getName] $distance [$buffer getName]]
+        }
+    }
+    puts "$title: leaf sinks farther than [join [lmap {limit count} $counts {format "%d um: %d" $limit $count}] {, }]"
+    foreach line $far {
+        puts $line
+    }
+}
+
+proc output_arrival {inst} {
+    return [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+}
+
+far_sink_report "before"
+set leaves {}
+foreach sink [leaf_sinks] {
+    set buffer [lindex $sink 1]
+    set name [$buffer getName]
+    if {![dict exists $leaves $name]} {
+        dict set leaves $name [list $buffer [subtree_root [[$buffer findITerm A] getNet]] [output_arrival $buffer]]
+    }
+}
+set moved 0
+set buffered 0
+foreach sink [leaf_sinks] {
+    lassign $sink pin buffer distance
+    if {$distance <= $far_sink_distance} {
+        continue
+    }
+    lassign [dict get $leaves [$buffer getName]] unused root arrival
+    lassign [centre_um [$pin getInst]] x y
+    set best ""
+    set best_distance $far_sink_distance
+    dict for {name leaf} $leaves {
+        lassign $leaf other other_root other_arrival
+        if {$other_root ne $root || abs($other_arrival - $arrival) > $far_sink_window} {
+            continue
+        }
+        lassign [centre_um $other] other_x other_y
+        set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$other_distance < $best_distance} {
+            set best $other
+            set best_distance $other_distance
+        }
+    }
+    if {$best ne ""} {
+        $pin disconnect
+        $pin connect [[$best findITerm Y] getNet]
+        puts [format "%s/CLK moved from %s (%.1f um) to %s (%.1f um)" [[$pin getInst] getName] [$buffer getName] \
+            $distance [$best getName] $best_distance]
+        incr moved
+        continue
+    }
+    set name far_sink_buffer_[[$pin getInst] getId]
+    set own [place_cell [[$buffer getMaster] getName] $name $x $y]
+    set net [clock_net $name]
+    [$own findITerm A] connect [[$buffer findITerm A] getNet]
+    [$own findITerm Y] connect $net
+    $pin disconnect
+    $pin connect $net
+    puts [format "%s/CLK (%.1f um from %s) given its own buffer %s" [[$pin getInst] getName] $distance \
+        [$buffer getName] $name]
+    incr buffered
+}
+puts "far sinks moved to a nearer leaf: $moved; given a buffer of their own: $buffered"
+estimate_parasitics -placement
+far_sink_report "after"
+
 # TRUNK WIRES
 # On the routed D9 layout each 50 to 100 um edge of core_clk's trunk came out about 15 ps slower than its M6
 # estimate, and wire made up 85 to 100 ps of the 200 to 223 ps at the taps' first buffers. The trunk nets take the next
