@@ -18,8 +18,8 @@ miss, from D15's route and from the sign-off run SO12, row R55 from D18's route,
 the reset behaviour at the ports, of the target scripts against the requirements, and from D20's route, and row R61
 from bench runs that restart one stopped forwarded clock around the far end's empty slots, row R62 from runs that
 restart it among the far end's requests, row R63 from start-ups and restarts of two instances of the block linked
-back to back, row R64 from the sign-off run SO18, and row R65 from a clean ``make signoff`` that stopped at the
-global route.
+back to back, row R64 from the sign-off run SO18, row R65 from a clean ``make signoff`` that stopped at the
+global route, and row R66 from the sign-off run SO19.
 
 .. list-table::
    :header-rows: 1
@@ -570,3 +570,13 @@ global route.
      - G11: 50 passes end without overflow after ten on D24's trees; D25: ``make signoff`` with the Makefile's
        settings passes the bound (setup +6.5 ps after the global route's repair); its detailed route had 57
        violations in one window after 11 iterations when it was ended, so the run has no sign-off result
+   * - R66
+     - The tree builder's sink clustering hung two registers of ``rx_clk1`` on leaves 87 and 99 um away, and their
+       clock slew at TT was 61.3 and 95.7 ps on D24 (SO19), over the 60 ps limit at every clock pin.
+     - medium
+     - After the trees are built and balanced, the clock-tree stage moves every register more than 40 um from its
+       leaf buffer to the nearest leaf of the same subtree whose output arrives within 10 ps of its own leaf's, or
+       gives it a buffer of its own at the same depth.
+     - D26's clock-tree stage: 10 sinks over 40 um (the two of SO19 among them) moved to leaves 1.9 to 24.8 um
+       away, none left over 40 um; the test is the sign-off command's clocks check on D26 with the two pending
+       rows taken out, which has not run

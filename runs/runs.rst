@@ -1412,6 +1412,30 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      - 
      - 54%
      - Closing runs G11 and D25
+   * - D26
+     - make signoff at bd6bd99 from synthesis in an empty build folder with the Makefile's settings (8 threads,
+       bound 0), clock trees with far sinks moved (10 moved, none left over 40 um): global route without
+       overflow, then the detailed route, 2 violations after its last iteration (27), at elastic buffer 0's
+       macro 3
+     - -4.3 (global route)
+     - -4.3
+     - +2.3
+     - 0
+     - 2 (iteration 27)
+     -
+     -
+     - Closing runs D26 and G12
+   * - G12
+     - D26's shift-hold database routed globally with M5 and M6 over every macro and its halo adjusted by 0.3
+       (6 threads); ended in its repair
+     -
+     -
+     -
+     - 387 (265 on M6)
+     -
+     -
+     -
+     - Closing runs D26 and G12
 
 The run records, in the order of their runs, are titled:
 
@@ -1444,6 +1468,7 @@ The run records, in the order of their runs, are titled:
 - Closing runs F5, D23 and SO18
 - Closing runs F6, D24 and SO19
 - Closing runs G11 and D25
+- Closing runs D26 and G12
 
 The pictures ``place.png`` and ``layout.png`` are placement P11 and the routed layout of D24 with its ECOs (SO19),
 with cells coloured by unit.

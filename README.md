@@ -15,14 +15,15 @@ elastic buffers over their lanes in the south band, delivery queue pairs along t
 The upright gaps from x 296 to 372 um are the placement strips that spread the CRC check and the FEC decoder where
 the routers of D10 and D11 left their last violations.
 
-**Status: not signed off.** From a clean checkout, `make signoff` at commit e897e0f stopped at the global route,
-whose three rip-up passes left 213 of layer overflow over the Makefile's bound of 0 (G11); the layouts since D11
-had been routed with that bound raised on make's command line. The global route now takes the router's default of
-50 passes and ends without overflow, and `make signoff` with the Makefile's settings passes the bound (D25: setup
-+6.5 ps and hold +2.3 ps after the global route's repair). D25's detailed route was ended in its twelfth
-iteration, with 57 violations after 11 iterations, all in one window of the CRC check beside elastic buffer 1's
-macro 1, so a clean `make signoff` has not been seen to end, and SO20, its sign-off run, has no result (run record
-"Closing runs G11 and D25").
+**Status: not signed off.** A clean `make signoff` with the Makefile's settings (8 threads, global-route
+overflow bound 0) has not been seen to end. Layout D26, built so from synthesis in an empty build folder at commit
+bd6bd99, whose clock-tree stage moves every register more than 40 um from its leaf buffer to a near leaf (10 moved,
+among them the two clock pins that SO19 found over the clock slew limit; none left over 40 um), passes the global
+route's bound (0 overflow on every layer; setup -4.3 ps and hold +2.3 ps after the stage's repair). Its detailed
+route ran 28 iterations in 2 h 27 min and left 2 violations, on M4 where two nets meet the east pin edge of
+elastic buffer 0's macro 3; the stage's reroute of those nets was still running when this was written, so D26 has
+no routed database yet, and its ECOs, finishing stage and sign-off run (SO21) have not run (run record "Closing
+runs D26 and G12").
 
 The last whole sign-off run, SO19 at commit cf85c7a, ran on layout D24: the RTL whose request state sends four
 empty slots every 64 slots (R63), built from synthesis on 12 threads with the scan inputs held in the shift-mode
@@ -187,7 +188,9 @@ sign-off: only its verdict SIGNOFF PASS counts as signed off.
   into `build/frt/` (synthesis, floorplan, power grid, scan, global and detailed placement, clock trees,
   shift-mode hold repair, global and detailed routing with the ECO, fill). A stage reruns only when the content of
   its inputs changes. Global and detailed placement write a cut count (`global_place_cuts.rpt`,
-  `place_cuts.rpt`). Global routing gives the router 50 rip-up passes, and detailed routing starts only from a
+  `place_cuts.rpt`). The clock-tree stage moves every register more than 40 um from its leaf buffer to the
+  nearest leaf of the same subtree that is clocked within 10 ps of its own, and reports such sinks before and after
+  (`cts.log`). Global routing gives the router 50 rip-up passes, and detailed routing starts only from a
   global route without overflow (make's bound `GRT_MAX_OVERFLOW` is 0). Global routing repairs slew, setup and
   hold on global-route parasitics before detailed routing. The detailed-route stage routes, reroutes the nets that the router's last markers name, writes the
   routed layout (`7_route_before_eco.odb`), extracts it in a session of its own, repairs slew, hold and (by sizing
@@ -218,8 +221,9 @@ sign-off: only its verdict SIGNOFF PASS counts as signed off.
   `signoff run signoff/frt.toml --only lock,design,bench,mutants,coverage`, the four-state simulation and its bad
   input, the two-end bench and its bad input, the flow through global placement, `signoff run --early` on the
   global placement, and the floorplan check, which legalises the global placement in memory, with its bad input.
-  The last local run of `.ci/run` from a clean clone with an empty HOME (commit 8033ff0) passed its 11 steps in
-  25 min 49 s on 4 threads, beside D25's global-route stage on 8 threads. Earlier runs: commit b9c2795, 11 steps
+  The last local run of `.ci/run` from a clean clone with an empty HOME (commit bd6bd99) passed its 11 steps in
+  30 min 13 s on 4 threads, beside D26's detailed route on 8 threads. Earlier runs: commit 8033ff0, 11 steps in
+  25 min 49 s beside D25's global-route stage on 8 threads; commit b9c2795, 11 steps
   in 15 min 32 s beside SO19 on 10 threads; commit 50f74fa, 9 steps in 12 min 46 s on an
   otherwise idle machine; at commit abdea0d, beside the stream, the views and the start of SO18 on 11 threads, in
   12 min 22 s; at
@@ -243,9 +247,10 @@ its own keys, item by item, and the project's scripts under keys without a colon
   the block's M4 line ends to 40 nm against each other and the macros' pins, passes on D22 (SO17), fails on a
   planted stub, and failed on D15 with its ECO (SO12, R54). It passes on D23 (SO18) and D24 (SO19). SO19's 92
   markers on D24 were not counted against the macros' boxes.
-- Clock slew at TT: two sinks of `rx_clk1` on far leaves (SO19; see the status above). The project's clock targets
-  count insertion and skew, not slew. Moving each sink to a near leaf changes the clock wiring and needs the
-  route's ECO, which was not run.
+- Clock slew at TT: two sinks of `rx_clk1` on far leaves (SO19; see the status above). The clock-tree stage now
+  moves such sinks to near leaves (D26), but no sign-off run has measured clock slew on D26, so the two pending
+  rows stand until one does; the command's clocks check without them is the test. The project's clock targets
+  count insertion and skew, not slew.
 - Slew: 6 pins over 320 ps at SS in both modes, none at TT or FF, worst 335.5 ps at the D pin of
   `u_delivery_queue/write_beat[376]_reg`, the other five in the CRC check's step logic, whose long nets route
   mostly on M2 to M4 inside the crowded CRC patch (R53) (SO19; SO18 had 7 at SS, worst 377.2 ps at FF). A larger
@@ -273,13 +278,16 @@ its own keys, item by item, and the project's scripts under keys without a colon
   run MP1). That is an argument with measurements, not a proof.
 - The `rtl` check rests 252 of 60,704 compare points on 20,000 random cycles rather than a proof (SO19; 257 in SO7).
 - The cycle-8 replay decision still spans the strip (about 800 um, 18 ps of slack on D2).
-- A clean `make signoff` has not been seen to end. D25's detailed route, from the 50-pass global route without
-  overflow, had 82 violations after 10 iterations, all at x 340 to 360 um, y 20 to 40 um (33 shorts and 18
-  end-of-line keep-outs on M6 among them, in the CRC check's step logic beside elastic buffer 1's macro 1), and
-  iterations 10 and 11 took 12 and 41 minutes on that window (57 violations after 11), and the run was ended in
-  iteration 12; the global route's M6 guides there span about a thousand microns more than with 3 passes (run
-  record "Closing runs G11 and D25"). D24's route from the 3-pass global route had reached 0 after 11 iterations.
-  D25's ECOs, finishing stage and SO20 did not run.
+- A clean `make signoff` has not been seen to end. D26's detailed route, from a global route without overflow,
+  left 2 violations after 28 iterations (2 h 27 min), both on M4 between a net and the east pin edge of elastic
+  buffer 0's macro 3; the stage then reroutes the nets that the markers name, up to three times, each a detailed
+  route of the whole layout (its first pass took 16 minutes). D25's window at x 340 to 360 um beside elastic
+  buffer 1's macro 1 held no marker after iteration 20 (run record "Closing runs D26 and G12").
+- The detailed-route stage writes no database between the router's own iterations and its reroutes of the marked
+  nets, so a run stopped during the reroutes keeps nothing of the route.
+- Over the macros a net that crosses horizontally has only M6. A global route with M5 and M6 cut by 0.3 over every
+  macro left 387 of overflow, and FastRoute reported a larger M6 resource with those regions than without them
+  (G12), so that measure is not in the flow.
 - Global routing does not always repeat at a fixed thread count: G4 and G6 differ by 8 ps, and D21 and D22, from
   the same commit on 12 threads and equal through the shift-mode hold repair, read -38.2 and -52.4 ps before the
   global route's repair, so every later stage differs. G11's global routes on 8 and 4 threads equalled D24's on 12.
