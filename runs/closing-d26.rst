@@ -99,13 +99,14 @@ the markers name.
 
 The stage then takes the wires off the nets that the router's report names and routes the layout again, up to three
 times. The first such route began at 18:41; its pin access and first iteration took until 19:24 (18 violations
-after iteration 0).
+after iteration 0), and it ended at about 20:00 after 20 iterations with 3 markers, the two nets of before and
+``u_fec_decoder/u_syndrome/_1090_``. The second began then.
 
 
 Where the run stands
 --------------------
 
-When this record was written the detailed-route stage was in its first reroute of the marked nets. The stage
+When this record was written (20:05) the detailed-route stage was in its second reroute of the marked nets. The stage
 writes its first database (``7_route_before_eco.odb``) only after the reroutes, so D26 has no routed database yet;
 the route's ECO, the threshold-voltage ECO, the finishing stage, the stream, the views and the steps of ``make
 signoff``, SO21 among them, have not run. Nothing here shows that a clean ``make signoff`` ends, or with which

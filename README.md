@@ -21,7 +21,8 @@ bd6bd99, whose clock-tree stage moves every register more than 40 um from its le
 among them the two clock pins that SO19 found over the clock slew limit; none left over 40 um), passes the global
 route's bound (0 overflow on every layer; setup -4.3 ps and hold +2.3 ps after the stage's repair). Its detailed
 route ran 28 iterations in 2 h 27 min and left 2 violations, on M4 where two nets meet the east pin edge of
-elastic buffer 0's macro 3; the stage's reroute of those nets was still running when this was written, so D26 has
+elastic buffer 0's macro 3; the stage's first reroute of the marked nets left 3, and its second was running when
+this was written, so D26 has
 no routed database yet, and its ECOs, finishing stage and sign-off run (SO21) have not run (run record "Closing
 runs D26 and G12").
 
@@ -281,7 +282,7 @@ its own keys, item by item, and the project's scripts under keys without a colon
 - A clean `make signoff` has not been seen to end. D26's detailed route, from a global route without overflow,
   left 2 violations after 28 iterations (2 h 27 min), both on M4 between a net and the east pin edge of elastic
   buffer 0's macro 3; the stage then reroutes the nets that the markers name, up to three times, each a detailed
-  route of the whole layout (its first pass took 16 minutes). D25's window at x 340 to 360 um beside elastic
+  route of the whole layout: the first took 80 minutes and left 3 markers. D25's window at x 340 to 360 um beside elastic
   buffer 1's macro 1 held no marker after iteration 20 (run record "Closing runs D26 and G12").
 - The detailed-route stage writes no database between the router's own iterations and its reroutes of the marked
   nets, so a run stopped during the reroutes keeps nothing of the route.
