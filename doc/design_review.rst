@@ -462,12 +462,16 @@ global route, and row R66 from the sign-off run SO19.
        and added a second short beside it (``u_crc_check/carry_q[14]`` and ``u_crc_check/u_step/_03085_`` at
        (341.2, 19.5) um). The router's own iterations do not clear them, and each route ended as it stood.
      - medium
-     - After each route in the route's session, the signal nets that the router's report names lose their wires
-       and are routed again, up to three times (``reroute_marked`` in ``flow/detail_route.tcl``); whatever is left
-       stays in the report. Not yet run on a route: D18's layout was signed off with them, and the command's route and LVS checks
-       found the second (SO13).
-     - the marker parsing and net lookup run on D18's report and database with the router stubbed (4 nets found
-       for 2 markers); not covered by a route
+     - The neighbourhood of each marker that the main route leaves is cleared before the ECO's route, which then
+       routes it with the changed nets: every signal net that the marker names, and every signal net whose guide
+       lies within 1 um of the marker on its layer or a layer next to it, loses its wires. The ECO's own last
+       markers get one more such route (``clear_marked`` and ``reroute_marked`` in ``flow/detail_route.tcl``);
+       whatever is left stays in the report. A route of the named nets alone (D26, 80 minutes) left D26's two
+       markers and added a third.
+     - on the kit's small example design, routed by the platform's flow in a scratch folder: a report of two
+       markers written by hand cleared 73 nets and the route in the same session ended with 0 violations; a real
+       report of the router (9 markers after one iteration) gave every named net, the escaped names among them;
+       not yet covered by a route of this block
    * - R56
      - ``pl_ready``, ``tx_valid0``, ``tx_valid1`` and ``host_valid`` were registers that the synchronised reset
        cleared at the first clock edge, so at that edge, 700 ps after ``core_rst_n`` fell 300 ps after an edge, the

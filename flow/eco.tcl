@@ -58,6 +58,7 @@ set hold_slack [sta::worst_slack -min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {$hold_slack >= 0 && $setup_slack >= 0 && !$electrical} {
     puts "no violation on the routed layout, the ECO changes nothing"
+    reroute_marked $build/detail_route_drc.rpt
     write_stage 7_route
     return
 }
@@ -188,6 +189,11 @@ set unguided [open_nets]
 if {[llength $unguided]} {
     error "[llength $unguided] nets have neither wires nor guides before the route, [lindex $unguided 0] first"
 }
+
+# THE MAIN ROUTE'S MARKERS
+# The neighbourhoods of the markers that the main route left lose their wires here, so that this route takes them
+# with the changed nets, rather than a route of their own before the ECO (detail_route.tcl).
+clear_marked $build/detail_route_drc.rpt
 
 # DETAILED ROUTE OF THE CHANGED NETS
 # On a routed database the router can stop with DRT-1231 on a pin of an untouched net that has no access

@@ -193,10 +193,14 @@ sign-off: only its verdict SIGNOFF PASS counts as signed off.
   nearest leaf of the same subtree that is clocked within 10 ps of its own, and reports such sinks before and after
   (`cts.log`). Global routing gives the router 50 rip-up passes, and detailed routing starts only from a
   global route without overflow (make's bound `GRT_MAX_OVERFLOW` is 0). Global routing repairs slew, setup and
-  hold on global-route parasitics before detailed routing. The detailed-route stage routes, reroutes the nets that the router's last markers name, writes the
-  routed layout (`7_route_before_eco.odb`), extracts it in a session of its own, repairs slew, hold and (by sizing
-  only) setup in the functional mode on that extraction, and routes the changed nets again in the same session,
-  since the router tells the changed nets only there (runs E5, FS1); `ECO=0` stops at the route. `make vt_eco` then
+  hold on global-route parasitics before detailed routing. The detailed-route stage routes, writes the route as the router's iterations
+  leave it (`7_route_main.odb`, for reading; make does not resume from it) and as the stage hands it to the ECO
+  (`7_route_before_eco.odb`), extracts it in a session of its own, repairs slew, hold and (by sizing only) setup in
+  the functional mode on that extraction, and routes the changed nets again in the same session, since the router
+  tells the changed nets only there (runs E5, FS1). That route also takes the neighbourhoods of the main route's
+  last markers: every signal net that a marker names, or whose guide lies within 1 um of it on its layer or a
+  layer next to it, loses its wires first; markers left after it get one more such route. `ECO=0` stops at the
+  route, after one such route of the markers. `make vt_eco` then
   changes only threshold voltages on the routed layout, which moves no wire: failing setup paths and slew drivers to
   SLVT, failing hold paths to RVT, with hold judged with the test controls free, and failing shift-mode hold paths
   to RVT from a shift-mode session of its own (`7_eco.odb`). Both ECOs are stages of the flow from synthesis: no ECO
@@ -281,11 +285,11 @@ its own keys, item by item, and the project's scripts under keys without a colon
 - The cycle-8 replay decision still spans the strip (about 800 um, 18 ps of slack on D2).
 - A clean `make signoff` has not been seen to end. D26's detailed route, from a global route without overflow,
   left 2 violations after 28 iterations (2 h 27 min), both on M4 between a net and the east pin edge of elastic
-  buffer 0's macro 3; the stage then reroutes the nets that the markers name, up to three times, each a detailed
-  route of the whole layout: the first took 80 minutes and left 3 markers. D25's window at x 340 to 360 um beside elastic
-  buffer 1's macro 1 held no marker after iteration 20 (run record "Closing runs D26 and G12").
-- The detailed-route stage writes no database between the router's own iterations and its reroutes of the marked
-  nets, so a run stopped during the reroutes keeps nothing of the route.
+  buffer 0's macro 3; a second route of the two named nets alone took 80 minutes and left 3 markers. D25's window
+  at x 340 to 360 um beside elastic buffer 1's macro 1 held no marker after iteration 20 (run record "Closing runs
+  D26 and G12").
+- The detailed-route stage is one make stage from the main route to the ECO's route: the database written after the
+  router's own iterations is for reading, and a run stopped later in the stage starts the route again.
 - Over the macros a net that crosses horizontally has only M6. A global route with M5 and M6 cut by 0.3 over every
   macro left 387 of overflow, and FastRoute reported a larger M6 resource with those regions than without them
   (G12), so that measure is not in the flow.
