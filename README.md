@@ -34,7 +34,7 @@ SIGNOFF FAIL, with 25 checks passed, DRC open under its 'tool:' row, and two che
 
 - clocks: two clock pins of `rx_clk1` over the 60 ps clock slew limit at TT, 95.7 ps at
   `u_rx_capture1/beat_data[85]_reg/CLK` and 61.3 ps at `u_elastic_buffer1/write_gray[1]_reg/CLK`, each put by the
-  tree builder on a leaf 80 to 100 um away; they now stand under pending rows;
+  tree builder on a leaf 80 to 100 um away; their pending rows are taken out for the next sign-off run;
 - electrical: 6 pins over the 320 ps slew limit at SS (none at TT or FF), worst 335.5 ps, five in the CRC check's
   step logic; and the pending rows for TT and FF, which SO18 needed and SO19 left empty. Those rows are removed.
 
@@ -253,9 +253,9 @@ its own keys, item by item, and the project's scripts under keys without a colon
   planted stub, and failed on D15 with its ECO (SO12, R54). It passes on D23 (SO18) and D24 (SO19). SO19's 92
   markers on D24 were not counted against the macros' boxes.
 - Clock slew at TT: two sinks of `rx_clk1` on far leaves (SO19; see the status above). The clock-tree stage now
-  moves such sinks to near leaves (D26), but no sign-off run has measured clock slew on D26, so the two pending
-  rows stand until one does; the command's clocks check without them is the test. The project's clock targets
-  count insertion and skew, not slew.
+  moves such sinks to near leaves, but no sign-off run has yet measured clock slew on a layout built so. The two
+  pending rows of SO19 for them are taken out, so that the command's clocks check on the next layout is the test,
+  with no row to turn a miss into OPEN. The project's clock targets count insertion and skew, not slew.
 - Slew: 6 pins over 320 ps at SS in both modes, none at TT or FF, worst 335.5 ps at the D pin of
   `u_delivery_queue/write_beat[376]_reg`, the other five in the CRC check's step logic, whose long nets route
   mostly on M2 to M4 inside the crowded CRC patch (R53) (SO19; SO18 had 7 at SS, worst 377.2 ps at FF). A larger
