@@ -467,11 +467,14 @@ global route, and row R66 from the sign-off run SO19.
        lies within 1 um of the marker on its layer or a layer next to it, loses its wires. The ECO's own last
        markers get one more such route (``clear_marked`` and ``reroute_marked`` in ``flow/detail_route.tcl``);
        whatever is left stays in the report. A route of the named nets alone (D26, 80 minutes) left D26's two
-       markers and added a third.
+       markers and added a third. On D27 the cleared neighbourhoods (92 nets) did not help either: the ECO's route
+       left the same two markers at the same places, where each net drops a via from an M5 track inside the
+       macro's outline to M4 beside the macro's M4 obstruction, and a third beside them. Not mended: nothing keeps
+       such vias out of a macro's outline at its pin edge.
      - on the kit's small example design, routed by the platform's flow in a scratch folder: a report of two
        markers written by hand cleared 73 nets and the route in the same session ended with 0 violations; a real
-       report of the router (9 markers after one iteration) gave every named net, the escaped names among them;
-       not yet covered by a route of this block
+       report of the router (9 markers after one iteration) gave every named net, the escaped names among them.
+       D27's ECO route (run record "Closing run D27"): the markers stayed
    * - R56
      - ``pl_ready``, ``tx_valid0``, ``tx_valid1`` and ``host_valid`` were registers that the synchronised reset
        cleared at the first clock edge, so at that edge, 700 ps after ``core_rst_n`` fell 300 ps after an edge, the

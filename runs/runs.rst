@@ -1436,6 +1436,19 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      -
      -
      - Closing runs D26 and G12
+   * - D27
+     - make global_route at bed13eb from an empty build folder, then make signoff at 6869df5, with the
+       Makefile's settings (8 threads, bound 0): stages to the global route equal to D26's; main route 2
+       violations after iteration 27, at elastic buffer 0's macro 3; the ECO's route, with 92 nets around them
+       cleared, 3 after iteration 18
+     - -4.3 (global route); -65.6 (routed, before the ECO)
+     - -4.3; -289.5
+     - +2.3; -9.3
+     - 0
+     - 2 (main route); 3 (the ECO's route)
+     -
+     -
+     - Closing run D27
 
 The run records, in the order of their runs, are titled:
 
@@ -1469,6 +1482,7 @@ The run records, in the order of their runs, are titled:
 - Closing runs F6, D24 and SO19
 - Closing runs G11 and D25
 - Closing runs D26 and G12
+- Closing run D27
 
 The pictures ``place.png`` and ``layout.png`` are placement P11 and the routed layout of D24 with its ECOs (SO19),
 with cells coloured by unit.

@@ -1,0 +1,72 @@
+Closing run D27
+===============
+
+This record covers layout D27: ``make global_route`` at commit bed13eb in a build folder that began empty, then
+``make signoff`` at commit 6869df5 on make's checkpoints of those stages, both on 8 threads with no setting on make's
+command line. The stages up to the global route have the same inputs at bd6bd99 (D26), bed13eb and 6869df5; the
+route stage's scripts changed in dc9db2b (the route is written after the router's iterations, and the neighbourhoods
+of its last markers are cleared and routed with the ECO's changed nets), and commit 6869df5 takes the two clock slew
+rows of SO19 out of ``signoff/pending``. It states how far D27 had run when this record was written.
+
+
+The stages up to the global route
+---------------------------------
+
+``make global_route`` ran from 22:27 on 2026-12-31 to 23:46 (8 threads) and gave the same figures as D26 at every
+stage: worst cut 65.3% at x 316.1 um, 112,390 cells and -75.4 ps (TNS -2,209.4 ps) placed; the clock-tree stage
+moved the same 10 far sinks (none left over 40 um) and read -22.9 ps, TNS -179.8 ps, hold -4.3 ps; shift-mode hold
++1.8 ps after its repair; the global route ended without overflow on every layer, with setup -4.3 ps (TNS -4.3 ps)
+and hold +2.3 ps after its repair. ``make signoff`` began at 23:46 and took the stages up to the global route from
+make's checkpoints.
+
+
+The main route
+--------------
+
+The router's iterations gave the same counts as D26's, iteration by iteration, and ended after iteration 27 with 2
+violations on M4, 1 h 56 min 18 s from the start of the router (pin access 7 min 47 s, iteration 0 24 min 53 s,
+iteration 1 25 min 2 s, iteration 2 15 min 31 s), 1,338,686 um of wire::
+
+    iteration   0      1     2     3    4    5    6    7    8    9   10  11  12  13
+    violations  41,551 8,708 7,006 518  235  154  139  99   59   59  56  56  9   8
+    iteration   14  15  16  17  18  19  20  21  22  23  24  25  26  27
+    violations  8   8   7   7   7   7   7   3   3   3   3   2   2   2
+
+The stage wrote the route (``7_route_main.odb`` and ``7_route_before_eco.odb``) at 01:52. Its two markers::
+
+    Metal Spacing  u_elastic_buffer0/g_macro[3].ram/net20820 and the macro, (241.972, 17.424) - (242.005, 17.448) um, M4
+    Short          read_data0[217] and the macro,              (241.957, 14.496) - (241.972, 14.520) um, M4
+
+Read in that database (a DEF written from it in a scratch session): the macro, a ``fakeregfile_64x64`` mirrored
+about y, has its east edge at x 242.072 um and its pins there as 24 nm squares on M4 every 96 nm (``rdata_out``,
+``wdata_in`` and the rest). Each of the two nets runs an upright M5 wire on a track inside the macro's outline, at x
+241.980 um (``read_data0[217]``, from its pin ``rdata_out[25]`` at y 13.30 um up to y 14.51 um) and at x 242.028 um
+(``net20820``, from y 10.00 to 17.44 um, to its pin ``wdata_in[16]``), and drops a via from M5 to M4 there; the via's
+M4 enclosure lies inside the macro and meets its M4 obstruction. The M5 tracks just outside the edge carry the other
+pins' nets.
+
+
+The route's ECO
+---------------
+
+On the extraction of the routed layout: setup -65.6 ps (TNS -289.5 ps), hold -9.3 ps, 50 pins over the slew
+limit, worst 356.9 ps at ``u_replay_ctrl/builder/build_beat[149]_reg/D``. The ECO inserted 11 slew buffers and 147
+hold buffers and resized 354 cells (51 larger, 302 in threshold voltage); 399 nets changed. Before its route, the
+neighbourhoods of the main route's two markers were cleared: 92 signal nets lost their wires (the two named nets,
+the macro's ``read_data0`` and ``beat_data0`` nets beside them, and others). The ECO's route took 1 h 1 min 8 s and
+ended after iteration 18 with 3 markers, 1,338,786 um of wire::
+
+    iteration   0      1     2    3    4   5   6   7   8   9   10  11 .. 18
+    violations  11,163 1,062 816  178  64  59  59  10  10  5   3   3 .. 3
+
+The same two markers as the main route's, at the same places, and a short on M6 between ``read_data0[235]`` and
+``u_fec_decoder/u_syndrome/net21029`` at (241.861, 15.424) - (242.195, 15.456) um, on the same pin edge. The stage's
+one more route of the cleared neighbourhoods (120 signal nets) began at 03:14.
+
+
+Where the run stands
+--------------------
+
+When this record was written (03:30 on 2027-01-01) the route stage was in its last route of the markers'
+neighbourhoods; the threshold-voltage ECO, the finishing stage, the stream, the views and the steps of ``make
+signoff``, SO21 among them, had not run. No run has yet read clock slew on D27.

@@ -16,15 +16,16 @@ The upright gaps from x 296 to 372 um are the placement strips that spread the C
 the routers of D10 and D11 left their last violations.
 
 **Status: not signed off.** A clean `make signoff` with the Makefile's settings (8 threads, global-route
-overflow bound 0) has not been seen to end. Layout D26, built so from synthesis in an empty build folder at commit
-bd6bd99, whose clock-tree stage moves every register more than 40 um from its leaf buffer to a near leaf (10 moved,
-among them the two clock pins that SO19 found over the clock slew limit; none left over 40 um), passes the global
-route's bound (0 overflow on every layer; setup -4.3 ps and hold +2.3 ps after the stage's repair). Its detailed
-route ran 28 iterations in 2 h 27 min and left 2 violations, on M4 where two nets meet the east pin edge of
-elastic buffer 0's macro 3; the stage's first reroute of the marked nets left 3, and its second was running when
-this was written, so D26 has
-no routed database yet, and its ECOs, finishing stage and sign-off run (SO21) have not run (run record "Closing
-runs D26 and G12").
+overflow bound 0) has not been seen to end. Layout D27 is being built so: `make global_route` at commit bed13eb from
+an empty build folder, then `make signoff` at commit 6869df5 (run record "Closing run D27"). Its stages up to the
+global route equal D26's: the clock-tree stage moves the 10 registers that lay more than 40 um from their leaf
+buffers, the two clock pins that SO19 found over the clock slew limit among them, and the global route passes the
+bound of 0 (setup -4.3 ps, hold +2.3 ps after its repair). The main detailed route left 2 violations on M4 at the
+east pin edge of elastic buffer 0's macro 3, where two nets drop a via from M5 to M4 inside the macro's outline; the
+route's ECO, whose route took the neighbourhoods of those markers too (92 nets cleared), left the same two and a
+third beside them. When this was written the stage's last route of the markers was running, and the
+threshold-voltage ECO, the finishing stage, the views and the sign-off run (SO21) had not run. No sign-off run has
+yet read clock slew on a layout with the far-sink moves.
 
 The last whole sign-off run, SO19 at commit cf85c7a, ran on layout D24: the RTL whose request state sends four
 empty slots every 64 slots (R63), built from synthesis on 12 threads with the scan inputs held in the shift-mode
@@ -34,12 +35,13 @@ SIGNOFF FAIL, with 25 checks passed, DRC open under its 'tool:' row, and two che
 
 - clocks: two clock pins of `rx_clk1` over the 60 ps clock slew limit at TT, 95.7 ps at
   `u_rx_capture1/beat_data[85]_reg/CLK` and 61.3 ps at `u_elastic_buffer1/write_gray[1]_reg/CLK`, each put by the
-  tree builder on a leaf 80 to 100 um away; their pending rows are taken out for the next sign-off run;
+  tree builder on a leaf 80 to 100 um away (their pending rows are now taken out, so that the next sign-off run's
+  clocks check judges the mend);
 - electrical: 6 pins over the 320 ps slew limit at SS (none at TT or FF), worst 335.5 ps, five in the CRC check's
   step logic; and the pending rows for TT and FF, which SO18 needed and SO19 left empty. Those rows are removed.
 
 The clocks and electrical checks, run again alone with the rewritten rows (SO19b, `--only clocks,electrical`),
-both read OPEN, so every miss of SO19 now stands under its row; the whole command was not run again.
+both read OPEN; the whole command was not run again.
 
 Setup and hold are met in both modes at every corner (setup +1.1 ps at SS, hold +0.4 ps at FF), shift-mode hold
 from `scan_in` included, which SO18 missed. The route check and LVS pass with no short or open, every target of
@@ -283,11 +285,13 @@ its own keys, item by item, and the project's scripts under keys without a colon
   run MP1). That is an argument with measurements, not a proof.
 - The `rtl` check rests 252 of 60,704 compare points on 20,000 random cycles rather than a proof (SO19; 257 in SO7).
 - The cycle-8 replay decision still spans the strip (about 800 um, 18 ps of slack on D2).
-- A clean `make signoff` has not been seen to end. D26's detailed route, from a global route without overflow,
-  left 2 violations after 28 iterations (2 h 27 min), both on M4 between a net and the east pin edge of elastic
-  buffer 0's macro 3; a second route of the two named nets alone took 80 minutes and left 3 markers. D25's window
-  at x 340 to 360 um beside elastic buffer 1's macro 1 held no marker after iteration 20 (run record "Closing runs
-  D26 and G12").
+- A clean `make signoff` has not been seen to end. D27's main route (equal to D26's, 28 iterations, 1 h 56 min)
+  left 2 violations on M4 at the east pin edge of elastic buffer 0's macro 3: its pins there are 24 nm squares on
+  M4 every 96 nm, and two of their nets run on M5 tracks inside the macro's outline (x 241.980 and 242.028 um,
+  edge at 242.072 um) and drop a via to M4 there, whose M4 enclosure meets the macro's M4 obstruction. Clearing
+  the 92 nets around them before the ECO's route left the same two at the same places (run record "Closing run
+  D27"), so a new route of the neighbourhood did not change the router's choice there. Nothing in the flow yet keeps M5 vias out of a macro's
+  outline at its pin edge.
 - The detailed-route stage is one make stage from the main route to the ECO's route: the database written after the
   router's own iterations is for reading, and a run stopped later in the stage starts the route again.
 - Over the macros a net that crosses horizontally has only M6. A global route with M5 and M6 cut by 0.3 over every
