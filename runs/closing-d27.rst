@@ -64,9 +64,26 @@ The same two markers as the main route's, at the same places, and a short on M6 
 one more route of the cleared neighbourhoods (120 signal nets) began at 03:14.
 
 
+The last route of the markers
+-----------------------------
+
+The stage cleared 120 signal nets around the ECO's three markers and routed them again (03:14 to 04:06, 51 min 31 s,
+20 iterations)::
+
+    iteration   0    1   2   3   4   5   6 .. 13  14  15  16 .. 19
+    violations  237  31  54  54  16  16  12 .. 12  9   6   4 .. 4
+
+Four markers are left, 1,338,819 um of wire: the same two of the main route, the M6 short of the ECO's route, and a
+metal spacing marker on M4 between ``beat_data0[192]`` and the macro at (241.972, 18.000) - (242.005, 18.024) um,
+all on the same pin edge of elastic buffer 0's macro 3. On the extraction after the route's ECO: setup -63.1 ps
+(TNS -298.9 ps) at ``u_crc_check/crc_ok_reg/D``, then the flit builder's ``crc_q`` registers from -30.6 ps; hold
+-0.6 ps; 19 pins over the slew limit, worst 413.7 ps at ``u_replay_ctrl/builder/build_beat[399]_reg/D``. The ECO's
+setup repair sizes cells only, and moved the worst slack by 2.5 ps (D24: from -72.0 to -24.7 ps).
+
+
 Where the run stands
 --------------------
 
-When this record was written (03:30 on 2027-01-01) the route stage was in its last route of the markers'
-neighbourhoods; the threshold-voltage ECO, the finishing stage, the stream, the views and the steps of ``make
-signoff``, SO21 among them, had not run. No run has yet read clock slew on D27.
+When this record was written (04:25 on 2027-01-01) the threshold-voltage ECO had begun (04:20); the finishing
+stage, the stream, the views and the steps of ``make signoff``, SO21 among them, had not run. No run has yet read
+clock slew on D27.

@@ -1440,12 +1440,12 @@ violations. From G3 on, slack is from global-route parasitics, and for D2 from t
      - make global_route at bed13eb from an empty build folder, then make signoff at 6869df5, with the
        Makefile's settings (8 threads, bound 0): stages to the global route equal to D26's; main route 2
        violations after iteration 27, at elastic buffer 0's macro 3; the ECO's route, with 92 nets around them
-       cleared, 3 after iteration 18
-     - -4.3 (global route); -65.6 (routed, before the ECO)
-     - -4.3; -289.5
-     - +2.3; -9.3
+       cleared, 3 after iteration 18; the last route of the markers, 4
+     - -4.3 (global route); -65.6 (routed, before the ECO); -63.1 (after it)
+     - -4.3; -289.5; -298.9
+     - +2.3; -9.3; -0.6
      - 0
-     - 2 (main route); 3 (the ECO's route)
+     - 2 (main route); 3 (the ECO's route); 4 (the last)
      -
      -
      - Closing run D27

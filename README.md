@@ -23,8 +23,10 @@ buffers, the two clock pins that SO19 found over the clock slew limit among them
 bound of 0 (setup -4.3 ps, hold +2.3 ps after its repair). The main detailed route left 2 violations on M4 at the
 east pin edge of elastic buffer 0's macro 3, where two nets drop a via from M5 to M4 inside the macro's outline; the
 route's ECO, whose route took the neighbourhoods of those markers too (92 nets cleared), left the same two and a
-third beside them. When this was written the stage's last route of the markers was running, and the
-threshold-voltage ECO, the finishing stage, the views and the sign-off run (SO21) had not run. No sign-off run has
+third beside them; the stage's last route of the markers, around those three, ended with 4, all on that pin
+edge. After the route's ECO setup is -63.1 ps at `u_crc_check/crc_ok_reg/D` and hold -0.6 ps. When this was
+written the threshold-voltage ECO was running, and the finishing stage, the views and the sign-off run (SO21) had
+not run. No sign-off run has
 yet read clock slew on a layout with the far-sink moves.
 
 The last whole sign-off run, SO19 at commit cf85c7a, ran on layout D24: the RTL whose request state sends four
