@@ -81,9 +81,62 @@ all on the same pin edge of elastic buffer 0's macro 3. On the extraction after 
 setup repair sizes cells only, and moved the worst slack by 2.5 ps (D24: from -72.0 to -24.7 ps).
 
 
+The threshold-voltage ECO and the finishing stage
+-------------------------------------------------
+
+``vt_eco`` (04:20 to 04:35) read the routed layout at -63.1 ps (TNS -298.9 ps) and hold -0.6 ps, with 7 slew
+violations by its own count::
+
+    setup round 0: 44 cells to SLVT, worst setup -13.3 ps
+    setup round 1: 21 cells to SLVT, worst setup -6.8 ps
+    setup round 2: 13 cells to SLVT, worst setup -3.8 ps
+    setup round 3: 12 cells to SLVT, worst setup -3.5 ps
+    setup round 4: 12 cells to SLVT, worst setup -1.7 ps
+    setup round 5: 23 cells to SLVT, worst setup -1.3 ps
+    setup round 6: 13 cells to SLVT, worst setup 0.9 ps
+    slew round 0: 2 drivers to SLVT, 7 slew violations
+    hold round 0: 6 cells to RVT, worst hold 1.8 ps
+    shift round 0: worst shift-mode hold -0.9 ps
+    shift round 1: worst shift-mode hold 0.3 ps
+    SLVT share 22.71%
+
+Seven slew pins are left, worst 389.6 ps at ``u_replay_ctrl/builder/build_beat[399]_reg/D``, six of them in the
+replay controller. The finishing stage (to 04:35) read setup +0.9 ps, hold +1.8 ps, TNS 0 on the extracted
+final layout, 27,202 um2 of design area, 54% utilisation. The picture ``layout.png`` is this database, drawn by
+the recipe of ``make image_final`` (``flow/unit_map.tcl`` and ``flow/unit_image.py``) into a scratch folder beside the
+running ``make signoff``.
+
+
+SO21: the sign-off steps of ``make signoff``
+--------------------------------------------
+
+The stream and the hand-off views followed the finishing stage (04:35 to 05:04); the command's step and the
+project's steps then began side by side at 05:04. The project's 13 steps all passed: scan shift and its bad
+input, the four-state RTL and gate simulations, the two-end bench and its bad input, the targets and their bad
+input, the views check and its bad input, and ``m4_spacing`` and its bad input. The targets on D27::
+
+    PASS slvt_share 22.7%, 26538 of 116897 standard cells
+    PASS utilisation 54.17%
+    PASS core_clk_insertion slow 319.2 ps; core_clk_skew slow 44.5 ps; fast 224.3 ps and 38.8 ps
+    PASS host_clk_insertion slow 239.8 ps; host_clk_skew slow 48.2 ps; fast 154.3 ps and 29.9 ps
+    PASS rx_clk0_insertion slow 150.7 ps; lane spread 9.1 ps; module spread 9.6 ps
+    PASS rx_clk1_insertion slow 197.4 ps; lane spread 14.8 ps; module spread 26.7 ps
+    PASS lane_receive_slack and lane_transmit_slack, slow and fast: 32 of 32 lanes
+
+The command's checks, as they had ended when this was written::
+
+    PASS lock, size, structure, design (14 items), placement, bench (19), coverage, equiv, crossings, mutants,
+         gatesim (24), lvs (7), parasitics, slack (39 of 39), corners, rtl, grid
+    OPEN drc: 92 markers of M4.S.2 under the 'tool:' row; the deck ran on 113 of the die's 561 windows
+    FAIL electrical: 7 of 13 items; slew at TT 4 pins and at FF 5 pins over 320 ps (no pending row), worst
+         350.9 ps at u_replay_ctrl/builder/build_beat[399]_reg/D (TT) and 347.4 ps at place17785/A (FF); at SS 7
+         pins, worst 389.6 ps, under the SS rows, the same in shift mode
+
+The LVS check passed although the router's report names a short on M6 between ``read_data0[235]`` and
+``u_fec_decoder/u_syndrome/net21029``; whether the two wires overlap or only lie too close was not read.
+
 Where the run stands
 --------------------
 
-When this record was written (04:25 on 2027-01-01) the threshold-voltage ECO had begun (04:20); the finishing
-stage, the stream, the views and the steps of ``make signoff``, SO21 among them, had not run. No run has yet read
-clock slew on D27.
+At 05:45 the command was still running its timing audits for the clocks check; the clocks, routing, power, IR,
+macros, constraint and goal checks and the verdict had not been read.

@@ -1484,7 +1484,7 @@ The run records, in the order of their runs, are titled:
 - Closing runs D26 and G12
 - Closing run D27
 
-The pictures ``place.png`` and ``layout.png`` are placement P11 and the routed layout of D24 with its ECOs (SO19),
+The pictures ``place.png`` and ``layout.png`` are placement P11 and the routed layout of D27 with its ECOs (SO21),
 with cells coloured by unit.
 ``signoff.csv`` holds the main figures of SO19, written by ``signoff run --record`` through
 ``make signoff SIGNOFF_ARGS=--record``.

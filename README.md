@@ -7,29 +7,32 @@ flow driven by make.
 
 ![routed layout, cells coloured by unit](runs/layout.png)
 
-The picture is layout D24 routed and finished with its ECOs (the database of run SO19), with cells coloured by
-unit.
+The picture is layout D27 routed and finished with its ECOs (the database of run SO21), drawn by the recipe of
+`make image_final`, with cells coloured by unit.
 Transmit units stand in the west half (TX packer orange, replay controller with the flit builder red, `tx_merge` magenta) and receive units in the east half (FEC
 decoder green, CRC check olive, host packer purple, delivery queue blue). Macros are grey: replay pairs at both ends,
 elastic buffers over their lanes in the south band, delivery queue pairs along the north edge of the east half.
 The upright gaps from x 296 to 372 um are the placement strips that spread the CRC check and the FEC decoder where
 the routers of D10 and D11 left their last violations.
 
-**Status: not signed off.** A clean `make signoff` with the Makefile's settings (8 threads, global-route
-overflow bound 0) has not been seen to end. Layout D27 is being built so: `make global_route` at commit bed13eb from
-an empty build folder, then `make signoff` at commit 6869df5 (run record "Closing run D27"). Its stages up to the
-global route equal D26's: the clock-tree stage moves the 10 registers that lay more than 40 um from their leaf
-buffers, the two clock pins that SO19 found over the clock slew limit among them, and the global route passes the
-bound of 0 (setup -4.3 ps, hold +2.3 ps after its repair). The main detailed route left 2 violations on M4 at the
-east pin edge of elastic buffer 0's macro 3, where two nets drop a via from M5 to M4 inside the macro's outline; the
-route's ECO, whose route took the neighbourhoods of those markers too (92 nets cleared), left the same two and a
-third beside them; the stage's last route of the markers, around those three, ended with 4, all on that pin
-edge. After the route's ECO setup is -63.1 ps at `u_crc_check/crc_ok_reg/D` and hold -0.6 ps. When this was
-written the threshold-voltage ECO was running, and the finishing stage, the views and the sign-off run (SO21) had
-not run. No sign-off run has
-yet read clock slew on a layout with the far-sink moves.
+**Status: not signed off.** Layout D27 was built with `make global_route` at commit bed13eb from an empty build
+folder and then `make signoff` at commit 6869df5, both with the Makefile's settings (8 threads, global-route
+overflow bound 0) and nothing on make's command line (run record "Closing run D27"). The flow ran through: the
+global route passed the bound of 0, the route's ECO and the threshold-voltage ECO ran, and the finishing stage
+read setup +0.9 ps and hold +1.8 ps on the extracted layout. The clock-tree stage moved the 10 registers that lay
+more than 40 um from their leaf buffers, the two clock pins that SO19 found over the clock slew limit among them.
+The route left 4 router violations, all at the east pin edge of elastic buffer 0's macro 3 (see the open items).
+The sign-off run SO21, the command's step of that `make signoff`, had not ended when this was written (05:45 on
+2027-01-01). Of its checks that had ended: slack passed in both modes at every corner (39 of 39 items); lvs,
+gatesim, equiv, mutants, coverage, bench, design, crossings, placement, parasitics, corners, rtl and grid passed;
+electrical failed, with 4 pins over the 320 ps slew limit at TT and 5 at FF (no pending row; worst 350.9 ps at
+`u_replay_ctrl/builder/build_beat[399]_reg/D` and 347.4 ps at `place17785/A`) and 7 at SS (under the SS rows,
+worst 389.6 ps); drc read OPEN under its 'tool:' row (92 markers of M4.S.2). The clocks, routing, power and IR
+checks had not ended. Every project step of `make signoff` passed: the targets (SLVT 22.7%, utilisation 54.17%,
+every clock's insertion and skew, 32 of 32 lanes at SS and FF), the views check, `m4_spacing`, scan shift, the
+four-state simulations and the two-end bench, each bad input failing as it must.
 
-The last whole sign-off run, SO19 at commit cf85c7a, ran on layout D24: the RTL whose request state sends four
+The last whole sign-off run that ended, SO19 at commit cf85c7a, ran on layout D24: the RTL whose request state sends four
 empty slots every 64 slots (R63), built from synthesis on 12 threads with the scan inputs held in the shift-mode
 hold stage (R64) and the global route's bound raised to 250 on make's command line, routed with its ECO and
 finished after the threshold-voltage ECO. Its verdict is
@@ -56,24 +59,24 @@ OPEN); its ECO scripts are the stages `detail_route` and `vt_eco` of that commit
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV | setup +1.1 ps at SS (met) on D24 after the threshold-voltage ECO with two capture clock buffers moved to LVT; -24.7 ps after the route's ECO, -72.0 ps before it; D23 +4.1 ps | SO19, VT2, D24R, SO18 |
-| hold at SS, TT and FF, both modes | no violation | met in both modes at every corner, +0.4 ps at FF on D24; D23 missed shift hold from `scan_in[1]` by 10.3 ps at FF | SO19, SO18 |
+| core clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV | met on D27: SO21's slack check passed 39 of 39 items in both modes at every corner; setup +0.9 ps at SS by the finishing stage's extraction after the threshold-voltage ECO, -63.1 ps after the route's ECO; D24 +1.1 ps (SO19) | SO21, D27, SO19 |
+| hold at SS, TT and FF, both modes | no violation | met in both modes at every corner on D27 (SO21's slack check); +1.8 ps at FF by the finishing stage's extraction; D24 +0.4 ps at FF | SO21, D27, SO19 |
 | throughput, TX and RX | at most 4.0 core cycles per flit | 4.00 and 4.00, each over 1,100 flits | bench run `workload`, SO19 |
 | ACK/NAK and replay latency | at most 10 core cycles | 10 by construction; RTL assertion and bench check at a fixed offset | F1 |
 | cells | about 50,000 in the plan; at most 100,000 planned cells by the sign-off limits | 98,262 at synthesis by the command's count, 117,034 standard cells on D24 with its ECOs | SO19 |
 | standard-cell area | | 17,240.4 um2 on D24 with its ECOs | SO19 |
 | macro area | | 9,737.7 um2 (20 macros) | SO19 |
-| SLVT share | at most 25% of cells | 23.1% on D24 with its ECOs (met) | SO19 |
+| SLVT share | at most 25% of cells | 22.7% on D27 with its ECOs (met); 23.1% on D24 | SO21, SO19 |
 | outline | 5:1, die at most 52,174 um2 | die 507.6 x 101.52 um (5.000:1, 51,532 um2), core 505.44 x 99.36 um | SO19 |
-| utilisation | 53% on the final layout | 54.18% on D24 with its ECOs | SO19 |
+| utilisation | 53% on the final layout | 54.17% on D27 with its ECOs; 54.18% on D24 | SO21, SO19 |
 | routing | M1 to M7, no violation | M2 to M7; no router violation, the route check and LVS pass on D24 with its ECOs; DRC 92 markers of M4.S.2 ('tool:' row, not counted against the macros' boxes on D24; on D23 all 80 lay inside macro abstracts); own check `m4_spacing` passes | SO19, SO18 |
 | static IR drop | at most 3% per rail | 1.47% worst rail, 10.3 mV on D24 (estimate: macro power from Liberty) | SO19 |
 | power | | 244.4 mW at TT on the workload run on D24 (estimate) | SO19 |
-| core_clk insertion, skew | 350 ps, 80 ps, over registers and macro clock pins | 341.5 ps and 67.9 ps at SS, 243.1 ps and 62.1 ps at FF on D24 (met) | SO19 |
-| host_clk insertion, skew | 350 ps, 80 ps, over registers and macro clock pins | 248.0 ps and 50.6 ps at SS, 168.9 ps and 38.3 ps at FF on D24 (met) | SO19 |
-| forwarded clocks | 350 ps insertion; 30 ps per lane, 80 ps per module | rx_clk0 154.4 ps, worst lane 9.5 ps, module 10.8 ps; rx_clk1 228.3 ps, worst lane 15.6 ps, module 29.5 ps, at SS on D24 | SO19 |
+| core_clk insertion, skew | 350 ps, 80 ps, over registers and macro clock pins | 319.2 ps and 44.5 ps at SS, 224.3 ps and 38.8 ps at FF on D27 (met); D24 341.5 and 67.9 ps at SS | SO21, SO19 |
+| host_clk insertion, skew | 350 ps, 80 ps, over registers and macro clock pins | 239.8 ps and 48.2 ps at SS, 154.3 ps and 29.9 ps at FF on D27 (met) | SO21 |
+| forwarded clocks | 350 ps insertion; 30 ps per lane, 80 ps per module | rx_clk0 150.7 ps, worst lane 9.1 ps, module 9.6 ps; rx_clk1 197.4 ps, worst lane 14.8 ps, module 26.7 ps, at SS on D27 (met) | SO21 |
 | clock slew | 60 ps at every clock pin (the command's limit) | 95.7 ps at TT at `u_rx_capture1/beat_data[85]_reg/CLK`, 61.3 ps at `u_elastic_buffer1/write_gray[1]_reg/CLK` (2 of 18,892 pins; miss) on D24; met on D23 | SO19, SO18 |
-| per-lane interface slack | met at SS and FF | 32 of 32 lanes met at SS and FF on D24 (SO19), D23 (SO18) and D18 (SO13); "Savaiite-FRT per-lane interface timing" tables D18's | SO19, SO18, SO13 |
+| per-lane interface slack | met at SS and FF | 32 of 32 lanes met at SS and FF on D27 (SO21), D24 (SO19) and D23 (SO18); "Savaiite-FRT per-lane interface timing" tables D18's | SO21, SO19, SO18 |
 | coverage | 90% of lines and branches | 99.11% of lines, 98.77% of branches | F6, SO19 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | F6, SO19 |
 | bench time | 40 s for all runs | 18.7 s | F6 |
