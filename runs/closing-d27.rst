@@ -138,5 +138,7 @@ The LVS check passed although the router's report names a short on M6 between ``
 Where the run stands
 --------------------
 
-At 05:45 the command was still running its timing audits for the clocks check; the clocks, routing, power, IR,
-macros, constraint and goal checks and the verdict had not been read.
+At 06:07 the command had also passed power (7 of 7), macros (15 of 15), constrained (19 of 19), clocks (22 of
+22, with no pending row for clock slew: every clock pin within 60 ps in both modes at SS, TT and FF), exceptions
+(3 of 3), sdc (26 of 26) and ir (2 of 2). The routing and goals checks and the verdict had not been read; with 4
+router violations left, the routing check cannot pass.

@@ -27,8 +27,10 @@ The sign-off run SO21, the command's step of that `make signoff`, had not ended 
 gatesim, equiv, mutants, coverage, bench, design, crossings, placement, parasitics, corners, rtl and grid passed;
 electrical failed, with 4 pins over the 320 ps slew limit at TT and 5 at FF (no pending row; worst 350.9 ps at
 `u_replay_ctrl/builder/build_beat[399]_reg/D` and 347.4 ps at `place17785/A`) and 7 at SS (under the SS rows,
-worst 389.6 ps); drc read OPEN under its 'tool:' row (92 markers of M4.S.2). The clocks, routing, power and IR
-checks had not ended. Every project step of `make signoff` passed: the targets (SLVT 22.7%, utilisation 54.17%,
+worst 389.6 ps); drc read OPEN under its 'tool:' row (92 markers of M4.S.2). The clocks check passed 22 of 22 items
+with no pending row for clock slew, so every clock pin is within the 60 ps limit in both modes at SS, TT and FF;
+power, IR, macros, constrained, exceptions and sdc passed too. The routing and goals checks and the verdict had not
+been read at 06:07; with 4 router violations left the routing check cannot pass, so SO21 is no SIGNOFF PASS. Every project step of `make signoff` passed: the targets (SLVT 22.7%, utilisation 54.17%,
 every clock's insertion and skew, 32 of 32 lanes at SS and FF), the views check, `m4_spacing`, scan shift, the
 four-state simulations and the two-end bench, each bad input failing as it must.
 
@@ -69,13 +71,13 @@ OPEN); its ECO scripts are the stages `detail_route` and `vt_eco` of that commit
 | SLVT share | at most 25% of cells | 22.7% on D27 with its ECOs (met); 23.1% on D24 | SO21, SO19 |
 | outline | 5:1, die at most 52,174 um2 | die 507.6 x 101.52 um (5.000:1, 51,532 um2), core 505.44 x 99.36 um | SO19 |
 | utilisation | 53% on the final layout | 54.17% on D27 with its ECOs; 54.18% on D24 | SO21, SO19 |
-| routing | M1 to M7, no violation | M2 to M7; no router violation, the route check and LVS pass on D24 with its ECOs; DRC 92 markers of M4.S.2 ('tool:' row, not counted against the macros' boxes on D24; on D23 all 80 lay inside macro abstracts); own check `m4_spacing` passes | SO19, SO18 |
+| routing | M1 to M7, no violation | M2 to M7 on D27 with its ECOs: 4 router violations left, at the east pin edge of elastic buffer 0's macro 3 (miss); LVS passes (SO21); DRC 92 markers of M4.S.2 ('tool:' row); own check `m4_spacing` passes. D24: no router violation (SO19) | SO21, D27, SO19 |
 | static IR drop | at most 3% per rail | 1.47% worst rail, 10.3 mV on D24 (estimate: macro power from Liberty) | SO19 |
 | power | | 244.4 mW at TT on the workload run on D24 (estimate) | SO19 |
 | core_clk insertion, skew | 350 ps, 80 ps, over registers and macro clock pins | 319.2 ps and 44.5 ps at SS, 224.3 ps and 38.8 ps at FF on D27 (met); D24 341.5 and 67.9 ps at SS | SO21, SO19 |
 | host_clk insertion, skew | 350 ps, 80 ps, over registers and macro clock pins | 239.8 ps and 48.2 ps at SS, 154.3 ps and 29.9 ps at FF on D27 (met) | SO21 |
 | forwarded clocks | 350 ps insertion; 30 ps per lane, 80 ps per module | rx_clk0 150.7 ps, worst lane 9.1 ps, module 9.6 ps; rx_clk1 197.4 ps, worst lane 14.8 ps, module 26.7 ps, at SS on D27 (met) | SO21 |
-| clock slew | 60 ps at every clock pin (the command's limit) | 95.7 ps at TT at `u_rx_capture1/beat_data[85]_reg/CLK`, 61.3 ps at `u_elastic_buffer1/write_gray[1]_reg/CLK` (2 of 18,892 pins; miss) on D24; met on D23 | SO19, SO18 |
+| clock slew | 60 ps at every clock pin (the command's limit) | met on D27 with its ECOs: the clocks check passed 22 of 22 items with no pending row; D24 missed it (95.7 ps at TT, SO19) | SO21, SO19 |
 | per-lane interface slack | met at SS and FF | 32 of 32 lanes met at SS and FF on D27 (SO21), D24 (SO19) and D23 (SO18); "Savaiite-FRT per-lane interface timing" tables D18's | SO21, SO19, SO18 |
 | coverage | 90% of lines and branches | 99.11% of lines, 98.77% of branches | F6, SO19 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 in control | F6, SO19 |
@@ -249,8 +251,9 @@ sign-off: only its verdict SIGNOFF PASS counts as signed off.
 
 ## Open items
 
-Every miss of the last whole sign-off run stands in `signoff/pending` with its figure, the sign-off command's under
-its own keys, item by item, and the project's scripts under keys without a colon (none of them misses on SO19).
+`signoff/pending` holds the DRC row ('tool:') and the SS slew rows with SO21's figures, under the sign-off
+command's keys. SO21's other misses have no row and fail their checks; they are listed here with their figures.
+The project's scripts have no miss on SO21.
 
 - DRC, the tool's part: the command's M4.S.2 markers inside the kit's fakeram and fakeregfile abstracts, between a
   pin at the macro edge and a supply pin of the same macro 24 nm inside it (80 on D23, all in delivery queue macros
@@ -263,11 +266,12 @@ its own keys, item by item, and the project's scripts under keys without a colon
   moves such sinks to near leaves, but no sign-off run has yet measured clock slew on a layout built so. The two
   pending rows of SO19 for them are taken out, so that the command's clocks check on the next layout is the test,
   with no row to turn a miss into OPEN. The project's clock targets count insertion and skew, not slew.
-- Slew: 6 pins over 320 ps at SS in both modes, none at TT or FF, worst 335.5 ps at the D pin of
-  `u_delivery_queue/write_beat[376]_reg`, the other five in the CRC check's step logic, whose long nets route
-  mostly on M2 to M4 inside the crowded CRC patch (R53) (SO19; SO18 had 7 at SS, worst 377.2 ps at FF). A larger
-  driver or a split net changes the layout and needs the route's ECO; the threshold-voltage ECO can only make
-  drivers SLVT.
+- Slew: on D27 with its ECOs (SO21), 7 pins over 320 ps at SS in both modes, worst 389.6 ps at the D pin of
+  `u_replay_ctrl/builder/build_beat[399]_reg`, six of the seven in the replay controller, under the SS rows; and 4
+  pins at TT and 5 at FF, worst 350.9 ps, which have no pending row and fail the electrical check. The route's ECO
+  left 19 pins by its own report (worst 413.7 ps); a larger driver or a split net changes the layout and needs the
+  route's ECO, and the threshold-voltage ECO can only make drivers SLVT. SO19 on D24 had 6 at SS, worst 335.5 ps,
+  five in the CRC check's step logic (R53).
 - The return from answer to request on an unpaired NOP, payload or request is reasoned, and no bench run reaches
   it (R62).
 - The two-end bench restarts module 0 only, with B's core reset after A's, runs every clock at exactly 1.0 GHz, and
