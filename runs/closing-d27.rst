@@ -135,10 +135,18 @@ The command's checks, as they had ended when this was written::
 The LVS check passed although the router's report names a short on M6 between ``read_data0[235]`` and
 ``u_fec_decoder/u_syndrome/net21029``; whether the two wires overlap or only lie too close was not read.
 
-Where the run stands
---------------------
+The verdict
+-----------
 
 At 06:07 the command had also passed power (7 of 7), macros (15 of 15), constrained (19 of 19), clocks (22 of
 22, with no pending row for clock slew: every clock pin within 60 ps in both modes at SS, TT and FF), exceptions
-(3 of 3), sdc (26 of 26) and ir (2 of 2). The routing and goals checks and the verdict had not been read; with 4
-router violations left, the routing check cannot pass.
+(3 of 3), sdc (26 of 26) and ir (2 of 2). It ended at 06:17 with goals and record passed and routing failed (5 of 6
+items; rules/Metal_Spacing/M4 among the router's markers, the first at ``beat_data0[192]`` and the macro at 241.988,
+18.012 um)::
+
+    SIGNOFF FAIL frt (not signed off): 26 passed; failed: routing, electrical; open: drc; not applicable: frozen,
+    antenna, rebuilt, levels, faults
+
+``make signoff`` printed ``13 passed, 1 failed`` and exited 2: a clean ``make signoff`` ran to its verdict. The
+figures were not written to ``runs/signoff.csv``, since ``SIGNOFF_ARGS=--record`` would be a setting on make's
+command line.

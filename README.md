@@ -22,15 +22,15 @@ global route passed the bound of 0, the route's ECO and the threshold-voltage EC
 read setup +0.9 ps and hold +1.8 ps on the extracted layout. The clock-tree stage moved the 10 registers that lay
 more than 40 um from their leaf buffers, the two clock pins that SO19 found over the clock slew limit among them.
 The route left 4 router violations, all at the east pin edge of elastic buffer 0's macro 3 (see the open items).
-The sign-off run SO21, the command's step of that `make signoff`, had not ended when this was written (05:45 on
-2027-01-01). Of its checks that had ended: slack passed in both modes at every corner (39 of 39 items); lvs,
+The sign-off run SO21, the command's step of that `make signoff` (05:04 to 06:17 on 2027-01-01): slack passed in both modes at every corner (39 of 39 items); lvs,
 gatesim, equiv, mutants, coverage, bench, design, crossings, placement, parasitics, corners, rtl and grid passed;
 electrical failed, with 4 pins over the 320 ps slew limit at TT and 5 at FF (no pending row; worst 350.9 ps at
 `u_replay_ctrl/builder/build_beat[399]_reg/D` and 347.4 ps at `place17785/A`) and 7 at SS (under the SS rows,
 worst 389.6 ps); drc read OPEN under its 'tool:' row (92 markers of M4.S.2). The clocks check passed 22 of 22 items
 with no pending row for clock slew, so every clock pin is within the 60 ps limit in both modes at SS, TT and FF;
-power, IR, macros, constrained, exceptions and sdc passed too. The routing and goals checks and the verdict had not
-been read at 06:07; with 4 router violations left the routing check cannot pass, so SO21 is no SIGNOFF PASS. Every project step of `make signoff` passed: the targets (SLVT 22.7%, utilisation 54.17%,
+power, IR, macros, constrained, exceptions and sdc passed too. `make signoff` ran to its verdict (06:17):
+`SIGNOFF FAIL frt (not signed off): 26 passed; failed: routing, electrical; open: drc`, make exiting 2 with 13 of
+14 steps passed. The routing check failed on the 4 router violations at elastic buffer 0's macro 3. Every project step of `make signoff` passed: the targets (SLVT 22.7%, utilisation 54.17%,
 every clock's insertion and skew, 32 of 32 lanes at SS and FF), the views check, `m4_spacing`, scan shift, the
 four-state simulations and the two-end bench, each bad input failing as it must.
 
@@ -294,7 +294,7 @@ The project's scripts have no miss on SO21.
   run MP1). That is an argument with measurements, not a proof.
 - The `rtl` check rests 252 of 60,704 compare points on 20,000 random cycles rather than a proof (SO19; 257 in SO7).
 - The cycle-8 replay decision still spans the strip (about 800 um, 18 ps of slack on D2).
-- A clean `make signoff` has not been seen to end. D27's main route (equal to D26's, 28 iterations, 1 h 56 min)
+- D27's main route (equal to D26's, 28 iterations, 1 h 56 min)
   left 2 violations on M4 at the east pin edge of elastic buffer 0's macro 3: its pins there are 24 nm squares on
   M4 every 96 nm, and two of their nets run on M5 tracks inside the macro's outline (x 241.980 and 242.028 um,
   edge at 242.072 um) and drop a via to M4 there, whose M4 enclosure meets the macro's M4 obstruction. Clearing
